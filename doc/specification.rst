@@ -1,0 +1,524 @@
+.. ============================================================================
+.. specification.rst : Bannerfish-TLB block specification
+.. ============================================================================
+
+==============================
+Bannerfish-TLB specification
+==============================
+
+1 Design
+========
+
+Bannerfish-TLB translates pairs of virtual pages for four GPU and display
+clients of one SoC memory port. Each pair is the pixel page of a compressed
+surface and the page of its compression header at the matching offset. The
+block returns both physical page numbers and the pixel page's compression
+state in one response. The SoC carries two instances, one per memory port.
+
+The block is built in ASAP7 as one top level, ``bannerfish_tlb``, that holds
+eight copies of the hardened partition ``tlb_slice`` (``u_slice0`` to
+``u_slice7``). The ports, packets and registers seen by clients and by the
+system MMU are specified in the Bannerfish-TLB interface specification. The
+requirements are given in the Bannerfish-TLB requirements, which govern
+wherever this document differs from them.
+
+The fixed names are given in the following table.
+
+================  ==========================================================
+Item              Name
+================  ==========================================================
+Levels            ``bannerfish_tlb`` (top), ``tlb_slice`` (partition)
+Clocks            ``clk_core`` 888.8 ps, ``clk_walk`` 1250 ps, asynchronous
+Modes             ``func``, ``shift`` (both clocks 10 ns in ``shift``)
+Resets            ``rst_core_n``, ``rst_walk_n`` (asynchronous, active low)
+Client ports      ``client0_`` to ``client3_``
+Walk port         ``walk_``
+Test              ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+Size parameter    ``PAIR_ENTRIES`` per slice (8 to 24)
+================  ==========================================================
+
+The core period of 888.8 ps rounds 1/1.125 GHz down, so the constraints are
+never looser than the requirement. Virtual addresses have 48 bits and
+physical addresses 40 bits, with 4 KiB pages, so a VPN has 36 bits and a PPN
+28 bits.
+
+The parameters of the design are listed in the following table.
+
+================  =======  ==================================================
+Parameter         Value    Meaning
+================  =======  ==================================================
+PAIR_ENTRIES      16       pair-tracking entries in each slice
+MISS_ENTRIES      8        miss-table entries (walks) in each slice
+RSP_ENTRIES       8        response buffer places in each port
+FILL_FIFO_DEPTH   16       walk fills held on the core side of the walk link
+REQ_FIFO_DEPTH    8        walk requests held on the walk side of the link
+FILL_AGE_LIMIT    32       cycles a fill may wait for its SRAM slots
+LOOKAHEAD_RESERVE 0        credits a lookahead walk must leave (B0: 2)
+================  =======  ==================================================
+
+2 Data flow and pipeline
+========================
+
+2.1 Pairs
+---------
+
+A lookup packet names a surface descriptor, a 4-bit tag and a byte offset.
+Surface bases are 4 KiB aligned, so the port unit forms the two pages by
+adding page numbers.
+
+* pixel VPN = pixel base VPN + offset[47:12]
+* header VPN = header base VPN + (offset >> (ratio + 12))
+
+Both pages are spread over the slices by the same hash, slice =
+VPN[2:0] XOR VPN[5:3]. A lookup that a slice performs carries the pixel
+half, the header half, or both halves of a pair when both pages hash to
+that slice.
+
+2.2 Hit pipeline
+----------------
+
+The hit path is a fixed pipeline of five cycles from the accepting cycle to a
+valid response. The stages are given in the following table.
+
+=====  ================  ==================================================
+Cycle  Where             Work
+=====  ================  ==================================================
+0      port unit         request accepted; hold-register tags compared
+1      port unit         decode, descriptor read, two VPN adds, slice hash
+2      request crossbar  grant over four ports, request driven to the slice,
+                         SRAM address set up
+3      slice             pixel or header SRAM read and tag compare;
+                         compression-state SRAM address set up from the hit
+                         way
+4      slice and join    compression-state read, both halves picked per port,
+                         response written into the response buffer
+5      port unit         response valid at the client pins
+=====  ================  ==================================================
+
+A pair holds in the candidate register (cycle 2) until the crossbar grants
+every slice that it needs. Hit latency is counted from the accepting cycle to
+the cycle in which the response is transferred, with the client's response
+channel ready, and is at most 8 cycles for every hit pair. The crossbar
+(cycle 2) and the join (cycle 4) carry the longest wires.
+
+2.3 Hold registers
+------------------
+
+Each port has a pixel hold register and a header hold register. Each holds a
+tag (descriptor and the offset bits above the page), a 3-bit generation, and
+the translation of that page (PPN, and for the pixel half its compression
+state). A pair whose half matches the tag needs no slice for that half. A
+header page covers 2 to the power of ratio pixel pages, and a pixel page
+covers 16 lookups of the sustained workload, so most pairs need no slice.
+
+The tags are compared in the accepting cycle, so that the acceptance rule of
+section 2.5 knows which pairs need a slot. A demand pair whose half does not
+match becomes that half's leader. The tag is set to the leader's page at
+acceptance, the generation advances, and the data is marked absent. The
+leader's own lookup result loads the data in its join cycle, provided that
+the result is a fresh hit without a fault and the generation still matches.
+If the result is not, the tag is cleared.
+
+A pair that matched the tag (a follower) takes the data in its own join
+cycle, which comes after its leader's because pairs leave a port's candidate
+register in order. If the data is absent there, or its generation differs, a
+demand follower is replayed (section 2.6) and a lookahead follower dropped.
+
+An invalidation, and any descriptor write, clears both tags and both data of
+every port and advances the generations. The descriptor write does so at the
+end of its accepting cycle.
+
+2.4 Request crossbar
+--------------------
+
+Priority rotates every cycle over the four ports: port (cycle mod 4) has top
+priority. In each cycle the crossbar offers every slice to at most one
+lookup. It visits the ports' demand candidates in priority order, and grants
+a candidate only if every slice that it needs is still free. It then visits
+the ports' lookahead candidates in the same order. A slice that no lookup
+takes is a free slot and belongs to that slice's fill engine. The
+invalidation bus and each slice's status read are granted in the same way,
+as resources of their own. Fills, lookahead pairs, replays and completions
+therefore never take a slot that a demand candidate of higher priority
+needs, and the top-priority candidate is always granted.
+
+A pair that needs no slice leaves the candidate register in the cycle that it
+reaches it, but never ahead of an older pair of its port.
+
+2.5 Acceptance rule
+-------------------
+
+A port accepts a request in cycle c only if all of the following hold. Each
+term is computed from the state at the end of cycle c-1, so
+``clientP_req_ready`` comes from a register.
+
+* The core domain is out of reset and no slice reports a fill stall.
+* No replay and no completion of the port is waiting.
+* A response place is free for every pair in flight and for the new one.
+* The wait rule holds. Let X be the pair in the candidate register and Y the
+  pair in the decode register during cycle c. If Y is absent, X must need no
+  slot, or the port must be at top priority in cycle c or c+1. If Y is
+  present, X must be absent, need no slot or be at top priority in c, and Y
+  must need no slot or the port must be at top priority in c+1.
+
+The wait rule ensures that a pair accepted in cycle c reaches the candidate
+register in cycle c+2 with no older pair of its port ahead of it, and is
+granted by cycle c+5 at the latest. With a free response channel its
+response is then transferred by cycle c+8.
+
+2.6 Misses, replays and completions
+-----------------------------------
+
+A pair that is not a full hit becomes a paired miss. The home slice of a
+pair is the slice that looked up its pixel half, or, when the pixel half
+came from the hold register, the slice that looked up its header half. Each
+slice is home to at most one pair a cycle. In cycle 5 the join gives the
+home slice the other half's outcome, and the home slice merges the pair into
+a pair-tracking entry, allocates one, returns the pair for replay, or drops
+it (section 3.6).
+
+A replayed pair is re-entered into its port's decode register from the
+port's replay table, which holds the descriptor and offset of each
+outstanding demand tag. Replays take the decode register ahead of new
+requests.
+
+A pair-tracking entry with both halves sends one completion a cycle, one for
+each tag in its mask, through the join. The response buffer has a second
+write port for completions. The response output prefers the oldest pipeline
+response and takes the oldest completion only in a cycle with no pipeline
+response to send. A waiting completion holds the port's request ready low
+(section 2.5), which opens the gap that it needs.
+
+2.7 Lookahead
+-------------
+
+When a demand pair of port P enters pixel page V (its pixel half does not
+match the pixel hold tag), the port's lookahead generator forms a lookahead
+pair for page V + distance of the same descriptor, with the header page of
+that pixel page. A distance of 0 turns lookahead off. The generator holds
+one lookahead pair, and a newer one replaces it. Lookahead pairs use the
+hold registers' data as followers but never set a tag, return no response,
+take only slots that demand leaves free, and are dropped wherever a demand
+pair would be replayed.
+
+3 Slice
+=======
+
+3.1 Organisation
+----------------
+
+Each slice holds the memories that the following table lists. They are the
+platform's fakeram7 views behind the wrappers ``sram_pixel``,
+``sram_header`` and ``sram_comp``. The views are typical-only, so every
+timing and power figure that involves them is an estimate.
+
+===============  ============================  ==============================
+SRAM             Organisation                  Word
+===============  ============================  ==============================
+fakeram7_64x256  64 sets x 4 ways x 64 bits    way w in bits 64w+63:64w,
+                                               tag in 26:0, PPN in 54:27,
+                                               63:55 written as zero
+fakeram7_128x64  128 sets, direct mapped       tag in 25:0, PPN in 53:26,
+                                               63:54 written as zero
+fakeram7_256x34  256 words at {set, way}       compression state
+===============  ============================  ==============================
+
+The pixel set index is VPN[8:3] and the pixel tag VPN[35:9]. The header
+index is VPN[9:3] and the header tag VPN[35:10]. VPN[2:0] follows from the
+slice and VPN[5:3], so it is not stored. Valid bits and 4-bit surface ids
+(the descriptor number of the lookup that caused the walk) are held in
+flip-flops, 256 for the pixel TLB and 128 for the header TLB, so reset and
+invalidation take one cycle. An entry hits when it is valid and its tag and
+surface id match. Faulted translations are never written.
+
+3.2 Slots
+---------
+
+A slice does one lookup a cycle, granted by the crossbar. A lookup reads the
+pixel SRAM, the header SRAM or both in cycle 3 and the compression-state SRAM
+in cycle 4. A slot that no lookup takes is used by the fill engine. A header
+fill writes the header SRAM in one free slot. A pixel fill reads its set in
+one free slot, holds the set in a register, and in a later free slot writes
+the set with the new way and the compression-state word. The way is the
+lowest invalid one, else the set's round-robin pointer. The fill engine
+serves one fill at a time, oldest first, and updates valid bits and surface
+ids in its write slot.
+
+3.3 Miss table
+--------------
+
+The miss table holds MISS_ENTRIES walks for pages that the slice owns, so
+two walks for one page are never in flight. An entry holds the kind (pixel
+or header), VPN, surface id, class (demand or lookahead), a stale flag and a
+state: waiting, sent or filled. A demand miss that merges into a lookahead
+entry raises its class to demand.
+
+In cycle 3 each half that the slice looks up is compared with the SRAM, the
+miss table and the fill bus at once. Its outcome is one of the following.
+
+==============  =============================================================
+Outcome         When
+==============  =============================================================
+hit             SRAM hit, or a filled entry (bypass), or a fill for the page
+                on the fill bus in this cycle; carries PPN, compression state
+                and the fault bit
+recorded        a fresh waiting or sent entry for the page, or a new entry
+not recorded    a stale entry for the page, or no entry and the table full
+==============  =============================================================
+
+A filled entry holds the fill's data until its SRAM write slot, and frees
+itself then. A filled entry with a fault or a stale flag frees itself at
+once and is never written. When ``link_up`` falls, every sent entry returns
+to waiting, so the walk is sent again once the link is up and credits
+return. The slice offers its oldest waiting demand entry to the walk
+arbiter, else its oldest waiting lookahead entry.
+
+3.4 Pair tracking
+-----------------
+
+A pair-tracking entry holds every pair of one port that waits on one pixel
+page and one header page with one surface id. It holds a 16-bit tag mask,
+the class, a stale flag, both VPNs and, for each half, whether it has
+arrived, its fault bit and its PPN (and for the pixel half the compression
+state). Lookahead entries may hold at most PAIR_ENTRIES/2 entries.
+
+Every entry that waits on a half captures a fill of that kind and VPN from
+the fill bus. An entry allocated in cycle t also captures the fill on the
+bus in cycle t and the one held from cycle t-1. With the fill-bus compare of
+cycle 3 this closes the window between a miss in one slice and the
+allocation in the home slice, so an allocation always sees the fill.
+
+3.5 Invalidation
+----------------
+
+An invalidation (all, or one surface id) is applied in one cycle I in every
+slice. It clears the matching valid bits, and marks every miss-table entry
+and every pair-tracking entry stale. A lookup whose cycle 3 falls in I, I+1
+or I+2 is stale when it allocates. Stale entries take no new pairs, so they
+answer only the pairs that predate the invalidation. A fill of a stale walk
+reaches the entries that wait on it but is not written into the SRAM.
+Translations of stale origin never load a hold register. No lookup accepted
+after the invalidation is acknowledged returns a translation walked before
+it.
+
+3.6 Allocation in the home slice
+--------------------------------
+
+In cycle 5 the home slice has both halves' outcomes. The actions are given
+in the following table, in order of precedence.
+
+===========================================  ===============================
+Condition                                    Action
+===========================================  ===============================
+both halves hit                              none (the join has answered)
+either half not recorded                     demand: replay; lookahead: drop
+fresh entry of the port with both pages      merge: set the tag bit; a
+and the surface id                           demand pair raises the class
+free entry (lookahead: below the cap)        allocate
+otherwise                                    demand: replay; lookahead: drop
+===========================================  ===============================
+
+3.7 Status
+----------
+
+Each slice has a 28-bit status word, read by a status packet through a
+lookup slot, given in the following table.
+
+=======  ===============================================================
+Bits     Field
+=======  ===============================================================
+0        header-fault flag, reserved; reads 0 in A0 (section 9)
+5:1      pair-tracking entries in use
+9:6      miss-table entries in use
+10       fill stall
+11       a walk is waiting
+27:12    zero
+=======  ===============================================================
+
+4 Slice interface
+=================
+
+The slice's ports are given in the following tables. Every signal is on
+``clk_core``. Lookup inputs arrive combinationally from the crossbar in cycle
+2. Result outputs are valid in cycle 4, two cycles after the lookup, and the
+compression state comes straight from the compression-state SRAM.
+
+Common and test ports:
+
+===================  ===  ===================================================
+Port                 Dir  Meaning
+===================  ===  ===================================================
+clk_core             in   core clock
+rst_core_n           in   synchronous reset, active low, from the top
+test_mode            in   test mode (clock gates open)
+scan_en              in   scan shift enable
+scan_in[3:0]         in   scan chain inputs
+scan_out[3:0]        out  scan chain outputs
+===================  ===  ===================================================
+
+Lookup and result ports:
+
+===================  ===  ===================================================
+Port                 Dir  Meaning
+===================  ===  ===================================================
+lk_valid             in   a lookup takes this slice's slot
+lk_status            in   status read in place of a lookup
+lk_pixel             in   the pixel half is looked up here
+lk_header            in   the header half is looked up here
+lk_home              in   this slice is the pair's home
+lk_lookahead         in   lookahead class
+lk_port[1:0]         in   port
+lk_tag[3:0]          in   tag
+lk_sid[3:0]          in   surface id
+lk_pixel_vpn[35:0]   in   pixel VPN (also for a home without the pixel half)
+lk_header_vpn[35:0]  in   header VPN
+rs_pixel_state[1:0]  out  0 hit, 1 recorded, 2 not recorded
+rs_pixel_fault       out  fault with a hit from a fill
+rs_pixel_ppn[27:0]   out  pixel PPN; status word for a status read
+rs_comp[33:0]        out  compression state
+rs_header_state[1:0] out  as rs_pixel_state
+rs_header_fault      out  as rs_pixel_fault
+rs_header_ppn[27:0]  out  header PPN
+===================  ===  ===================================================
+
+Allocation, replay and completion ports (``pr_`` inputs are registered in the
+top and valid in cycle 5 for the home slice):
+
+===================  ===  ===================================================
+Port                 Dir  Meaning
+===================  ===  ===================================================
+pr_state[1:0]        in   outcome of the half not looked up here
+pr_fault             in   its fault bit
+pr_ppn[27:0]         in   its PPN
+pr_comp[33:0]        in   its compression state (pixel half from hold)
+rp_valid             out  replay of a demand pair
+rp_port[1:0]         out  its port
+rp_tag[3:0]          out  its tag
+cp_valid             out  a completion is offered
+cp_ready             in   the join takes it in this cycle
+cp_port[1:0]         out  port
+cp_tag[3:0]          out  tag
+cp_pixel_fault       out  pixel fault
+cp_header_fault      out  header fault
+cp_pixel_ppn[27:0]   out  pixel PPN
+cp_header_ppn[27:0]  out  header PPN
+cp_comp[33:0]        out  compression state
+===================  ===  ===================================================
+
+Walk, fill and control ports:
+
+===================  ===  ===================================================
+Port                 Dir  Meaning
+===================  ===  ===================================================
+wr_valid             out  a walk is offered
+wr_grant             in   the walk arbiter takes it in this cycle
+wr_header            out  kind: 0 pixel, 1 header
+wr_lookahead         out  class: 0 demand, 1 lookahead
+wr_vpn[35:0]         out  VPN
+fl_valid             in   fill on the broadcast bus
+fl_header            in   kind
+fl_fault             in   walk fault
+fl_vpn[35:0]         in   VPN
+fl_ppn[27:0]         in   PPN
+fl_comp[33:0]        in   compression state
+link_up              in   the walk link is up
+inv_valid            in   invalidation in this cycle
+inv_all              in   every entry, else one surface id
+inv_sid[3:0]         in   surface id
+fill_stall           out  a fill has waited FILL_AGE_LIMIT cycles
+===================  ===  ===================================================
+
+5 Walk path
+===========
+
+5.1 Walk arbiter
+----------------
+
+Each slice offers at most one walk. The arbiter grants one walk a cycle,
+demand before lookahead, rotating over the slices within each class. A demand
+walk needs a credit above zero and a lookahead walk a credit count above
+LOOKAHEAD_RESERVE. Every walk also needs a free fill place. The place is
+reserved at the grant and released when its fill leaves the fill FIFO, so
+the fill FIFO can never overflow although the walk port has no fill ready.
+No walk is granted while the link is down.
+
+5.2 Fill bus
+------------
+
+Fills leave the fill FIFO one a cycle onto the broadcast bus, with no
+back-pressure. The owning slice holds each fill in its filled miss-table
+entry until the SRAM write, and every pair-tracking entry that waits on it
+captures it. A fill that matches no miss-table entry is written nowhere.
+
+5.3 Walk link
+-------------
+
+The walk link holds two asynchronous FIFOs with Gray pointers, requests to
+the walk side (REQ_FIFO_DEPTH) and fills to the core side
+(FILL_FIFO_DEPTH), and a Gray count of returned credits that the core side
+subtracts its sent count from. The core side holds the credit count that the
+arbiter compares. Each pointer and count crosses through a two-stage
+synchroniser, and FIFO words are read only under a synchronised pointer.
+
+6 Clocks, resets and crossings
+==============================
+
+``clk_core`` runs the ports, crossbar, join, walk arbiter, the core side of
+the walk link and all slices. ``clk_walk`` runs the walk side of the link.
+The two are asynchronous. In ``shift`` mode both run at 10 ns.
+
+Each reset is asserted asynchronously, released through a two-stage reset
+synchroniser, and distributed as a synchronous reset, so that every flip-flop
+can take a scan flop. A reset of either domain resets the walk link on both
+sides and drops ``walk_link_up``. Each side of the link is held while its
+own reset or the other side's synchronised reset is asserted. Requests and
+credit capture are gated while held, and the Gray pointers and counts are
+cleared only while both sides are held. The link comes up when both sides
+have been released. A reset of ``clk_walk`` alone leaves the ports, slices,
+pair-tracking entries and miss tables running. Sent walks return to waiting
+and are sent again once credits return. The minimum length of each reset is
+given in the Bannerfish-TLB interface specification, section Reset.
+
+7 Floorplan
+===========
+
+The top is a 2:1 rectangle with the eight slices in two rows of four and the
+top's own logic in a horizontal spine on the centreline. Channels between
+slices are at most 12 um. The spine holds the keep-out for the SoC's
+thermal and process monitor, a 25 x 25 um square centred on the horizontal
+centreline at 40 % of the width from the west edge, with no cells and no M1
+to M5 routing. Client pins are on the south edge below the hub, walk pins
+on the north edge above it, and test pins on the west edge.
+
+Each slice's pins form one group at one end of its spine-facing edge. The
+slices are placed R0, MX, MY or R180 so that each group faces the spine at
+the end nearest the hub, and the slice's straps are symmetric so that every
+orientation meets the top's grid. Inside a slice the three SRAMs stand at R0
+or MY side by side along the edge away from the spine, with their pin edges
+toward the slice's logic.
+
+8 Power
+=======
+
+The supply is VDD and VSS at 0.7 V typical. The top's grid is on M8 and M9,
+fed at the SoC's bump sites, assumed on a 40 um grid. Each slice has straps
+up to M6 with its supply pins on M6, and the top reaches them through M7.
+The static IR drop of 3 % is shared as 2.5 % at the top and 0.5 % in a
+slice, with 3 mW counted for each SRAM.
+
+9 Test, spares and the B0 change
+================================
+
+Scan replaces every flip-flop with an SDFH cell. Each slice has 4 chains,
+and the top has 2 chains on ``clk_core`` and 1 on ``clk_walk``. No chain
+ends on a synchroniser's first stage. Spare cells of at least 2 % of
+standard-cell area stand on a regular grid in every slice and in the top:
+NAND2, NOR2, inverters, AO and OA gates, MUX2 and SDFH flops on existing
+clock leaves, stitched into the chains.
+
+Walk requests carry their class from A0 on, and the grant compares the
+credit count with LOOKAHEAD_RESERVE for lookahead walks, so the B0 credit
+reservation changes one constant term. Each slice's status word reserves bit
+0 for the header-fault flag, tied to zero in A0. Faults are carried per half
+through fills, pair tracking and the home slice's cycle 5, where the flag's
+condition (a header fault with a good pixel half) exists in A0's logic.
