@@ -126,8 +126,8 @@ Bits     Field
 =======  ===============================================================
 4:0      walk credits available
 5        walk link up, as seen on clk_core
-10:6     fill places reserved
-63:11    zero
+12:6     walks sent and not yet filled
+63:13    zero
 =======  ===============================================================
 
 A select above 8 returns a word of zero.

@@ -112,21 +112,32 @@ header page covers 2 to the power of ratio pixel pages, and a pixel page
 covers 16 lookups of the sustained workload, so most pairs need no slice.
 
 The tags are compared in the accepting cycle, so that the acceptance rule of
-section 2.5 knows which pairs need a slot. A demand pair whose half does not
-match becomes that half's leader. The tag is set to the leader's page at
-acceptance, the generation advances, and the data is marked absent. The
-leader's own lookup result loads the data in its join cycle, provided that
-the result is a fresh hit without a fault and the generation still matches.
-If the result is not, the tag is cleared.
+section 2.5 knows which pairs need a slot. A new demand pair whose half does
+not match becomes that half's leader. The tag is set to the leader's page at
+acceptance, the generation advances, and the data of the new generation is
+marked absent. The data of the previous generation is kept, because
+followers of the previous page are still in flight when the next page's
+leader is accepted. The leader's own lookup result loads the data in its
+join cycle, provided that the result is a fresh hit without a fault and the
+generation still matches. If it is not, the data stays absent, and the tag is
+cleared if the generation still matches.
 
-A pair that matched the tag (a follower) takes the data in its own join
-cycle, which comes after its leader's because pairs leave a port's candidate
-register in order. If the data is absent there, or its generation differs, a
-demand follower is replayed (section 2.6) and a lookahead follower dropped.
+A pair that matched the tag (a follower) carries the generation that it
+matched, and takes the data of that generation, current or previous, in its
+own join cycle. The join cycle comes after its leader's because pairs leave a
+port's candidate register in order. If the data of its generation is absent
+there, a demand follower is replayed (section 2.6) and a lookahead follower
+dropped.
 
-An invalidation, and any descriptor write, clears both tags and both data of
-every port and advances the generations. The descriptor write does so at the
-end of its accepting cycle.
+A replayed pair looks up both of its halves and neither uses nor sets the
+hold registers. Otherwise the replay of an old page would take the tag back
+from the current page's leader, and replays would cascade.
+
+An invalidation, and any descriptor write, clears both tags and the data of
+both generations in every port and advances the generations. The descriptor
+write does so at the end of its accepting cycle. In a cycle in which an
+invalidation or descriptor write clears a hold register, the clear wins over
+a data load and over a tag set at acceptance.
 
 2.4 Request crossbar
 --------------------
@@ -154,7 +165,9 @@ term is computed from the state at the end of cycle c-1, so
 
 * The core domain is out of reset and no slice reports a fill stall.
 * No replay and no completion of the port is waiting.
-* A response place is free for every pair in flight and for the new one.
+* A response place is free for every pair in flight and for the new one. A
+  pair holds its place from acceptance to its join cycle, where a paired miss
+  gives it back. A completion takes a free place when the join accepts it.
 * The wait rule holds. Let X be the pair in the candidate register and Y the
   pair in the decode register during cycle c. If Y is absent, X must need no
   slot, or the port must be at top priority in cycle c or c+1. If Y is
@@ -254,7 +267,10 @@ state: waiting, sent or filled. A demand miss that merges into a lookahead
 entry raises its class to demand.
 
 In cycle 3 each half that the slice looks up is compared with the SRAM, the
-miss table and the fill bus at once. Its outcome is one of the following.
+miss table and the fill bus at once. A fill on the bus counts as a hit only
+if the page's miss-table entry is fresh, because the fill of a stale walk
+may carry a translation from before an invalidation. The outcome is one of
+the following.
 
 ==============  =============================================================
 Outcome         When
@@ -283,7 +299,8 @@ arrived, its fault bit and its PPN (and for the pixel half the compression
 state). Lookahead entries may hold at most PAIR_ENTRIES/2 entries.
 
 Every entry that waits on a half captures a fill of that kind and VPN from
-the fill bus. An entry allocated in cycle t also captures the fill on the
+the fill bus. A lookahead entry whose tag mask is empty frees itself, with no
+completion, once both halves have arrived. An entry allocated in cycle t also captures the fill on the
 bus in cycle t and the one held from cycle t-1. With the fill-bus compare of
 cycle 3 this closes the window between a miss in one slice and the
 allocation in the home slice, so an allocation always sees the fill.
@@ -293,8 +310,10 @@ allocation in the home slice, so an allocation always sees the fill.
 
 An invalidation (all, or one surface id) is applied in one cycle I in every
 slice. It clears the matching valid bits, and marks every miss-table entry
-and every pair-tracking entry stale. A lookup whose cycle 3 falls in I, I+1
-or I+2 is stale when it allocates. Stale entries take no new pairs, so they
+and every pair-tracking entry stale. A valid bit that a fill would set in
+cycle I stays clear, since the invalidation wins. A lookup is stale if an
+invalidation is applied in its cycle 3, 4 or 5, so an entry that it
+allocates or merges into is stale. Stale entries take no new pairs, so they
 answer only the pairs that predate the invalidation. A fill of a stale walk
 reaches the entries that wait on it but is not written into the SRAM.
 Translations of stale origin never load a hold register. No lookup accepted
@@ -437,10 +456,18 @@ fill_stall           out  a fill has waited FILL_AGE_LIMIT cycles
 Each slice offers at most one walk. The arbiter grants one walk a cycle,
 demand before lookahead, rotating over the slices within each class. A demand
 walk needs a credit above zero and a lookahead walk a credit count above
-LOOKAHEAD_RESERVE. Every walk also needs a free fill place. The place is
-reserved at the grant and released when its fill leaves the fill FIFO, so
-the fill FIFO can never overflow although the walk port has no fill ready.
-No walk is granted while the link is down.
+LOOKAHEAD_RESERVE. No walk is granted while the link is down.
+
+The walk port has no fill ready, so no fill may ever wait for a slice. Each
+walk's destination is its own miss-table entry, which exists from the miss
+to the SRAM write, so the core side reads the fill FIFO in every cycle in
+which it holds a word. Fills arrive at most one per ``clk_walk`` cycle and
+leave at one per ``clk_core`` cycle, so the FIFO holds at most the words
+written during the pointer synchroniser's delay (about four), well below
+FILL_FIFO_DEPTH. A reservation of fill places at the grant is therefore not
+needed, and the throughput model of section 10 showed that it would limit
+the walks in flight to FILL_FIFO_DEPTH and the throughput at long walk
+latencies.
 
 5.2 Fill bus
 ------------
@@ -522,3 +549,97 @@ reservation changes one constant term. Each slice's status word reserves bit
 0 for the header-fault flag, tied to zero in A0. Faults are carried per half
 through fills, pair tracking and the home slice's cycle 5, where the flag's
 condition (a header fault with a good pixel half) exists in A0's logic.
+
+10 Models
+=========
+
+10.1 Reference model
+--------------------
+
+The reference model (``model/bannerfish_model.py``, Python 3 standard
+library) predicts every response at the client ports. It holds the 16
+descriptors and answers each lookup from a page-table function that keeps
+every remapping. A lookup response is correct if each half carries a
+translation that the page table held at some time between the
+acknowledgement of the last invalidation before the lookup was accepted and
+the response. Responses may come in any order.
+
+10.2 Throughput estimate
+------------------------
+
+A cycle model (``model/cycle_model.py``) runs the sustained workload with the
+acceptance rule, rotating priority, hold registers, crossbar, slots shared
+with fills and lookahead pairs, miss tables, pair tracking, replays,
+completions, response buffers and walk arbiter. The MMU answers after a fixed
+latency without faults. ``make -C model estimate`` gives the figures in the
+following table, recorded in ``model/ESTIMATE.txt``.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Workload                   4 ports, one surface each, 256 B per lookup,
+                           lookahead on, responses always ready
+Walk latency               48 core cycles, grant to fill bus (assumed)
+Distances, ratios          4 to 15 pages, 2 to 8, random base pages
+Placements                 200, of 5000 cycles after 2000 of warm-up
+Pairs per cycle            mean 3.999, standard deviation 0.005
+Worst placement            3.951 (seed 174)
+Below 3.0                  none
+Hit-pair latency           at most 5 cycles
+=========================  ==================================================
+
+A page lasts 16 lookups, a multiple of the priority rotation, so each port's
+leaders fall into its top-priority cycle and the wait rule costs little. The
+estimate holds only with the hold-register rules of section 2.3: with a
+single generation of hold data, followers of the previous page are replayed
+at every page change and the mean falls to 2.66. It also needs lookahead
+distances that cover the walk latency. The worst placement, which the
+testbench replays, is given in the following table (offsets start at 0 and
+port P uses descriptor P).
+
+====  ===============  ===============  =====  ========
+Port  Pixel base VPN   Header base VPN  Ratio  Distance
+====  ===============  ===============  =====  ========
+0     0x0cdd9b281      0xf7132903d      2      11
+1     0x15c0c2799      0xd39a96b06      3      5
+2     0xbe5620009      0x657d9a5ce      7      9
+3     0x9ac8f7583      0xa16c3e050      4      15
+====  ===============  ===============  =====  ========
+
+10.3 Protocol models
+--------------------
+
+Two Murphi models are checked with Rumur by ``make model``, outside CI. The
+pair-tracking and walk-link model (``model/pair_protocol.m``) works at
+message level, and the slice pipeline model (``model/slice_pipeline.m``)
+cycle by cycle. Their sizes and results are given in the following table.
+
+===============  =================================================  ==========  =====
+Model            Sizes                                              States      Time
+===============  =================================================  ==========  =====
+pair_protocol    2 ports, 1 tag, 1 page of each kind, 2 slices,     1,563,670   78 s
+                 2 pair and 2 miss entries, 1 credit, 1 remap,
+                 invalidation, walk reset, lookahead pair
+pair_merge       the same with 2 tags and no lookahead, safety      10,483,778  224 s
+                 only
+slice_pipeline   1 port, 2 tags, 2 slices, 2 pair entries per       2,734,588   109 s
+                 slice, 4 generations, 2 remaps, 2 invalidations
+===============  =================================================  ==========  =====
+
+They check one walk per page, a current translation in every response, TLB,
+hold register and fresh pair entry after an invalidation, no fault in a TLB,
+no unexpected fill, completion or credit, and that every demand pair
+completes. The protocol model leaves out cycle timing, hold registers, SRAM
+slots, surface ids, a full miss table and the core reset. The pipeline model
+leaves out other ports and the crossbar, lookahead pairs, the walk link, way
+choice, surface ids, status reads and the response buffer.
+
+The models decided four rules of this specification. A fill on the bus hits
+only a fresh miss-table entry (section 3.3), because otherwise a stale walk's
+fill reaching the bus in a later lookup's cycle 3 returned the old PPN after
+the acknowledgement. A lookup is stale if an invalidation falls in any of its
+cycles 3 to 5 (section 3.5), because a pair allocated in the invalidation's
+cycle captured an old fill and later took a fresh tag by merging. An
+invalidation wins over a fill's valid-bit write in the same cycle (section
+3.5). Removing the capture of the fill held from the previous cycle (section
+3.4) makes the models hang. Each of these is a test of the testbench.
