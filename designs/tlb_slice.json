@@ -1,0 +1,80 @@
+{
+  "top": "tlb_slice",
+  "files": [
+    "rtl/lib/clock_gate.v",
+    "rtl/lib/reset_sync.v",
+    "rtl/lib/sync_2ff.v",
+    "rtl/slice/slice_fill_engine.v",
+    "rtl/slice/slice_first_one.v",
+    "rtl/slice/slice_miss_table.v",
+    "rtl/slice/slice_oldest.v",
+    "rtl/slice/slice_onehot_index.v",
+    "rtl/slice/slice_pair_tracker.v",
+    "rtl/slice/slice_tag_compare.v",
+    "rtl/slice/slice_tag_state.v",
+    "rtl/slice/sram_comp.v",
+    "rtl/slice/sram_header.v",
+    "rtl/slice/sram_pixel.v",
+    "rtl/slice/tlb_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bannerfish_tlb_tb",
+    "files": [
+      "rtl/lib/clock_gate.v",
+      "rtl/lib/reset_sync.v",
+      "rtl/lib/sync_2ff.v",
+      "rtl/top/bannerfish_tlb.v",
+      "rtl/top/tlb_crossbar.v",
+      "rtl/top/tlb_descriptor_table.v",
+      "rtl/top/tlb_join.v",
+      "rtl/top/tlb_port.v",
+      "rtl/top/tlb_response_buffer.v",
+      "rtl/top/tlb_walk_arbiter.v",
+      "rtl/top/tlb_walk_link.v",
+      "tb/bannerfish_tlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bannerfish_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tlb_slice/config.mk",
+    "sdc": [
+      "constraints/tlb_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

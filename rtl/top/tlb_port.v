@@ -1,0 +1,883 @@
+// ============================================================================
+// tlb_port.v : client port unit
+// ============================================================================
+
+module tlb_port #(
+    parameter [1:0] PORT = 2'd0
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    // client
+    input  wire         req_valid,
+    output reg          req_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0]  req_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire         rsp_valid,
+    input  wire         rsp_ready,
+    output wire [95:0]  rsp_data,
+
+    // common state
+    input  wire [1:0]   rotation,
+    input  wire         fill_stall,
+    input  wire         hold_clear_desc,
+    input  wire         hold_clear_inv,
+    input  wire [10:0]  top_status,
+    output wire         desc_write_accept,
+
+    // descriptor table
+    output wire [3:0]   desc_read_index,
+    input  wire         desc_valid,
+    input  wire [35:0]  desc_pixel_base,
+    input  wire [35:0]  desc_header_base,
+    input  wire [3:0]   desc_ratio,
+    input  wire [3:0]   desc_distance,
+    output wire         desc_write_valid,
+    output wire [3:0]   desc_write_index,
+    output wire [3:0]   desc_write_field,
+    output wire [47:0]  desc_write_value,
+
+    // demand candidate
+    output reg          dem_valid,
+    output reg  [8:0]   dem_need,
+    output reg  [7:0]   dem_pixel_mask,
+    output reg  [7:0]   dem_header_mask,
+    output reg  [7:0]   dem_home_mask,
+    output reg          dem_status,
+    output reg  [3:0]   dem_tag,
+    output reg  [3:0]   dem_sid,
+    output reg  [35:0]  dem_pixel_vpn,
+    output reg  [35:0]  dem_header_vpn,
+    output reg          dem_inv_all,
+    input  wire         dem_grant,
+
+    // lookahead candidate
+    output reg          la_valid,
+    output reg  [7:0]   la_pixel_mask,
+    output reg  [7:0]   la_header_mask,
+    output reg  [7:0]   la_home_mask,
+    output reg  [3:0]   la_sid,
+    output reg  [35:0]  la_pixel_vpn,
+    output reg  [35:0]  la_header_vpn,
+    input  wire         la_grant,
+
+    // slice results in cycle 4
+    input  wire [15:0]  rs_pixel_state,
+    input  wire [7:0]   rs_pixel_fault,
+    input  wire [223:0] rs_pixel_ppn,
+    input  wire [271:0] rs_comp,
+    input  wire [15:0]  rs_header_state,
+    input  wire [7:0]   rs_header_fault,
+    input  wire [223:0] rs_header_ppn,
+
+    // peer outcome for the home slice, demand and lookahead lanes
+    output wire [7:0]   dem_peer_home,
+    output wire [1:0]   dem_peer_state,
+    output wire         dem_peer_fault,
+    output wire [27:0]  dem_peer_ppn,
+    output wire [33:0]  dem_peer_comp,
+    output wire [7:0]   la_peer_home,
+    output wire [1:0]   la_peer_state,
+    output wire         la_peer_fault,
+    output wire [27:0]  la_peer_ppn,
+    output wire [33:0]  la_peer_comp,
+
+    // replays and completions
+    input  wire [15:0]  replay_set,
+    input  wire         cp_offer,
+    input  wire         cp_take,
+    input  wire [95:0]  cp_response,
+    output wire         cp_allow
+);
+
+    localparam [2:0] KIND_LOOKUP       = 3'd0;
+    localparam [2:0] KIND_FAULT        = 3'd1;
+    localparam [2:0] KIND_DESC         = 3'd2;
+    localparam [2:0] KIND_INV          = 3'd3;
+    localparam [2:0] KIND_STATUS_SLICE = 3'd4;
+    localparam [2:0] KIND_STATUS_TOP   = 3'd5;
+    localparam [2:0] KIND_STATUS_NONE  = 3'd6;
+
+    localparam [1:0] PEER_NONE   = 2'd0;
+    localparam [1:0] PEER_HEADER = 2'd1;
+    localparam [1:0] PEER_PIXEL  = 2'd2;
+
+    localparam [1:0] STATE_HIT          = 2'd0;
+    localparam [1:0] STATE_NOT_RECORDED = 2'd2;
+
+    genvar t;
+    integer s;
+
+    // ------------------------------------------------------------------------
+    // Declarations
+    // ------------------------------------------------------------------------
+
+    // hold registers
+    reg         pixel_tag_valid;
+    reg  [3:0]  pixel_tag_sid;
+    reg  [35:0] pixel_tag_page;
+    reg  [2:0]  pixel_gen;
+    reg  [7:0]  pixel_live;
+    reg  [7:0]  pixel_present;
+    wire [495:0] pixel_slots;
+    reg         header_tag_valid;
+    reg  [3:0]  header_tag_sid;
+    reg  [35:0] header_tag_page;
+    reg  [14:0] header_tag_mask;
+    reg  [2:0]  header_gen;
+    reg  [7:0]  header_live;
+    reg  [7:0]  header_present;
+    wire [223:0] header_slots;
+
+    // decode register
+    reg         d_valid;
+    reg  [1:0]  d_opcode;
+    reg  [3:0]  d_tag;
+    reg  [3:0]  d_select;
+    reg  [3:0]  d_field;
+    reg  [47:0] d_value;
+    reg         d_follow_pixel;
+    reg         d_follow_header;
+    reg         d_leader_pixel;
+    reg         d_leader_header;
+    reg  [2:0]  d_gen_pixel;
+    reg  [2:0]  d_gen_header;
+
+    // candidate register, beyond the crossbar outputs
+    reg  [2:0]  c_kind;
+    reg         c_needs;
+    reg  [7:0]  c_pixel_sel;
+    reg  [1:0]  c_peer;
+    reg         c_need_pixel;
+    reg         c_need_header;
+    reg         c_leader_pixel;
+    reg         c_leader_header;
+    reg  [2:0]  c_gen_pixel;
+    reg  [2:0]  c_gen_header;
+
+    // demand lane, cycles 3 and 4
+    reg         s3_valid;
+    reg  [2:0]  s3_kind;
+    reg  [3:0]  s3_tag;
+    reg  [7:0]  s3_pixel_sel;
+    reg  [7:0]  s3_header_sel;
+    reg  [7:0]  s3_home;
+    reg  [1:0]  s3_peer;
+    reg         s3_need_pixel;
+    reg         s3_need_header;
+    reg         s3_leader_pixel;
+    reg         s3_leader_header;
+    reg  [2:0]  s3_gen_pixel;
+    reg  [2:0]  s3_gen_header;
+    reg         s4_valid;
+    reg  [2:0]  s4_kind;
+    reg  [3:0]  s4_tag;
+    reg  [7:0]  s4_pixel_sel;
+    reg  [7:0]  s4_header_sel;
+    reg  [7:0]  s4_home;
+    reg  [1:0]  s4_peer;
+    reg         s4_need_pixel;
+    reg         s4_need_header;
+    reg         s4_leader_pixel;
+    reg         s4_leader_header;
+    reg  [2:0]  s4_gen_pixel;
+    reg  [2:0]  s4_gen_header;
+
+    // lookahead generator and lane
+    reg         la_a_valid;
+    reg  [3:0]  la_a_sid;
+    reg  [35:0] la_a_page;
+    reg  [3:0]  la_a_ratio;
+    reg  [35:0] la_a_pixel_base;
+    reg  [35:0] la_a_header_base;
+    reg  [1:0]  la_peer;
+    reg         la_follow_pixel;
+    reg         la_follow_header;
+    reg  [2:0]  la_gen_pixel;
+    reg  [2:0]  la_gen_header;
+    reg         l3_valid;
+    reg  [7:0]  l3_header_sel;
+    reg  [7:0]  l3_home;
+    reg  [1:0]  l3_peer;
+    reg  [2:0]  l3_gen_pixel;
+    reg  [2:0]  l3_gen_header;
+    reg         l4_valid;
+    reg  [7:0]  l4_header_sel;
+    reg  [7:0]  l4_home;
+    reg  [1:0]  l4_peer;
+    reg  [2:0]  l4_gen_pixel;
+    reg  [2:0]  l4_gen_header;
+
+    // replays and response places
+    reg  [15:0] replay_pending;
+    reg  [3:0]  busy;
+    reg  [1:0]  release_count;
+    wire [639:0] replay_words;
+
+    // ------------------------------------------------------------------------
+    // Request and hold-tag compare (cycle 0)
+    // ------------------------------------------------------------------------
+
+    wire        accept = req_valid & req_ready;
+    wire [1:0]  req_opcode = req_data[63:62];
+    wire [3:0]  req_tag = req_data[59:56];
+    wire [3:0]  req_select = req_data[55:52];
+    wire [35:0] req_page = req_data[47:12];
+    wire        req_lookup = (req_opcode == 2'd0);
+    wire        hold_clear = hold_clear_desc | hold_clear_inv;
+
+    assign desc_write_accept = accept & (req_opcode == 2'd1);
+
+    wire [14:0] header_low_diff = (req_page[14:0] ^ header_tag_page[14:0]) & header_tag_mask;
+    wire pixel_match = pixel_tag_valid & (req_select == pixel_tag_sid) & (req_page == pixel_tag_page);
+    wire header_match = header_tag_valid & (req_select == header_tag_sid) & (req_page[35:15] == header_tag_page[35:15]) & ~(|header_low_diff);
+
+    // A lookup accepted while the tags clear neither follows nor becomes a
+    // leader, so it is looked up in full with the descriptor value of its
+    // own cycle.
+    wire hold_usable = req_lookup & ~hold_clear;
+    wire new_follow_pixel = hold_usable & pixel_match;
+    wire new_follow_header = hold_usable & header_match;
+    wire new_leader_pixel = hold_usable & ~pixel_match;
+    wire new_leader_header = hold_usable & ~header_match;
+
+    reg new_needs;
+
+    always @* begin
+        case (req_opcode)
+            2'd0:    new_needs = ~(new_follow_pixel & new_follow_header);
+            2'd1:    new_needs = 1'b0;
+            2'd2:    new_needs = 1'b1;
+            default: new_needs = ~req_select[3];
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Decode (cycle 1)
+    // ------------------------------------------------------------------------
+
+    wire [35:0] d_page = d_value[47:12];
+    wire [35:0] decode_pixel_vpn = desc_pixel_base + d_page;
+    wire [35:0] decode_header_vpn = desc_header_base + (d_page >> desc_ratio);
+    wire [2:0]  decode_pixel_slice = decode_pixel_vpn[2:0] ^ decode_pixel_vpn[5:3];
+    wire [2:0]  decode_header_slice = decode_header_vpn[2:0] ^ decode_header_vpn[5:3];
+    wire [7:0]  decode_pixel_onehot = 8'd1 << decode_pixel_slice;
+    wire [7:0]  decode_header_onehot = 8'd1 << decode_header_slice;
+    wire [7:0]  decode_status_onehot = 8'd1 << d_select[2:0];
+    wire        d_lookup = (d_opcode == 2'd0);
+    wire        d_translate = d_lookup & desc_valid;
+    wire        decode_need_pixel = d_translate & ~d_follow_pixel;
+    wire        decode_need_header = d_translate & ~d_follow_header;
+    wire        decode_status_slice = (d_opcode == 2'd3) & ~d_select[3];
+    wire [7:0]  decode_pixel_mask = decode_need_pixel ? decode_pixel_onehot : 8'd0;
+    wire [7:0]  decode_header_mask = decode_need_header ? decode_header_onehot : 8'd0;
+    wire [7:0]  decode_status_mask = decode_status_slice ? decode_status_onehot : 8'd0;
+    wire        decode_inv = (d_opcode == 2'd2);
+    wire [8:0]  decode_need = {decode_inv, decode_pixel_mask | decode_header_mask | decode_status_mask};
+    wire        d_needs = decode_need_pixel | decode_need_header | decode_status_slice | decode_inv;
+
+    reg [2:0] decode_kind;
+    reg [1:0] decode_peer;
+
+    always @* begin
+        case (d_opcode)
+            2'd0:    decode_kind = desc_valid ? KIND_LOOKUP : KIND_FAULT;
+            2'd1:    decode_kind = KIND_DESC;
+            2'd2:    decode_kind = KIND_INV;
+            default: decode_kind = d_select[3] ? ((d_select == 4'd8) ? KIND_STATUS_TOP : KIND_STATUS_NONE) : KIND_STATUS_SLICE;
+        endcase
+    end
+
+    always @* begin
+        if (decode_need_pixel & decode_need_header & (decode_pixel_slice == decode_header_slice)) begin
+            decode_peer = PEER_NONE;
+        end else if (decode_need_pixel) begin
+            decode_peer = PEER_HEADER;
+        end else begin
+            decode_peer = PEER_PIXEL;
+        end
+    end
+
+    assign desc_read_index = d_select;
+
+    // the decode register never stalls for a descriptor write, so it is
+    // written exactly once
+    assign desc_write_valid = d_valid & (d_opcode == 2'd1);
+    assign desc_write_index = d_select;
+    assign desc_write_field = d_field;
+    assign desc_write_value = d_value;
+
+    // ------------------------------------------------------------------------
+    // Pipeline movement
+    // ------------------------------------------------------------------------
+
+    wire        c_leave = dem_valid & dem_grant;
+    wire        c_free = ~dem_valid | c_leave;
+    wire        d_move = d_valid & c_free;
+    wire        d_free = ~d_valid | d_move;
+    wire        replay_waiting = |replay_pending;
+    // Replays also wait out a fill stall, because a replay that finds the
+    // miss table full takes the slot that the stalled fill needs.
+    wire        replay_in = ~req_ready & ~fill_stall & replay_waiting & d_free & (busy <= 4'd7);
+
+    reg  [15:0] replay_pick;
+    reg  [3:0]  replay_tag;
+    reg         replay_found;
+
+    always @* begin
+        replay_pick = 16'd0;
+        replay_tag = 4'd0;
+        replay_found = 1'b0;
+        for (s = 0; s < 16; s = s + 1) begin
+            if (replay_pending[s] & ~replay_found) begin
+                replay_pick[s] = 1'b1;
+                replay_tag = s[3:0];
+                replay_found = 1'b1;
+            end
+        end
+    end
+
+    wire [39:0] replay_word = replay_words[40*replay_tag +: 40];
+
+    // decode register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            d_valid <= 1'b0;
+        end else begin
+            d_valid <= accept | replay_in | (d_valid & ~d_move);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            d_opcode <= req_opcode;
+            d_tag <= req_tag;
+            d_select <= req_select;
+            d_field <= req_data[51:48];
+            d_value <= req_data[47:0];
+            d_follow_pixel <= new_follow_pixel;
+            d_follow_header <= new_follow_header;
+            d_leader_pixel <= new_leader_pixel;
+            d_leader_header <= new_leader_header;
+            d_gen_pixel <= new_follow_pixel ? pixel_gen : pixel_gen + 3'd1;
+            d_gen_header <= new_follow_header ? header_gen : header_gen + 3'd1;
+        end else if (replay_in) begin
+            d_opcode <= 2'd0;
+            d_tag <= replay_tag;
+            d_select <= replay_word[39:36];
+            d_field <= 4'd0;
+            d_value <= {replay_word[35:0], 12'd0};
+            d_follow_pixel <= 1'b0;
+            d_follow_header <= 1'b0;
+            d_leader_pixel <= 1'b0;
+            d_leader_header <= 1'b0;
+        end
+    end
+
+    // candidate register (cycle 2)
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dem_valid <= 1'b0;
+        end else if (d_move) begin
+            dem_valid <= 1'b1;
+        end else if (c_leave) begin
+            dem_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (d_move) begin
+            dem_need <= decode_need;
+            dem_pixel_mask <= decode_pixel_mask;
+            dem_header_mask <= decode_header_mask;
+            dem_home_mask <= decode_need_pixel ? decode_pixel_onehot : decode_header_mask;
+            dem_status <= decode_status_slice;
+            dem_tag <= d_tag;
+            dem_sid <= d_select;
+            dem_pixel_vpn <= decode_pixel_vpn;
+            dem_header_vpn <= decode_header_vpn;
+            dem_inv_all <= ~d_field[0];
+            c_kind <= decode_kind;
+            c_needs <= d_needs;
+            c_pixel_sel <= decode_pixel_mask | decode_status_mask;
+            c_peer <= decode_peer;
+            c_need_pixel <= decode_need_pixel;
+            c_need_header <= decode_need_header;
+            c_leader_pixel <= d_leader_pixel;
+            c_leader_header <= d_leader_header;
+            c_gen_pixel <= d_gen_pixel;
+            c_gen_header <= d_gen_header;
+        end
+    end
+
+    // cycles 3 and 4
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+        end else begin
+            s3_valid <= c_leave;
+            s4_valid <= s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_kind <= c_kind;
+        s3_tag <= dem_tag;
+        s3_pixel_sel <= c_pixel_sel;
+        s3_header_sel <= dem_header_mask;
+        s3_home <= (c_kind == KIND_LOOKUP) ? dem_home_mask : 8'd0;
+        s3_peer <= c_peer;
+        s3_need_pixel <= c_need_pixel;
+        s3_need_header <= c_need_header;
+        s3_leader_pixel <= c_leader_pixel;
+        s3_leader_header <= c_leader_header;
+        s3_gen_pixel <= c_gen_pixel;
+        s3_gen_header <= c_gen_header;
+        s4_kind <= s3_kind;
+        s4_tag <= s3_tag;
+        s4_pixel_sel <= s3_pixel_sel;
+        s4_header_sel <= s3_header_sel;
+        s4_home <= s3_home;
+        s4_peer <= s3_peer;
+        s4_need_pixel <= s3_need_pixel;
+        s4_need_header <= s3_need_header;
+        s4_leader_pixel <= s3_leader_pixel;
+        s4_leader_header <= s3_leader_header;
+        s4_gen_pixel <= s3_gen_pixel;
+        s4_gen_header <= s3_gen_header;
+    end
+
+    // ------------------------------------------------------------------------
+    // Join (cycle 4)
+    // ------------------------------------------------------------------------
+
+    reg [1:0]  sp_state;
+    reg        sp_fault;
+    reg [27:0] sp_ppn;
+    reg [33:0] sp_comp;
+    reg [1:0]  sh_state;
+    reg        sh_fault;
+    reg [27:0] sh_ppn;
+    reg [1:0]  lh_state;
+    reg        lh_fault;
+    reg [27:0] lh_ppn;
+
+    always @* begin
+        sp_state = 2'd0;
+        sp_fault = 1'b0;
+        sp_ppn = 28'd0;
+        sp_comp = 34'd0;
+        sh_state = 2'd0;
+        sh_fault = 1'b0;
+        sh_ppn = 28'd0;
+        lh_state = 2'd0;
+        lh_fault = 1'b0;
+        lh_ppn = 28'd0;
+        for (s = 0; s < 8; s = s + 1) begin
+            sp_state = sp_state | ({2{s4_pixel_sel[s]}} & rs_pixel_state[2*s +: 2]);
+            sp_fault = sp_fault | (s4_pixel_sel[s] & rs_pixel_fault[s]);
+            sp_ppn = sp_ppn | ({28{s4_pixel_sel[s]}} & rs_pixel_ppn[28*s +: 28]);
+            sp_comp = sp_comp | ({34{s4_pixel_sel[s]}} & rs_comp[34*s +: 34]);
+            sh_state = sh_state | ({2{s4_header_sel[s]}} & rs_header_state[2*s +: 2]);
+            sh_fault = sh_fault | (s4_header_sel[s] & rs_header_fault[s]);
+            sh_ppn = sh_ppn | ({28{s4_header_sel[s]}} & rs_header_ppn[28*s +: 28]);
+            lh_state = lh_state | ({2{l4_header_sel[s]}} & rs_header_state[2*s +: 2]);
+            lh_fault = lh_fault | (l4_header_sel[s] & rs_header_fault[s]);
+            lh_ppn = lh_ppn | ({28{l4_header_sel[s]}} & rs_header_ppn[28*s +: 28]);
+        end
+    end
+
+    // demand halves, hold data of the follower's own generation
+    wire        pixel_hold_ok = pixel_present[s4_gen_pixel];
+    wire        header_hold_ok = header_present[s4_gen_header];
+    wire [61:0] pixel_hold_word = pixel_slots[62*s4_gen_pixel +: 62];
+    wire [27:0] pixel_hold_ppn = pixel_hold_word[61:34];
+    wire [33:0] pixel_hold_comp = pixel_hold_word[33:0];
+    wire [27:0] header_hold_ppn = header_slots[28*s4_gen_header +: 28];
+    wire [1:0] pixel_hold_state = pixel_hold_ok ? STATE_HIT : STATE_NOT_RECORDED;
+    wire [1:0] header_hold_state = header_hold_ok ? STATE_HIT : STATE_NOT_RECORDED;
+
+    wire [1:0]  pixel_state = s4_need_pixel ? sp_state : pixel_hold_state;
+    wire        pixel_fault = s4_need_pixel & sp_fault;
+    wire [27:0] pixel_ppn = s4_need_pixel ? sp_ppn : pixel_hold_ppn;
+    wire [33:0] pixel_comp = s4_need_pixel ? sp_comp : pixel_hold_comp;
+    wire [1:0]  header_state = s4_need_header ? sh_state : header_hold_state;
+    wire        header_fault = s4_need_header & sh_fault;
+    wire [27:0] header_ppn = s4_need_header ? sh_ppn : header_hold_ppn;
+    wire        full_hit = (pixel_state == STATE_HIT) & (header_state == STATE_HIT);
+
+    wire        join_lookup = s4_valid & (s4_kind == KIND_LOOKUP);
+    wire        join_miss = join_lookup & ~full_hit;
+    wire        join_valid = s4_valid & ((s4_kind != KIND_LOOKUP) | full_hit);
+
+    reg [95:0] join_response;
+
+    always @* begin
+        case (s4_kind)
+            KIND_LOOKUP:       join_response = {s4_tag, pixel_fault, header_fault, pixel_fault ? 28'd0 : pixel_ppn, header_fault ? 28'd0 : header_ppn, pixel_fault ? 34'd0 : pixel_comp};
+            KIND_FAULT:        join_response = {s4_tag, 2'b11, 90'd0};
+            KIND_STATUS_SLICE: join_response = {s4_tag, 64'd0, sp_ppn};
+            KIND_STATUS_TOP:   join_response = {s4_tag, 81'd0, top_status};
+            default:           join_response = {s4_tag, 92'd0};
+        endcase
+    end
+
+    // a pair that used no slice and lost its hold data is replayed here
+    wire [15:0] top_replay = (join_miss & ~s4_need_pixel & ~s4_need_header) ? (16'd1 << s4_tag) : 16'd0;
+
+    // peer outcome, demand lane
+    assign dem_peer_home = join_lookup ? s4_home : 8'd0;
+    assign dem_peer_state = (s4_peer == PEER_HEADER) ? header_state : ((s4_peer == PEER_PIXEL) ? pixel_state : STATE_HIT);
+    assign dem_peer_fault = (s4_peer == PEER_HEADER) & header_fault;
+    assign dem_peer_ppn = (s4_peer == PEER_HEADER) ? header_ppn : ((s4_peer == PEER_PIXEL) ? pixel_ppn : 28'd0);
+    assign dem_peer_comp = (s4_peer == PEER_PIXEL) ? pixel_comp : 34'd0;
+
+    // peer outcome, lookahead lane
+    wire        la_pixel_hold_ok = pixel_present[l4_gen_pixel];
+    wire        la_header_hold_ok = header_present[l4_gen_header];
+    wire [61:0] la_pixel_hold_word = pixel_slots[62*l4_gen_pixel +: 62];
+    wire [27:0] la_header_hold_ppn = header_slots[28*l4_gen_header +: 28];
+
+    assign la_peer_home = l4_valid ? l4_home : 8'd0;
+    assign la_peer_state = (l4_peer == PEER_HEADER) ? ((|l4_header_sel) ? lh_state : (la_header_hold_ok ? STATE_HIT : STATE_NOT_RECORDED)) : ((l4_peer == PEER_PIXEL) ? (la_pixel_hold_ok ? STATE_HIT : STATE_NOT_RECORDED) : STATE_HIT);
+    assign la_peer_fault = (l4_peer == PEER_HEADER) & (|l4_header_sel) & lh_fault;
+    assign la_peer_ppn = (l4_peer == PEER_HEADER) ? ((|l4_header_sel) ? lh_ppn : la_header_hold_ppn) : ((l4_peer == PEER_PIXEL) ? la_pixel_hold_word[61:34] : 28'd0);
+    assign la_peer_comp = (l4_peer == PEER_PIXEL) ? la_pixel_hold_word[33:0] : 34'd0;
+
+    // leader results
+    wire pixel_leader = s4_valid & s4_leader_pixel;
+    wire header_leader = s4_valid & s4_leader_header;
+    wire pixel_load = pixel_leader & join_lookup & pixel_live[s4_gen_pixel] & (sp_state == STATE_HIT) & ~sp_fault;
+    wire header_load = header_leader & join_lookup & header_live[s4_gen_header] & (sh_state == STATE_HIT) & ~sh_fault;
+    wire pixel_drop = pixel_leader & ~pixel_load & (pixel_gen == s4_gen_pixel);
+    wire header_drop = header_leader & ~header_load & (header_gen == s4_gen_header);
+
+    // ------------------------------------------------------------------------
+    // Hold registers
+    // ------------------------------------------------------------------------
+
+    wire header_mask_load = d_valid & d_leader_header & (d_gen_header == header_gen);
+    reg [14:0] ratio_mask;
+
+    always @* begin
+        for (s = 0; s < 15; s = s + 1) begin
+            ratio_mask[s] = (s >= desc_ratio);
+        end
+    end
+
+    // Each generation keeps its own data, so that followers still in flight
+    // when the next leader is accepted are not replayed. A generation is
+    // reused only after eight advances, which takes longer than any pair
+    // needs from acceptance to its join.
+    wire [2:0] pixel_gen_next = pixel_gen + 3'd1;
+    wire [2:0] header_gen_next = header_gen + 3'd1;
+    wire [7:0] pixel_new_slot = 8'd1 << pixel_gen_next;
+    wire [7:0] header_new_slot = 8'd1 << header_gen_next;
+    wire [7:0] pixel_load_slot = pixel_load ? (8'd1 << s4_gen_pixel) : 8'd0;
+    wire [7:0] header_load_slot = header_load ? (8'd1 << s4_gen_header) : 8'd0;
+    wire pixel_leader_now = accept & new_leader_pixel;
+    wire header_leader_now = accept & new_leader_header;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pixel_tag_valid <= 1'b0;
+            pixel_gen <= 3'd0;
+            pixel_live <= 8'd0;
+            pixel_present <= 8'd0;
+        end else if (hold_clear) begin
+            pixel_tag_valid <= 1'b0;
+            pixel_gen <= pixel_gen_next;
+            pixel_live <= 8'd0;
+            pixel_present <= 8'd0;
+        end else begin
+            if (pixel_leader_now) begin
+                pixel_tag_valid <= 1'b1;
+                pixel_gen <= pixel_gen_next;
+            end else if (pixel_drop) begin
+                pixel_tag_valid <= 1'b0;
+            end
+            pixel_live <= pixel_live | (pixel_leader_now ? pixel_new_slot : 8'd0);
+            pixel_present <= (pixel_present & ~(pixel_leader_now ? pixel_new_slot : 8'd0)) | pixel_load_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pixel_leader_now) begin
+            pixel_tag_sid <= req_select;
+            pixel_tag_page <= req_page;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            header_tag_valid <= 1'b0;
+            header_gen <= 3'd0;
+            header_live <= 8'd0;
+            header_present <= 8'd0;
+        end else if (hold_clear) begin
+            header_tag_valid <= 1'b0;
+            header_gen <= header_gen_next;
+            header_live <= 8'd0;
+            header_present <= 8'd0;
+        end else begin
+            if (header_leader_now) begin
+                header_tag_valid <= 1'b1;
+                header_gen <= header_gen_next;
+            end else if (header_drop) begin
+                header_tag_valid <= 1'b0;
+            end
+            header_live <= header_live | (header_leader_now ? header_new_slot : 8'd0);
+            header_present <= (header_present & ~(header_leader_now ? header_new_slot : 8'd0)) | header_load_slot;
+        end
+    end
+
+    // hold data by generation
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : g_hold_slot
+            wire       pixel_slot_clk;
+            wire       header_slot_clk;
+            reg [61:0] pixel_word;
+            reg [27:0] header_word;
+
+            clock_gate u_pixel_gate (
+                .clk         (clk),
+                .enable      (pixel_load_slot[t]),
+                .test_enable (test_mode),
+                .gated_clk   (pixel_slot_clk)
+            );
+
+            clock_gate u_header_gate (
+                .clk         (clk),
+                .enable      (header_load_slot[t]),
+                .test_enable (test_mode),
+                .gated_clk   (header_slot_clk)
+            );
+
+            always @(posedge pixel_slot_clk) begin
+                pixel_word <= {sp_ppn, sp_comp};
+            end
+
+            always @(posedge header_slot_clk) begin
+                header_word <= sh_ppn;
+            end
+
+            assign pixel_slots[62*t +: 62] = pixel_word;
+            assign header_slots[28*t +: 28] = header_word;
+        end
+    endgenerate
+
+    // Until the leader's decode reads the ratio, followers compare the whole
+    // page, which can only miss a match.
+    always @(posedge clk) begin
+        if (header_leader_now) begin
+            header_tag_sid <= req_select;
+            header_tag_page <= req_page;
+            header_tag_mask <= 15'h7fff;
+        end else if (header_mask_load & ~hold_clear) begin
+            header_tag_mask <= ratio_mask;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lookahead generator
+    // ------------------------------------------------------------------------
+
+    wire la_start = d_valid & d_translate & d_leader_pixel & (desc_distance != 4'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            la_a_valid <= 1'b0;
+        end else begin
+            la_a_valid <= la_start;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (la_start) begin
+            la_a_sid <= d_select;
+            la_a_page <= d_page + {32'd0, desc_distance};
+            la_a_ratio <= desc_ratio;
+            la_a_pixel_base <= desc_pixel_base;
+            la_a_header_base <= desc_header_base;
+        end
+    end
+
+    wire [35:0] la_b_pixel_vpn = la_a_pixel_base + la_a_page;
+    wire [35:0] la_b_header_vpn = la_a_header_base + (la_a_page >> la_a_ratio);
+    wire [2:0]  la_b_pixel_slice = la_b_pixel_vpn[2:0] ^ la_b_pixel_vpn[5:3];
+    wire [2:0]  la_b_header_slice = la_b_header_vpn[2:0] ^ la_b_header_vpn[5:3];
+    wire [7:0]  la_b_pixel_onehot = 8'd1 << la_b_pixel_slice;
+    wire [7:0]  la_b_header_onehot = 8'd1 << la_b_header_slice;
+    wire [14:0] la_b_low_diff = (la_a_page[14:0] ^ header_tag_page[14:0]) & header_tag_mask;
+    wire la_b_follow_pixel = pixel_tag_valid & (la_a_sid == pixel_tag_sid) & (la_a_page == pixel_tag_page);
+    wire la_b_follow_header = header_tag_valid & (la_a_sid == header_tag_sid) & (la_a_page[35:15] == header_tag_page[35:15]) & ~(|la_b_low_diff);
+    wire la_load = la_a_valid & ~(la_b_follow_pixel & la_b_follow_header);
+    wire la_stale = (la_follow_pixel & (la_gen_pixel != pixel_gen)) | (la_follow_header & (la_gen_header != header_gen));
+
+    reg [1:0] la_b_peer;
+
+    always @* begin
+        if (~la_b_follow_pixel & ~la_b_follow_header & (la_b_pixel_slice == la_b_header_slice)) begin
+            la_b_peer = PEER_NONE;
+        end else if (~la_b_follow_pixel) begin
+            la_b_peer = PEER_HEADER;
+        end else begin
+            la_b_peer = PEER_PIXEL;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            la_valid <= 1'b0;
+        end else if (la_load) begin
+            la_valid <= 1'b1;
+        end else if (la_grant | la_stale) begin
+            la_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (la_load) begin
+            la_pixel_mask <= la_b_follow_pixel ? 8'd0 : la_b_pixel_onehot;
+            la_header_mask <= la_b_follow_header ? 8'd0 : la_b_header_onehot;
+            la_home_mask <= la_b_follow_pixel ? la_b_header_onehot : la_b_pixel_onehot;
+            la_sid <= la_a_sid;
+            la_pixel_vpn <= la_b_pixel_vpn;
+            la_header_vpn <= la_b_header_vpn;
+            la_peer <= la_b_peer;
+            la_follow_pixel <= la_b_follow_pixel;
+            la_follow_header <= la_b_follow_header;
+            la_gen_pixel <= pixel_gen;
+            la_gen_header <= header_gen;
+        end
+    end
+
+    // lookahead lane, cycles 3 and 4
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            l3_valid <= 1'b0;
+            l4_valid <= 1'b0;
+        end else begin
+            l3_valid <= la_valid & la_grant;
+            l4_valid <= l3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        l3_header_sel <= la_header_mask;
+        l3_home <= la_home_mask;
+        l3_peer <= la_peer;
+        l3_gen_pixel <= la_gen_pixel;
+        l3_gen_header <= la_gen_header;
+        l4_header_sel <= l3_header_sel;
+        l4_home <= l3_home;
+        l4_peer <= l3_peer;
+        l4_gen_pixel <= l3_gen_pixel;
+        l4_gen_header <= l3_gen_header;
+    end
+
+    // ------------------------------------------------------------------------
+    // Replay table
+    // ------------------------------------------------------------------------
+
+    wire replay_write = accept & req_lookup;
+
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : g_replay
+            wire       entry_clk;
+            reg [39:0] word;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (replay_write & (req_tag == t)),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= {req_select, req_page};
+            end
+
+            assign replay_words[40*t +: 40] = word;
+        end
+    endgenerate
+
+    wire [15:0] replay_next = (replay_pending & ~(replay_in ? replay_pick : 16'd0)) | replay_set | top_replay;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            replay_pending <= 16'd0;
+        end else begin
+            replay_pending <= replay_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Response places and request ready
+    // ------------------------------------------------------------------------
+
+    wire out_load;
+
+    // Releases are counted a cycle late, which keeps the late join result
+    // off the ready path and only ever undercounts free places.
+    wire [3:0] busy_base = busy - {2'd0, release_count} + {3'd0, replay_in} + {3'd0, cp_take};
+    wire [3:0] busy_next = busy_base + {3'd0, accept};
+
+    assign cp_allow = (busy + {3'd0, req_ready | replay_waiting}) <= 4'd7;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 4'd0;
+            release_count <= 2'd0;
+        end else begin
+            busy <= busy_next;
+            release_count <= {1'b0, join_miss} + {1'b0, out_load};
+        end
+    end
+
+    // wait rule on the pairs that the candidate and decode registers hold next
+    wire [1:0] rotation_next = rotation + 2'd1;
+    wire [1:0] rotation_after = rotation + 2'd2;
+    wire top_next = (rotation_next == PORT);
+    wire top_after = (rotation_after == PORT);
+    wire cn_needs = d_move ? d_needs : (dem_valid & ~c_leave & c_needs);
+    wire dn_valid = accept | replay_in | (d_valid & ~d_move);
+    wire dn_needs = accept ? new_needs : (replay_in | (d_valid & ~d_move & d_needs));
+    wire wait_ok = dn_valid ? ((~cn_needs | top_next) & (~dn_needs | top_after)) : (~cn_needs | top_next | top_after);
+    wire place_ok = accept ? (busy_base <= 4'd6) : (busy_base <= 4'd7);
+
+    // Each completion offered costs one request cycle, which leaves the
+    // output one cycle without a pipeline response for it.
+    wire completion_waiting = cp_offer;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            req_ready <= 1'b0;
+        end else begin
+            req_ready <= ~fill_stall & (replay_next == 16'd0) & ~completion_waiting & place_ok & wait_ok;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Response buffer
+    // ------------------------------------------------------------------------
+
+    tlb_response_buffer u_response (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_mode       (test_mode),
+        .join_present    (s4_valid),
+        .join_valid      (join_valid),
+        .join_response   (join_response),
+        .cp_take         (cp_take),
+        .cp_response     (cp_response),
+        .rsp_valid       (rsp_valid),
+        .rsp_ready       (rsp_ready),
+        .rsp_data        (rsp_data),
+        .out_load        (out_load)
+    );
+
+endmodule
