@@ -115,16 +115,16 @@ The tags are compared in the accepting cycle, so that the acceptance rule of
 section 2.5 knows which pairs need a slot. A new demand pair whose half does
 not match becomes that half's leader. The tag is set to the leader's page at
 acceptance, the generation advances, and the data of the new generation is
-marked absent. The data of the previous generation is kept, because
-followers of the previous page are still in flight when the next page's
-leader is accepted. The leader's own lookup result loads the data in its
+marked absent. The data of the last eight generations is kept, one slot for
+each value of the generation, because followers of earlier pages are still in
+flight when the next page's leader is accepted. A port has at most eight
+pairs in flight, so a slot is never reused while a follower of it waits. The leader's own lookup result loads the data in its
 join cycle, provided that the result is a fresh hit without a fault and the
 generation still matches. If it is not, the data stays absent, and the tag is
 cleared if the generation still matches.
 
 A pair that matched the tag (a follower) carries the generation that it
-matched, and takes the data of that generation, current or previous, in its
-own join cycle. The join cycle comes after its leader's because pairs leave a
+matched, and takes the data of that generation in its own join cycle. The join cycle comes after its leader's because pairs leave a
 port's candidate register in order. If the data of its generation is absent
 there, a demand follower is replayed (section 2.6) and a lookahead follower
 dropped.
@@ -137,7 +137,8 @@ An invalidation, and any descriptor write, clears both tags and the data of
 both generations in every port and advances the generations. The descriptor
 write does so at the end of its accepting cycle. In a cycle in which an
 invalidation or descriptor write clears a hold register, the clear wins over
-a data load and over a tag set at acceptance.
+a data load and over a tag set at acceptance, and a lookup accepted in that
+cycle neither follows nor leads but looks up both halves.
 
 2.4 Request crossbar
 --------------------
@@ -164,7 +165,9 @@ term is computed from the state at the end of cycle c-1, so
 ``clientP_req_ready`` comes from a register.
 
 * The core domain is out of reset and no slice reports a fill stall.
-* No replay and no completion of the port is waiting.
+* No replay of the port is waiting, and no completion is offered to the port
+  in cycle c-1. A waiting completion so costs one request cycle for each
+  completion.
 * A response place is free for every pair in flight and for the new one. A
   pair holds its place from acceptance to its join cycle, where a paired miss
   gives it back. A completion takes a free place when the join accepts it.
@@ -191,9 +194,10 @@ a pair-tracking entry, allocates one, returns the pair for replay, or drops
 it (section 3.6).
 
 A replayed pair is re-entered into its port's decode register from the
-port's replay table, which holds the descriptor and offset of each
-outstanding demand tag. Replays take the decode register ahead of new
-requests.
+port's replay table, which holds the descriptor and offset bits 47:12 of
+each outstanding demand tag. Replays take the decode register ahead of new
+requests, but wait while a slice reports a fill stall, so that the stall can
+clear.
 
 A pair-tracking entry with both halves sends one completion a cycle, one for
 each tag in its mask, through the join. The response buffer has a second
@@ -456,7 +460,8 @@ fill_stall           out  a fill has waited FILL_AGE_LIMIT cycles
 Each slice offers at most one walk. The arbiter grants one walk a cycle,
 demand before lookahead, rotating over the slices within each class. A demand
 walk needs a credit above zero and a lookahead walk a credit count above
-LOOKAHEAD_RESERVE. No walk is granted while the link is down.
+LOOKAHEAD_RESERVE. No walk is granted while the link is down or the request
+FIFO is full, since the core side can grant faster than the walk side sends.
 
 The walk port has no fill ready, so no fill may ever wait for a slice. Each
 walk's destination is its own miss-table entry, which exists from the miss

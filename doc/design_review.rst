@@ -1,0 +1,110 @@
+.. ============================================================================
+.. design_review.rst : review findings and their coverage
+.. ============================================================================
+
+================================
+Bannerfish-TLB design review
+================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it, and the specification was reviewed again by a
+second reading of the plan and by the protocol models. The findings that held
+are listed in the following tables with the fix taken and the test or run
+that covers each one. Bench runs are named by their plusargs, and every run
+is at the design's setting of PAIR_ENTRIES = 8.
+
+1.1 First review
+----------------
+
+The findings of the first review are given in the following table.
+
+====  ==============================  ========  ================================  ===================================
+Id    Failing case                    Severity  Fix                               Covered by
+====  ==============================  ========  ================================  ===================================
+R1    Two ports on one slice made a   high      Five-cycle hit pipeline; the top  ``+test=one_slice``; the workload's
+      hit wait 3 cycles, and a pixel            priority port is never refused;   ``hit_pair_latency_max``
+      fill 2 more, for 9 to 12                  the wait rule of specification
+      cycles                                    2.5 bounds every accepted pair
+R2    A client not ready for 20       high      Eight response places a port,     ``+test=backpressure``
+      cycles with 5 hits in flight              reserved at acceptance
+      lost responses or stalled
+      every slice
+R3    16 lookups to one missed page   high      Tag-mask merge, replay of demand  ``+test=slow_walks``; the
+      filled one slice's tracker                misses without an entry, drop of  pair_protocol model
+      and stopped every port                    lookahead, lookahead cap of half
+R4    The B0 credit reservation had   high      Class bit on walks and miss       the B0 walk-credit ECO run and its
+      no demand or lookahead signal             entries from A0; separate         equivalence proof (not built yet)
+                                                LOOKAHEAD_RESERVE term
+R5    A walk dropped by a walk reset  high      Sent walks return to waiting and  ``+test=walk_reset``; the
+      hung the stale owner entry                are sent again after link-up      pair_protocol model
+R6    A one-sided reset cleared a     medium    Both sides held by the other's    ``+test=reset_sweep``
+      Gray pointer while the other              synchronised reset before the
+      side sampled it                           pointers clear; minimum lengths
+R7    The throughput estimate left    high      Fills and lookahead take only     ``make -C model estimate``
+      out fills and lookahead                   free slots; the cycle model       (mean 3.999, worst 3.951); the
+                                                counts them over 200 placements   workload run
+R8    Slice area was underestimated   medium    Outlines derived from the first   the first synthesis and placement
+                                                synthesis                         records; the floorplan check in CI
+R9    Slice and SRAM pins faced away  medium    Slices placed R0, MX, MY or R180  the floorplan check; the placed
+      from the hub                              toward the hub; SRAMs at R0 or    timing record
+                                                MY with pins toward the logic
+====  ==============================  ========  ================================  ===================================
+
+1.2 Second review
+-----------------
+
+The cases of the second reading of the plan are given in the following table.
+
+====  ==============================  ========  ================================  ===================================
+Id    Failing case                    Severity  Fix                               Covered by
+====  ==============================  ========  ================================  ===================================
+S1    A port's second and third       high      Pixel and header hold registers,  ``+test=one_slice``; the workload's
+      waiting pairs missed the                  so pairs of one page need no      ``hit_pair_latency_max``
+      8-cycle bound, since only the             slot; the wait rule admits a
+      first was granted in time                 pair only when the pair ahead is
+                                                sure to be granted in time
+S2    A header translation read       high      Generations in the hold           ``+test=invalidate``; the
+      before an invalidation loaded             registers; lookups and entries    slice_pipeline model, which holds
+      a hold register after it                  that predate an invalidation are  the hold registers
+                                                stale and never load one
+S3    Continuous hits on one slice    high      Fills wait in their miss-table    ``+test=fill_stall``
+      left no slot for a fill, and              entry and hit from there; after
+      the single fill bus stalled               32 cycles the slice raises fill
+                                                stall, and ports stop accepting
+                                                until the fill is written
+S4    A header miss with the miss     high      The outcome "not recorded": the   ``+test=slow_walks``
+      table full started no walk,               demand pair is replayed, the
+      and its pair waited forever               lookahead pair dropped
+S5    Fills had no back-pressure and  high      Fills never wait: each walk's     ``+test=fast_walks``
+      the credits were not defined              fill goes to its own miss-table
+      to cover them                             entry and the FIFO drains at the
+                                                core clock; the MMU returns a
+                                                credit when it takes a request
+====  ==============================  ========  ================================  ===================================
+
+1.3 Protocol models
+-------------------
+
+The cases found by the Murphi models are given in the following table.
+
+====  ==============================  ========  ================================  ===================================
+Id    Failing case                    Severity  Fix                               Covered by
+====  ==============================  ========  ================================  ===================================
+M1    A stale walk's fill on the bus  high      The bus hits only a fresh         the slice_pipeline model
+      in a later lookup's cycle 3               miss-table entry
+      returned the old PPN after
+      the acknowledgement
+M2    A pair allocated in the         high      A lookup is stale if an           the pair_protocol and
+      invalidation's cycle captured             invalidation falls in its cycles  slice_pipeline models
+      an old fill, and a later tag              3 to 5
+      merged into it
+M3    An invalidation in a fill's     medium    The invalidation wins             the slice_pipeline model
+      write cycle left the old
+      translation valid
+M4    Without the capture of the      high      New entries capture the fill of   the slice_pipeline model
+      previous cycle's fill, a pair             their cycle and of the cycle
+      waited forever                            before
+====  ==============================  ========  ================================  ===================================
