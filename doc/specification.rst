@@ -364,7 +364,10 @@ Bits     Field
 The slice's ports are given in the following tables. Every signal is on
 ``clk_core``. Lookup inputs arrive combinationally from the crossbar in cycle
 2. Result outputs are valid in cycle 4, two cycles after the lookup, and the
-compression state comes straight from the compression-state SRAM.
+compression state comes straight from the compression-state SRAM. Each slice
+registers the fill bus at its pins, so a fill takes effect inside every slice
+one cycle after it is on ``fl_valid``, and the fill-bus cycles named in
+sections 3.3 and 3.4 count from that registered copy.
 
 Common and test ports:
 

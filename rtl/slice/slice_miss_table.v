@@ -28,6 +28,7 @@ module slice_miss_table #(
     output wire [33:0]            pixel_comp,
     output reg  [1:0]             header_table_state,
     output reg                    header_table_fault,
+    output wire                   header_last_entry,
     output wire [27:0]            header_ppn,
 
     input  wire                   fill_valid,
@@ -86,6 +87,7 @@ module slice_miss_table #(
     reg  [ENTRIES-1:0]           entry_stale;
     reg  [ENTRIES-1:0]           entry_lookahead;
     wire [ENTRIES-1:0]           entry_header;
+    wire [ENTRIES-1:0]           state_waiting;
     wire [ENTRIES-1:0]           entry_waiting;
     wire [ENTRIES-1:0]           entry_sent;
     wire [ENTRIES-1:0]           entry_filled;
@@ -241,12 +243,13 @@ module slice_miss_table #(
     // Outcome of each half
     // ------------------------------------------------------------------------
 
-    // Both outcomes are those of an SRAM miss. The slice replaces them by a
-    // hit after its result registers.
+    // Both outcomes are those of an SRAM miss of both halves. The slice
+    // replaces them by a hit after its result registers, and records the
+    // header half in the last free entry when the pixel half hit there.
     wire       header_gets_entry;
 
-    // after a pixel SRAM hit the header half may take the first free entry
-    assign header_gets_entry = header_unrecorded & ((pixel_unrecorded & ~pixel_sram_hit) ? second_found : first_found);
+    assign header_gets_entry = header_unrecorded & (pixel_unrecorded ? second_found : first_found);
+    assign header_last_entry = header_unrecorded & pixel_unrecorded & first_found & ~second_found;
 
     always @(*) begin
         pixel_table_fault = 1'b0;
@@ -300,7 +303,8 @@ module slice_miss_table #(
             wire                 fill_clk;
 
             assign entry_header[e]  = kind;
-            assign entry_waiting[e] = entry_valid[e] & (state == WAITING);
+            assign state_waiting[e] = (state == WAITING);
+            assign entry_waiting[e] = entry_valid[e] & state_waiting[e];
             assign entry_sent[e]    = entry_valid[e] & (state == SENT);
             assign entry_filled[e]  = entry_valid[e] & (state == FILLED);
             assign entry_vpn[36*e +: 36] = vpn;
@@ -456,7 +460,7 @@ module slice_miss_table #(
     wire                   keep_header;
     wire                   next_header;
 
-    assign offer_waiting   = entry_waiting | write_entry;
+    assign offer_waiting   = (entry_valid | write_entry) & state_waiting;
     assign offer_lookahead = (entry_lookahead & ~write_entry) | (write_entry & {ENTRIES{write_lookahead}});
     assign keep_candidate  = offer_waiting;
     assign next_candidate  = offer_waiting & ~(walk_pick & {ENTRIES{walk_valid}});

@@ -317,6 +317,7 @@ module slice_pair_tracker #(
                     same_pages <= (port == next_port) & (sid == next_sid) & (pixel_vpn == next_pixel_vpn) & (header_vpn == next_header_vpn);
                 end
             end
+
             assign live_mask        = mask & ~({16{taken & taken_entry[e]}} & taken_bit);
             assign any_tag          = |live_mask;
             assign pixel_load       = (entry_allocate & new_pixel_arrived) | fill_pixel;

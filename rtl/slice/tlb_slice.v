@@ -308,6 +308,7 @@ module tlb_slice #(
     wire [33:0]                 miss_pixel_comp;
     wire [1:0]                  miss_header_state;
     wire                        miss_header_fault;
+    wire                        miss_header_last_entry;
     wire [27:0]                 miss_header_ppn;
     wire                        oldest_filled_valid;
     wire [MISS_INDEX_WIDTH-1:0] oldest_filled_index;
@@ -348,6 +349,7 @@ module tlb_slice #(
         .pixel_comp           (miss_pixel_comp),
         .header_table_state   (miss_header_state),
         .header_table_fault   (miss_header_fault),
+        .header_last_entry    (miss_header_last_entry),
         .header_ppn           (miss_header_ppn),
         .fill_valid           (fill_valid),
         .fill_header          (fill_header),
@@ -441,6 +443,7 @@ module tlb_slice #(
     reg  [1:0]  header_table_state;
     reg         pixel_table_fault;
     reg         header_table_fault;
+    reg         header_last_entry;
     reg  [27:0] ppn_bypass;
     reg  [27:0] ppn_ram;
     reg  [33:0] comp_bypass;
@@ -451,11 +454,13 @@ module tlb_slice #(
             header_ram_hit     <= 1'b0;
             pixel_table_state  <= 2'd0;
             header_table_state <= 2'd0;
+            header_last_entry  <= 1'b0;
         end else begin
             pixel_ram_hit      <= pixel_sram_hit;
             header_ram_hit     <= header_sram_hit;
             pixel_table_state  <= miss_pixel_state;
             header_table_state <= miss_header_state;
+            header_last_entry  <= miss_header_last_entry;
         end
     end
 
@@ -479,7 +484,7 @@ module tlb_slice #(
     assign rs_pixel_fault  = ~pixel_ram_hit & pixel_table_fault;
     assign rs_pixel_ppn    = pixel_ram_hit ? ppn_ram : ppn_bypass;
     assign rs_comp         = pixel_ram_hit ? comp_read_data : comp_bypass;
-    assign rs_header_state = header_ram_hit ? 2'd0 : header_table_state;
+    assign rs_header_state = header_ram_hit ? 2'd0 : (pixel_ram_hit & header_last_entry) ? 2'd1 : header_table_state;
     assign rs_header_fault = ~header_ram_hit & header_table_fault;
 
     // stage-5 registers
