@@ -59,7 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_slice",
+      "+test=backpressure",
+      "+test=slow_walks",
+      "+test=walk_reset",
+      "+test=core_reset",
+      "+test=reset_sweep",
+      "+test=invalidate",
+      "+test=fill_stall",
+      "+test=fast_walks",
+      "+test=config",
+      "+test=mixed"
     ],
     "timescale": "1ns/1ps"
   },

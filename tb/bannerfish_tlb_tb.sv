@@ -1,0 +1,2184 @@
+// ============================================================================
+// bannerfish_tlb_tb.sv : self-checking testbench of bannerfish_tlb
+// ============================================================================
+`timescale 1ns/1ps
+
+module bannerfish_tlb_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+  localparam int PORTS          = 4;
+  localparam int TAGS           = 16;
+  localparam int SLICES         = 8;
+  localparam int REGIONS        = 16;
+  localparam int PAIR_ENTRIES   = 16;
+  localparam int MISS_ENTRIES   = 8;
+  localparam int FILL_PLACES    = 16;
+  localparam int MAX_CREDITS    = 16;
+  localparam int HIT_LIMIT      = 8;
+  localparam int PIPE_CYCLES    = 5;
+  localparam int LINK_UP_LIMIT  = 16;
+  localparam int CORE_RESET_MIN = 12;
+  localparam int WALK_RESET_MIN = 8;
+  localparam int READY_EDGE     = 4;
+
+  // A fill counts towards a hit pair only once it has surely crossed the fill
+  // FIFO. The FIFO drains faster than fills arrive, so sync delay dominates.
+  localparam int SETTLE_CYCLES  = 16;
+
+  localparam logic [1:0] OP_LOOKUP = 2'd0;
+  localparam logic [1:0] OP_WRITE  = 2'd1;
+  localparam logic [1:0] OP_INVAL  = 2'd2;
+  localparam logic [1:0] OP_STATUS = 2'd3;
+
+  // request flags
+  localparam int F_EXPECT_HIT  = 0;
+  localparam int F_EXPECT_MISS = 1;
+  localparam int F_IDLE        = 2;
+  localparam int F_EXACT       = 3;
+  localparam int F_LINK_DOWN   = 4;
+  localparam int F_DEADLINE    = 5;
+
+  // generator modes
+  localparam int GEN_OFF    = 0;
+  localparam int GEN_STREAM = 1;
+  localparam int GEN_WINDOW = 2;
+  localparam int GEN_LIST   = 3;
+  localparam int GEN_MIXED  = 4;
+
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [3:0]  select;
+    logic [3:0]  field;
+    logic [47:0] value;
+    logic [7:0]  flags;
+    logic [63:0] word;
+  } request_t;
+
+  typedef struct packed {
+    logic        lookahead;
+    logic        kind;
+    logic [35:0] vpn;
+    logic [7:0]  epoch;
+    logic [31:0] ready;
+  } walk_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic        clk_core;
+  logic        clk_walk;
+  logic        rst_core_n;
+  logic        rst_walk_n;
+
+  logic        req_valid [PORTS];
+  logic [63:0] req_data  [PORTS];
+  wire         req_ready [PORTS];
+  wire         rsp_valid [PORTS];
+  logic        rsp_ready [PORTS];
+  wire  [95:0] rsp_data  [PORTS];
+
+  wire         walk_req_valid;
+  wire  [37:0] walk_req_data;
+  logic        walk_crd_return;
+  logic        walk_fill_valid;
+  logic [99:0] walk_fill_data;
+  wire         walk_link_up;
+  wire  [2:0]  scan_out;
+
+  bannerfish_tlb dut (
+    .clk_core          (clk_core),
+    .clk_walk          (clk_walk),
+    .rst_core_n        (rst_core_n),
+    .rst_walk_n        (rst_walk_n),
+    .client0_req_valid (req_valid[0]),
+    .client0_req_ready (req_ready[0]),
+    .client0_req_data  (req_data[0]),
+    .client0_rsp_valid (rsp_valid[0]),
+    .client0_rsp_ready (rsp_ready[0]),
+    .client0_rsp_data  (rsp_data[0]),
+    .client1_req_valid (req_valid[1]),
+    .client1_req_ready (req_ready[1]),
+    .client1_req_data  (req_data[1]),
+    .client1_rsp_valid (rsp_valid[1]),
+    .client1_rsp_ready (rsp_ready[1]),
+    .client1_rsp_data  (rsp_data[1]),
+    .client2_req_valid (req_valid[2]),
+    .client2_req_ready (req_ready[2]),
+    .client2_req_data  (req_data[2]),
+    .client2_rsp_valid (rsp_valid[2]),
+    .client2_rsp_ready (rsp_ready[2]),
+    .client2_rsp_data  (rsp_data[2]),
+    .client3_req_valid (req_valid[3]),
+    .client3_req_ready (req_ready[3]),
+    .client3_req_data  (req_data[3]),
+    .client3_rsp_valid (rsp_valid[3]),
+    .client3_rsp_ready (rsp_ready[3]),
+    .client3_rsp_data  (rsp_data[3]),
+    .walk_req_valid    (walk_req_valid),
+    .walk_req_data     (walk_req_data),
+    .walk_crd_return   (walk_crd_return),
+    .walk_fill_valid   (walk_fill_valid),
+    .walk_fill_data    (walk_fill_data),
+    .walk_link_up      (walk_link_up),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (3'b000),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and random numbers
+  // ==========================================================================
+  string           test_name;
+  int              seed;
+  real             core_period;
+  real             walk_period;
+  real             core_origin;
+  real             walk_origin;
+  bit              bench_started;
+  longint unsigned rng_state;
+  int              error_count;
+  longint          core_cycle;
+  longint          walk_cycle;
+  longint          watchdog_cycles;
+
+  function automatic longint unsigned mix64(longint unsigned x);
+    x = x + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic longint unsigned rand64();
+    rng_state = rng_state + 64'h2545_F491_4F6C_DD1D;
+    return mix64(rng_state);
+  endfunction
+
+  function automatic int rand_below(int n);
+    if (n <= 1) return 0;
+    return int'(rand64() % longint'(n));
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + rand_below(high - low + 1);
+  endfunction
+
+  // probability in 1/256
+  function automatic bit chance(int p256);
+    return int'(rand64() & 64'hFF) < p256;
+  endfunction
+
+  function automatic real rand_real(real low, real high);
+    return low + (high - low) * real'(rand64() & 64'hFFFFF) / 1048576.0;
+  endfunction
+
+  function automatic void fail(string what);
+    error_count++;
+    $display("BENCH FAIL test=%s seed=%0d cycle=%0d walk_cycle=%0d time=%0.3fns: %s",
+             test_name, seed, core_cycle, walk_cycle, $realtime, what);
+    if (error_count >= 5) begin
+      $display("BENCH FAIL stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Page table
+  // ==========================================================================
+  // Translations are a fixed function of kind, VPN and the epoch of the
+  // VPN's region (VPN[35:32]). A remap advances the region's epoch.
+  longint unsigned table_salt;
+  int              fault_rate;
+  logic [7:0]      epoch       [REGIONS];
+  logic [7:0]      acked_epoch [REGIONS];
+
+  function automatic int region_of(logic [35:0] vpn);
+    return int'(vpn[35:32]);
+  endfunction
+
+  function automatic int slice_of(logic [35:0] vpn);
+    return int'(vpn[2:0] ^ vpn[5:3]);
+  endfunction
+
+  function automatic logic [35:0] aim_slice(logic [35:0] vpn, int slice);
+    vpn[2:0] = 3'(slice) ^ vpn[5:3];
+    return vpn;
+  endfunction
+
+  function automatic bit page_fault(logic kind, logic [35:0] vpn);
+    longint unsigned h;
+    h = mix64({27'd0, kind, vpn} ^ table_salt ^ 64'h0F0F_1234_A5A5_0001);
+    return int'(h[15:0]) < fault_rate;
+  endfunction
+
+  function automatic logic [27:0] page_ppn(logic kind, logic [35:0] vpn, logic [7:0] ep);
+    longint unsigned h;
+    h = mix64({19'd0, ep, kind, vpn} ^ table_salt);
+    if (h[27:0] == 28'd0) return 28'd1;
+    return h[27:0];
+  endfunction
+
+  function automatic logic [33:0] page_comp(logic kind, logic [35:0] vpn, logic [7:0] ep);
+    longint unsigned h;
+    if (kind) return 34'd0;
+    h = mix64({19'd0, ep, kind, vpn} ^ table_salt ^ 64'h7777_0000_3333_0000);
+    return h[33:0];
+  endfunction
+
+  function automatic void remap_region(int region);
+    epoch[region] = epoch[region] + 8'd1;
+  endfunction
+
+  // ==========================================================================
+  // Descriptor shadow
+  // ==========================================================================
+  logic [35:0] desc_pixel  [16];
+  logic [35:0] desc_header [16];
+  logic [3:0]  desc_ratio  [16];
+  logic [3:0]  desc_dist   [16];
+  logic        desc_valid  [16];
+
+  function automatic void clear_descriptors();
+    for (int d = 0; d < 16; d++) desc_valid[d] = 1'b0;
+  endfunction
+
+  function automatic void apply_write(int d, int field, logic [47:0] value);
+    case (field)
+      0: desc_pixel[d] = value[47:12];
+      1: desc_header[d] = value[47:12];
+      2: begin
+        desc_ratio[d] = value[3:0];
+        desc_dist[d]  = value[7:4];
+        desc_valid[d] = value[8];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [35:0] pixel_vpn_of(int d, logic [47:0] offset);
+    return desc_pixel[d] + offset[47:12];
+  endfunction
+
+  function automatic logic [35:0] header_vpn_of(int d, logic [47:0] offset);
+    logic [47:0] shifted;
+    shifted = offset >> (int'(desc_ratio[d]) + 12);
+    return desc_header[d] + shifted[35:0];
+  endfunction
+
+  // pixel and header bases inside region d, below bit 31 and 30
+  function automatic logic [35:0] pixel_base(int d, logic [26:0] low);
+    return {4'(d), 1'b0, 4'b0000, low};
+  endfunction
+
+  function automatic logic [35:0] header_base(int d, logic [26:0] low);
+    return {4'(d), 1'b1, 4'b0000, low};
+  endfunction
+
+  // ==========================================================================
+  // Walk history
+  // ==========================================================================
+  bit  demand_page    [bit [36:0]];
+  bit  lookahead_page [bit [36:0]];
+  bit  lookahead_seen [bit [36:0]];
+  real last_request   [bit [36:0]];
+  real last_fill      [bit [36:0]];
+  bit  walk_pending   [bit [36:0]];
+  real last_config_time;
+
+  function automatic bit [36:0] page_key(logic kind, logic [35:0] vpn);
+    return {kind, vpn};
+  endfunction
+
+  function automatic bit page_settled(logic kind, logic [35:0] vpn, real accepted, bit any_config);
+    bit [36:0] key;
+    key = page_key(kind, vpn);
+    if (!last_fill.exists(key)) return 1'b0;
+    if (last_request.exists(key) && last_request[key] > last_fill[key]) return 1'b0;
+    if (last_fill[key] > accepted - SETTLE_CYCLES * core_period) return 1'b0;
+    if (!any_config && last_config_time >= last_fill[key]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string page_history(logic kind, logic [35:0] vpn);
+    bit [36:0] key;
+    key = page_key(kind, vpn);
+    return $sformatf("%s %h last walk %0.3fns last fill %0.3fns", kind ? "header" : "pixel", vpn,
+                     last_request.exists(key) ? last_request[key] : -1.0,
+                     last_fill.exists(key) ? last_fill[key] : -1.0);
+  endfunction
+
+  function automatic bit walked_since(logic kind, logic [35:0] vpn, real since);
+    bit [36:0] key;
+    key = page_key(kind, vpn);
+    return last_request.exists(key) && last_request[key] > since;
+  endfunction
+
+  // ==========================================================================
+  // Client state
+  // ==========================================================================
+  request_t    script      [PORTS][$];
+  int          free_tags   [PORTS][$];
+  bit          cur_busy    [PORTS];
+  request_t    cur_request [PORTS];
+  logic [3:0]  cur_tag     [PORTS];
+  logic        next_valid  [PORTS];
+  logic [63:0] next_data   [PORTS];
+  logic        next_ready  [PORTS];
+
+  bit          tag_busy    [PORTS][TAGS];
+  request_t    tag_request [PORTS][TAGS];
+  longint      tag_cycle   [PORTS][TAGS];
+  real         tag_time    [PORTS][TAGS];
+  bit          tag_good    [PORTS][TAGS];
+  logic [35:0] tag_pixel   [PORTS][TAGS];
+  logic [35:0] tag_header  [PORTS][TAGS];
+  logic [7:0]  tag_pfloor  [PORTS][TAGS];
+  logic [7:0]  tag_hfloor  [PORTS][TAGS];
+  logic [15:0] tag_regions [PORTS][TAGS];
+  logic [7:0]  tag_epochs  [PORTS][TAGS][REGIONS];
+
+  bit          hold_rsp    [PORTS];
+  logic [95:0] hold_data   [PORTS];
+  longint      last_block  [PORTS];
+  real         last_accept [PORTS];
+  logic        ready_early [PORTS];
+  logic        valid_early [PORTS];
+  int          deadline_cycles;
+
+  // generator
+  int          gen_mode    [PORTS];
+  int          gen_prob    [PORTS];
+  int          gen_desc    [PORTS];
+  int          gen_desc2   [PORTS];
+  logic [47:0] gen_offset  [PORTS];
+  logic [47:0] gen_stride  [PORTS];
+  int          gen_window  [PORTS];
+  logic [47:0] page_list   [PORTS][$];
+  int          list_last   [PORTS];
+  bit          mixed_remap;
+
+  // response ready pattern
+  int          ready_prob  [PORTS];
+  int          burst_every [PORTS];
+  int          burst_left  [PORTS];
+
+  // statistics
+  bit          trace;
+  longint      lookups_done;
+  longint      hit_pairs;
+  int          hit_latency_max;
+  longint      port_hits   [PORTS];
+  int          resets_done;
+
+  // ==========================================================================
+  // Reset bookkeeping
+  // ==========================================================================
+  logic        core_reset_at_edge;
+  logic        walk_reset_at_edge;
+  bit          core_flushed;
+  bit          core_reset_moved;
+  bit          release_armed;
+  int          edges_since_release;
+  int          core_reset_walk_edges;
+  int          walk_reset_walk_edges;
+  int          both_high_walk_edges;
+  bit          reset_check_pending;
+  bit          link_low_seen;
+  bit          reset_since_up;
+  real         walk_reset_time;
+  real         walk_release_at;
+  bit          core_checks;
+  bit          walk_checks;
+  bit          idle_window;
+  bit          garbage_on;
+
+  // ==========================================================================
+  // MMU model state
+  // ==========================================================================
+  walk_t       mmu_queue   [$];
+  walk_t       mmu_busy    [$];
+  bit [36:0]   dropped     [$];
+  bit          mmu_link;
+  logic        link_sampled;
+  int          owed_credits;
+  int          initial_owed;
+  int          initial_wait;
+  int          credit_balance;
+  bit          pulse_on_wire;
+  int          mmu_init_credits;
+  int          mmu_latency_min;
+  int          mmu_latency_max;
+  int          mmu_take_prob;
+  int          mmu_credit_prob;
+  int          mmu_fill_prob;
+  int          mmu_credit_delay;
+  bit          mmu_in_order;
+  longint      mmu_requests;
+  longint      mmu_fills;
+  bit          initial_credits_done;
+
+  event        fill_sent;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin : core_clock
+    longint n;
+    clk_core = 1'b0;
+    wait (bench_started);
+    n = 0;
+    forever begin
+      #((core_origin + real'(n) * core_period) - $realtime);
+      clk_core = 1'b1;
+      #((core_origin + real'(n) * core_period + core_period / 2.0) - $realtime);
+      clk_core = 1'b0;
+      n++;
+    end
+  end
+
+  // A phase shift is taken only after a falling edge, so that it stretches one
+  // low phase and the edge predictions stay right.
+  real walk_shift;
+
+  initial begin : walk_clock
+    longint n;
+    clk_walk = 1'b0;
+    wait (bench_started);
+    n = 0;
+    forever begin
+      #((walk_origin + real'(n) * walk_period) - $realtime);
+      clk_walk = 1'b1;
+      #((walk_origin + real'(n) * walk_period + walk_period / 2.0) - $realtime);
+      clk_walk = 1'b0;
+      walk_origin = walk_origin + walk_shift;
+      walk_shift = 0.0;
+      n++;
+    end
+  end
+
+  task automatic shift_walk_phase(real amount);
+    walk_shift = (amount > walk_period / 2.0 - 0.05) ? walk_period / 2.0 - 0.05 : amount;
+    @(negedge clk_walk);
+    #0.001;
+  endtask
+
+  function automatic real next_edge(real t, real origin, real period);
+    real n;
+    n = $floor((t - origin) / period) + 1.0;
+    if (n < 0.0) n = 0.0;
+    return origin + n * period;
+  endfunction
+
+  function automatic bit near_edge(real t);
+    real c;
+    real w;
+    c = next_edge(t, core_origin, core_period) - t;
+    w = next_edge(t, walk_origin, walk_period) - t;
+    return c < 0.03 || c > core_period - 0.03 || w < 0.03 || w > walk_period - 0.03;
+  endfunction
+
+  function automatic real off_edge(real t);
+    while (near_edge(t)) t = t + 0.037;
+    return t;
+  endfunction
+
+  function automatic real max_real(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // ==========================================================================
+  // Request packets
+  // ==========================================================================
+  function automatic request_t lookup(int d, logic [47:0] offset, logic [7:0] flags);
+    request_t r;
+    r = '0;
+    r.op = OP_LOOKUP;
+    r.select = 4'(d);
+    r.value = offset;
+    r.flags = flags;
+    return r;
+  endfunction
+
+  function automatic request_t write(int d, int field, logic [47:0] value);
+    request_t r;
+    r = '0;
+    r.op = OP_WRITE;
+    r.select = 4'(d);
+    r.field = 4'(field);
+    r.value = value;
+    return r;
+  endfunction
+
+  function automatic request_t invalidate(bit one, int d);
+    request_t r;
+    r = '0;
+    r.op = OP_INVAL;
+    r.select = one ? 4'(d) : 4'(rand_below(16));
+    r.field = {3'b000, one};
+    return r;
+  endfunction
+
+  function automatic request_t status(int sel, logic [7:0] flags, logic [63:0] word);
+    request_t r;
+    r = '0;
+    r.op = OP_STATUS;
+    r.select = 4'(sel);
+    r.flags = flags;
+    r.word = word;
+    return r;
+  endfunction
+
+  function automatic logic [63:0] pack(request_t r, logic [3:0] tag);
+    return {r.op, 2'b00, tag, r.select, r.field, r.value};
+  endfunction
+
+  function automatic logic [47:0] base_value(logic [35:0] vpn);
+    return {vpn, 12'(rand64())};
+  endfunction
+
+  function automatic logic [47:0] control_value(int ratio, int distance, bit valid);
+    return {39'd0, valid, 4'(distance), 4'(ratio)};
+  endfunction
+
+  function automatic logic [47:0] page_offset(int d, logic [35:0] vpn);
+    logic [35:0] delta;
+    delta = vpn - desc_pixel[d];
+    return {delta, 4'(rand64()), 8'h00};
+  endfunction
+
+  function automatic string describe(int p, int t);
+    request_t r;
+    r = tag_request[p][t];
+    return $sformatf("port %0d tag %0d op %0d select %0d accepted in cycle %0d pixel %h header %h",
+                     p, t, r.op, r.select, tag_cycle[p][t], tag_pixel[p][t], tag_header[p][t]);
+  endfunction
+
+  // ==========================================================================
+  // Traffic generator
+  // ==========================================================================
+  function automatic int pick_descriptor(int p);
+    if (gen_desc2[p] >= 0 && chance(128)) return gen_desc2[p];
+    return gen_desc[p];
+  endfunction
+
+  function automatic request_t window_lookup(int p);
+    int          d;
+    logic [47:0] offset;
+    d = pick_descriptor(p);
+    offset = gen_offset[p] + {16'd0, 20'(rand_below(gen_window[p])), 12'd0};
+    offset[11:8] = 4'(rand64());
+    return lookup(d, offset, 8'd0);
+  endfunction
+
+  function automatic request_t mixed_request(int p);
+    int draw;
+    int d;
+    int field;
+    draw = rand_below(256);
+    d = pick_descriptor(p);
+    if (draw < 18) begin
+      return status(rand_below(16), 8'd0, 64'd0);
+    end else if (draw < 26) begin
+      field = rand_below(3);
+      if (field == 0) return write(d, 0, base_value(desc_pixel[d]));
+      if (field == 1) return write(d, 1, base_value(desc_header[d]));
+      return write(d, 2, control_value(desc_ratio[d], desc_dist[d], desc_valid[d]));
+    end else if (draw < 29) begin
+      if (mixed_remap) remap_region(d);
+      return invalidate(1'b1, d);
+    end else if (draw < 30) begin
+      if (mixed_remap) for (int r = 0; r < REGIONS; r++) remap_region(r);
+      return invalidate(1'b0, 0);
+    end else if (draw < 40) begin
+      return lookup(rand_range(8, 15), {8'd0, 40'(rand64())}, 8'd0);
+    end
+    return window_lookup(p);
+  endfunction
+
+  function automatic request_t generate_request(int p);
+    int index;
+    request_t r;
+    case (gen_mode[p])
+      GEN_STREAM: begin
+        r = lookup(gen_desc[p], gen_offset[p], 8'd0);
+        gen_offset[p] = gen_offset[p] + gen_stride[p];
+      end
+      GEN_LIST: begin
+        index = rand_below(page_list[p].size());
+        if (page_list[p].size() > 1 && index == list_last[p])
+          index = (index + 1) % page_list[p].size();
+        list_last[p] = index;
+        r = lookup(gen_desc[p], page_list[p][index], 8'd0);
+      end
+      GEN_MIXED: r = mixed_request(p);
+      default: r = window_lookup(p);
+    endcase
+    return r;
+  endfunction
+
+  // ==========================================================================
+  // Core domain: acceptance
+  // ==========================================================================
+  function automatic void accept_request(int p);
+    int          t;
+    int          d;
+    request_t    r;
+    logic [35:0] pv;
+    logic [35:0] hv;
+    logic [47:0] ahead;
+    t = int'(cur_tag[p]);
+    r = cur_request[p];
+    cur_busy[p] = 1'b0;
+    tag_busy[p][t] = 1'b1;
+    tag_request[p][t] = r;
+    tag_cycle[p][t] = core_cycle;
+    tag_time[p][t] = $realtime;
+    tag_good[p][t] = 1'b0;
+    tag_pixel[p][t] = '0;
+    tag_header[p][t] = '0;
+    tag_regions[p][t] = '0;
+    last_accept[p] = $realtime;
+    d = int'(r.select);
+    if (trace)
+      $display("TRACE cycle %0d accept port %0d tag %0d op %0d select %0d field %0d value %h",
+               core_cycle, p, t, r.op, r.select, r.field, r.value);
+    case (r.op)
+      OP_LOOKUP: begin
+        if (desc_valid[d]) begin
+          pv = pixel_vpn_of(d, r.value);
+          hv = header_vpn_of(d, r.value);
+          tag_good[p][t] = 1'b1;
+          tag_pixel[p][t] = pv;
+          tag_header[p][t] = hv;
+          tag_pfloor[p][t] = acked_epoch[region_of(pv)];
+          tag_hfloor[p][t] = acked_epoch[region_of(hv)];
+          demand_page[page_key(1'b0, pv)] = 1'b1;
+          demand_page[page_key(1'b1, hv)] = 1'b1;
+          if (desc_dist[d] != 4'd0) begin
+            ahead = r.value + {32'd0, desc_dist[d], 12'd0};
+            lookahead_page[page_key(1'b0, pixel_vpn_of(d, ahead))] = 1'b1;
+            lookahead_page[page_key(1'b1, header_vpn_of(d, ahead))] = 1'b1;
+          end
+        end
+      end
+      OP_WRITE: last_config_time = $realtime;
+      OP_INVAL: begin
+        last_config_time = $realtime;
+        for (int g = 0; g < REGIONS; g++) begin
+          tag_epochs[p][t][g] = epoch[g];
+          if (r.field[0] == 1'b0 || g == d) tag_regions[p][t][g] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Core domain: response checks
+  // ==========================================================================
+  function automatic bit epoch_match(logic kind, logic [35:0] vpn, logic [7:0] floor,
+                                     logic [27:0] ppn, logic [33:0] comp);
+    logic [7:0] e;
+    logic [7:0] top;
+    top = epoch[region_of(vpn)];
+    e = floor;
+    for (int i = 0; i < 256; i++) begin
+      if (page_ppn(kind, vpn, e) == ppn && page_comp(kind, vpn, e) == comp) return 1'b1;
+      if (e == top) return 1'b0;
+      e = e + 8'd1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_lookup(int p, int t, logic [95:0] data, int latency);
+    logic [35:0] pv;
+    logic [35:0] hv;
+    bit          pf;
+    bit          hf;
+    bit          hit;
+    request_t    r;
+    r = tag_request[p][t];
+    pv = tag_pixel[p][t];
+    hv = tag_header[p][t];
+    lookups_done++;
+    if (!tag_good[p][t]) begin
+      if (data[91:0] != {2'b11, 90'd0})
+        fail($sformatf("%s: lookup of an invalid descriptor returned %h, expected both faults and zeros",
+                       describe(p, t), data));
+      return;
+    end
+    pf = page_fault(1'b0, pv);
+    hf = page_fault(1'b1, hv);
+    if (latency < PIPE_CYCLES)
+      fail($sformatf("%s: response after %0d cycles, below the %0d-cycle pipeline",
+                     describe(p, t), latency, PIPE_CYCLES));
+    if (data[91] != pf || data[90] != hf)
+      fail($sformatf("%s: fault bits %b%b, expected %b%b", describe(p, t), data[91], data[90], pf, hf));
+    if (pf) begin
+      if (data[89:62] != 28'd0 || data[33:0] != 34'd0)
+        fail($sformatf("%s: faulted pixel half returned PPN %h state %h", describe(p, t),
+                       data[89:62], data[33:0]));
+    end else if (!epoch_match(1'b0, pv, tag_pfloor[p][t], data[89:62], data[33:0])) begin
+      fail($sformatf("%s: pixel PPN %h state %h, expected PPN %h state %h (epoch %0d)", describe(p, t),
+                     data[89:62], data[33:0], page_ppn(1'b0, pv, epoch[region_of(pv)]),
+                     page_comp(1'b0, pv, epoch[region_of(pv)]), epoch[region_of(pv)]));
+    end
+    if (hf) begin
+      if (data[61:34] != 28'd0)
+        fail($sformatf("%s: faulted header half returned PPN %h", describe(p, t), data[61:34]));
+    end else if (!epoch_match(1'b1, hv, tag_hfloor[p][t], data[61:34], 34'd0)) begin
+      fail($sformatf("%s: header PPN %h, expected %h (epoch %0d)", describe(p, t), data[61:34],
+                     page_ppn(1'b1, hv, epoch[region_of(hv)]), epoch[region_of(hv)]));
+    end
+
+    // hit pairs
+    hit = !pf && !hf &&
+          page_settled(1'b0, pv, tag_time[p][t], 1'b0) &&
+          page_settled(1'b1, hv, tag_time[p][t], 1'b0) &&
+          last_block[p] < tag_cycle[p][t] - 32;
+    if (trace)
+      $display("TRACE cycle %0d port %0d tag %0d latency %0d hit %0b pixel %h header %h faults %b%b",
+               core_cycle, p, t, latency, hit, pv, hv, pf, hf);
+    if (hit) begin
+      hit_pairs++;
+      port_hits[p]++;
+      if (latency > hit_latency_max) hit_latency_max = latency;
+      if (latency > HIT_LIMIT)
+        fail($sformatf("%s: hit pair returned after %0d cycles, limit %0d", describe(p, t),
+                       latency, HIT_LIMIT));
+    end
+    if (r.flags[F_EXPECT_HIT] &&
+        !(page_settled(1'b0, pv, tag_time[p][t], 1'b1) && page_settled(1'b1, hv, tag_time[p][t], 1'b1) &&
+          latency <= HIT_LIMIT))
+      fail($sformatf("%s: expected a hit at %0.3fns, but a walk was needed or the page was not settled (%s, %s)",
+                     describe(p, t), tag_time[p][t], page_history(1'b0, pv), page_history(1'b1, hv)));
+    if (r.flags[F_EXPECT_MISS] &&
+        !walked_since(1'b0, pv, tag_time[p][t]) && !walked_since(1'b1, hv, tag_time[p][t]))
+      fail($sformatf("%s: expected a miss, but no walk was sent", describe(p, t)));
+    if (r.flags[F_DEADLINE] && latency > deadline_cycles)
+      fail($sformatf("%s: miss took %0d cycles, limit %0d", describe(p, t), latency, deadline_cycles));
+  endfunction
+
+  function automatic void check_status(int p, int t, logic [95:0] data);
+    request_t    r;
+    logic [63:0] w;
+    int          sel;
+    r = tag_request[p][t];
+    w = data[63:0];
+    sel = int'(r.select);
+    if (data[91:64] != 28'd0)
+      fail($sformatf("%s: status response bits 91:64 are %h", describe(p, t), data[91:64]));
+    if (r.flags[F_EXACT] && w != r.word)
+      fail($sformatf("%s: status word %h, expected %h", describe(p, t), w, r.word));
+    if (sel < SLICES) begin
+      if (w[63:12] != 52'd0 || w[0] != 1'b0)
+        fail($sformatf("%s: slice status %h has reserved bits set", describe(p, t), w));
+      if (int'(w[5:1]) > PAIR_ENTRIES || int'(w[9:6]) > MISS_ENTRIES)
+        fail($sformatf("%s: slice status %h counts more entries than exist", describe(p, t), w));
+      if (r.flags[F_IDLE] && w != 64'd0)
+        fail($sformatf("%s: idle slice status %h, expected zero", describe(p, t), w));
+    end else if (sel == SLICES) begin
+      if (w[63:11] != 53'd0)
+        fail($sformatf("%s: top status %h has reserved bits set", describe(p, t), w));
+      if (int'(w[4:0]) > mmu_init_credits || int'(w[10:6]) > FILL_PLACES)
+        fail($sformatf("%s: top status %h is out of range", describe(p, t), w));
+      if (r.flags[F_IDLE] && w != {53'd0, 5'd0, 1'b1, 5'(mmu_init_credits)})
+        fail($sformatf("%s: idle top status %h, expected %h", describe(p, t), w,
+                       {53'd0, 5'd0, 1'b1, 5'(mmu_init_credits)}));
+      if (r.flags[F_LINK_DOWN] && !rst_walk_n &&
+          tag_time[p][t] > walk_reset_time + 10.0 * core_period && w[5:0] != 6'd0)
+        fail($sformatf("%s: top status %h during walk reset, expected link down and no credits",
+                       describe(p, t), w));
+    end else if (w != 64'd0) begin
+      fail($sformatf("%s: status of select %0d is %h, expected zero", describe(p, t), sel, w));
+    end
+  endfunction
+
+  function automatic void complete(int p, int t, logic [95:0] data, int latency);
+    request_t r;
+    r = tag_request[p][t];
+    if (latency < 1)
+      fail($sformatf("%s: response in its accepting cycle", describe(p, t)));
+    case (r.op)
+      OP_LOOKUP: check_lookup(p, t, data, latency);
+      OP_STATUS: check_status(p, t, data);
+      default: begin
+        if (data[91:0] != 92'd0)
+          fail($sformatf("%s: acknowledgement carries %h", describe(p, t), data[91:0]));
+        if (r.op == OP_WRITE || r.op == OP_INVAL) last_config_time = $realtime;
+      end
+    endcase
+    tag_busy[p][t] = 1'b0;
+    free_tags[p].push_back(t);
+  endfunction
+
+  // ==========================================================================
+  // Core domain: one cycle
+  // ==========================================================================
+  function automatic void flush_core();
+    for (int p = 0; p < PORTS; p++) begin
+      if (cur_busy[p]) free_tags[p].push_back(int'(cur_tag[p]));
+      cur_busy[p] = 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (tag_busy[p][t]) free_tags[p].push_back(t);
+        tag_busy[p][t] = 1'b0;
+      end
+      hold_rsp[p] = 1'b0;
+    end
+    clear_descriptors();
+    for (int g = 0; g < REGIONS; g++) acked_epoch[g] = epoch[g];
+    core_flushed = 1'b1;
+  endfunction
+
+  function automatic void plan_drive();
+    request_t r;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!cur_busy[p] && free_tags[p].size() > 0) begin
+        if (script[p].size() > 0) begin
+          r = script[p].pop_front();
+          cur_busy[p] = 1'b1;
+        end else if (gen_mode[p] != GEN_OFF && chance(gen_prob[p])) begin
+          r = generate_request(p);
+          cur_busy[p] = 1'b1;
+        end
+        if (cur_busy[p]) begin
+          cur_request[p] = r;
+          cur_tag[p] = 4'(free_tags[p].pop_front());
+        end
+      end
+      next_valid[p] = cur_busy[p];
+      next_data[p] = cur_busy[p] ? pack(cur_request[p], cur_tag[p]) : rand64();
+
+      if (burst_left[p] > 0) begin
+        burst_left[p]--;
+        next_ready[p] = 1'b0;
+      end else if (burst_every[p] > 0 && rand_below(burst_every[p]) == 0) begin
+        burst_left[p] = rand_range(8, 24);
+        next_ready[p] = 1'b0;
+      end else begin
+        next_ready[p] = chance(ready_prob[p]);
+      end
+    end
+  endfunction
+
+  function automatic void core_sample();
+    bit          strict;
+    bit          open;
+    logic [95:0] data;
+    int          t;
+    int          latency;
+    int          acks [$];
+    int          ack_tags [$];
+    int          writes [$];
+
+    strict = (core_reset_at_edge === 1'b0);
+    open = (rst_core_n === 1'b1) && !strict;
+    if (rst_core_n === 1'b0 && !core_flushed) flush_core();
+
+    // port rules
+    for (int p = 0; p < PORTS; p++) begin
+      if (core_checks) begin
+        if ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p]))
+          fail($sformatf("port %0d: ready or valid unknown", p));
+        if (strict && (req_ready[p] === 1'b1 || rsp_valid[p] === 1'b1))
+          fail($sformatf("port %0d: req_ready %b rsp_valid %b while rst_core_n is low",
+                         p, req_ready[p], rsp_valid[p]));
+        if (!core_reset_moved && (req_ready[p] !== ready_early[p] || rsp_valid[p] !== valid_early[p]))
+          fail($sformatf("port %0d: req_ready or rsp_valid changed inside a cycle", p));
+        if (idle_window && req_ready[p] !== 1'b1)
+          fail($sformatf("port %0d: req_ready low while the block is idle", p));
+      end
+      if (release_armed && edges_since_release == READY_EDGE - 1 && open && req_ready[p] !== 1'b1)
+        fail($sformatf("port %0d: request not accepted by the %0d. rising edge after rst_core_n release",
+                       p, READY_EDGE));
+    end
+    if (release_armed && edges_since_release >= READY_EDGE - 1) release_armed = 1'b0;
+
+    // responses
+    for (int p = 0; p < PORTS; p++) begin
+      data = rsp_data[p];
+      if (open && hold_rsp[p] && (rsp_valid[p] !== 1'b1 || data !== hold_data[p]))
+        fail($sformatf("port %0d: response %h withdrawn or changed to %h before transfer",
+                       p, hold_data[p], data));
+      hold_rsp[p] = 1'b0;
+      if (open && rsp_valid[p] === 1'b1) begin
+        t = int'(data[95:92]);
+        if ($isunknown(data)) begin
+          fail($sformatf("port %0d: response data unknown %h", p, data));
+        end else if (!tag_busy[p][t]) begin
+          fail($sformatf("port %0d: response %h for tag %0d, which is not in flight", p, data, t));
+        end else if (rsp_ready[p]) begin
+          latency = int'(core_cycle - tag_cycle[p][t]);
+          if (tag_request[p][t].op == OP_INVAL) begin
+            acks.push_back(p);
+            ack_tags.push_back(t);
+          end
+          complete(p, t, data, latency);
+        end else begin
+          hold_rsp[p] = 1'b1;
+          hold_data[p] = data;
+        end
+      end
+      if (!rsp_ready[p]) last_block[p] = core_cycle;
+    end
+
+    // requests
+    for (int p = 0; p < PORTS; p++) begin
+      if (open && req_valid[p] && req_ready[p] === 1'b1) begin
+        if (cur_request[p].op == OP_WRITE) writes.push_back(p);
+        accept_request(p);
+      end
+    end
+    foreach (writes[i])
+      apply_write(int'(tag_request[writes[i]][int'(cur_tag[writes[i]])].select),
+                  int'(tag_request[writes[i]][int'(cur_tag[writes[i]])].field),
+                  tag_request[writes[i]][int'(cur_tag[writes[i]])].value);
+
+    // invalidations acknowledged in this cycle cover later pairs
+    foreach (acks[i])
+      for (int g = 0; g < REGIONS; g++)
+        if (tag_regions[acks[i]][ack_tags[i]][g] &&
+            tag_epochs[acks[i]][ack_tags[i]][g] - acked_epoch[g] < 8'd128)
+          acked_epoch[g] = tag_epochs[acks[i]][ack_tags[i]][g];
+
+    plan_drive();
+
+    if (watchdog_cycles > 0 && core_cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      $finish;
+    end
+  endfunction
+
+  initial begin : core_domain
+    wait (bench_started);
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      core_reset_at_edge = rst_core_n;
+      if (release_armed && rst_core_n === 1'b1) edges_since_release++;
+      #0.05;
+      core_reset_moved = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        ready_early[p] = req_ready[p];
+        valid_early[p] = rsp_valid[p];
+      end
+      #0.05;
+      for (int p = 0; p < PORTS; p++) begin
+        req_valid[p] = next_valid[p];
+        req_data[p] = next_data[p];
+        rsp_ready[p] = next_ready[p];
+      end
+      #(core_period - 0.15);
+      core_sample();
+    end
+  end
+
+  // ==========================================================================
+  // Walk domain: MMU model
+  // ==========================================================================
+  function automatic logic [99:0] fill_word(walk_t w);
+    bit          fault;
+    logic [27:0] ppn;
+    logic [33:0] comp;
+    fault = page_fault(w.kind, w.vpn);
+    ppn = fault ? 28'(rand64()) : page_ppn(w.kind, w.vpn, w.epoch);
+    comp = w.kind ? 34'd0 : (fault ? 34'(rand64()) : page_comp(w.kind, w.vpn, w.epoch));
+    return {w.kind, w.vpn, fault, ppn, comp};
+  endfunction
+
+  function automatic void mmu_drop();
+    foreach (mmu_queue[i]) dropped.push_back(page_key(mmu_queue[i].kind, mmu_queue[i].vpn));
+    foreach (mmu_busy[i]) dropped.push_back(page_key(mmu_busy[i].kind, mmu_busy[i].vpn));
+    while (dropped.size() > 32) void'(dropped.pop_front());
+    mmu_queue.delete();
+    mmu_busy.delete();
+    walk_pending.delete();
+    owed_credits = 0;
+    initial_owed = 0;
+    credit_balance = 0;
+  endfunction
+
+  function automatic void mmu_drive();
+    bit          link_now;
+    bit          pulse;
+    bit          fill;
+    logic [99:0] data;
+    walk_t       w;
+    int          ready [$];
+    int          pick;
+    bit [36:0]   key;
+
+    link_now = (walk_link_up === 1'b1);
+    pulse = 1'b0;
+    fill = 1'b0;
+    data = {36'(rand64()), 64'(rand64())};
+    if (!link_now) begin
+      if (mmu_link) mmu_drop();
+      mmu_link = 1'b0;
+    end else begin
+      if (!mmu_link) begin
+        initial_owed = mmu_init_credits;
+        initial_wait = mmu_credit_delay;
+        initial_credits_done = 1'b0;
+      end
+      mmu_link = 1'b1;
+
+      // take one request from the queue
+      if (mmu_queue.size() > 0 && chance(mmu_take_prob)) begin
+        w = mmu_queue.pop_front();
+        w.ready = 32'(walk_cycle + longint'(rand_range(mmu_latency_min, mmu_latency_max)));
+        mmu_busy.push_back(w);
+        owed_credits++;
+      end
+
+      // credits
+      if (initial_wait > 0) begin
+        initial_wait--;
+      end else if (initial_owed > 0) begin
+        owed_credits += initial_owed;
+        initial_owed = 0;
+      end
+      if (owed_credits > 0 && chance(mmu_credit_prob)) begin
+        pulse = 1'b1;
+        owed_credits--;
+      end
+      if (initial_owed == 0 && owed_credits == 0) initial_credits_done = 1'b1;
+
+      // one fill
+      foreach (mmu_busy[i]) if (longint'(mmu_busy[i].ready) <= walk_cycle) ready.push_back(i);
+      if (ready.size() > 0 && chance(mmu_fill_prob)) begin
+        pick = mmu_in_order ? ready[0] : ready[rand_below(ready.size())];
+        w = mmu_busy[pick];
+        mmu_busy.delete(pick);
+        fill = 1'b1;
+        data = fill_word(w);
+        key = page_key(w.kind, w.vpn);
+        walk_pending.delete(key);
+        last_fill[key] = $realtime;
+        mmu_fills++;
+        if (trace) $display("TRACE cycle %0d fill %h", core_cycle, data);
+        -> fill_sent;
+      end
+    end
+
+    // noise that the block must ignore during rst_walk_n
+    pulse_on_wire = pulse;
+    if (garbage_on && rst_walk_n === 1'b0 && walk_reset_walk_edges >= 1 &&
+        $realtime + walk_period < walk_release_at) begin
+      pulse = chance(128);
+      fill = chance(128);
+      w = '0;
+      if (dropped.size() > 0) {w.kind, w.vpn} = dropped[rand_below(dropped.size())];
+      w.epoch = 8'(rand64());
+      data = {w.kind, w.vpn, 1'b0, 28'(rand64()), w.kind ? 34'd0 : 34'(rand64())};
+      pulse_on_wire = 1'b0;
+    end
+    walk_crd_return = pulse;
+    walk_fill_valid = fill;
+    walk_fill_data = data;
+  endfunction
+
+  function automatic void mmu_request();
+    walk_t     w;
+    bit [36:0] key;
+    w = '0;
+    w.lookahead = walk_req_data[37];
+    w.kind = walk_req_data[36];
+    w.vpn = walk_req_data[35:0];
+    key = page_key(w.kind, w.vpn);
+    mmu_requests++;
+    if ($isunknown(walk_req_data))
+      fail($sformatf("walk request data unknown %h", walk_req_data));
+    if (link_sampled !== 1'b1)
+      fail($sformatf("walk request %h while walk_link_up is low", walk_req_data));
+    if (credit_balance <= 0)
+      fail($sformatf("walk request %h without a credit", walk_req_data));
+    if (idle_window)
+      fail($sformatf("walk request %h while the block is idle", walk_req_data));
+    if (!w.lookahead && !demand_page.exists(key))
+      fail($sformatf("demand walk %h for a page that no demand pair needs", walk_req_data));
+    if (w.lookahead && !lookahead_page.exists(key))
+      fail($sformatf("lookahead walk %h for a page that no lookahead pair needs", walk_req_data));
+    if (walk_pending.exists(key))
+      fail($sformatf("second walk %h for a page already in flight", walk_req_data));
+    if (mmu_queue.size() + mmu_busy.size() >= FILL_PLACES)
+      fail($sformatf("walk request %h beyond %0d walks without fill", walk_req_data, FILL_PLACES));
+    credit_balance--;
+    if (w.lookahead) lookahead_seen[key] = 1'b1;
+    w.epoch = epoch[region_of(w.vpn)];
+    walk_pending[key] = 1'b1;
+    last_request[key] = $realtime;
+    mmu_queue.push_back(w);
+    if (trace) $display("TRACE cycle %0d walk %h", core_cycle, walk_req_data);
+  endfunction
+
+  function automatic void walk_sample();
+    logic link;
+    link = walk_link_up;
+    if (rst_walk_n !== 1'b1 || rst_core_n !== 1'b1) reset_since_up = 1'b1;
+    if (walk_checks) begin
+      if ($isunknown(walk_req_valid) || $isunknown(link))
+        fail("walk_req_valid or walk_link_up unknown");
+      if (walk_reset_at_edge === 1'b0 && walk_req_valid === 1'b1)
+        fail("walk_req_valid high while rst_walk_n is low");
+      if (link === 1'b1 && (walk_reset_walk_edges >= 1 || core_reset_walk_edges >= WALK_RESET_MIN))
+        fail("walk_link_up high while a reset is asserted");
+      if (link !== 1'b1 && link_sampled === 1'b1 && !reset_since_up)
+        fail("walk_link_up fell without a reset");
+      if (link !== 1'b1 && both_high_walk_edges >= LINK_UP_LIMIT)
+        fail($sformatf("walk_link_up still low %0d walk cycles after the later reset release",
+                       both_high_walk_edges));
+      if (reset_check_pending && both_high_walk_edges >= 2) begin
+        if (!link_low_seen) fail("walk_link_up did not fall for a reset");
+        reset_check_pending = 1'b0;
+      end
+    end
+    if (link !== 1'b1) link_low_seen = 1'b1;
+    if (link === 1'b1 && link_sampled !== 1'b1) reset_since_up = 1'b0;
+    link_sampled = link;
+    if (walk_req_valid === 1'b1) mmu_request();
+    if (pulse_on_wire) credit_balance++;
+  endfunction
+
+  initial begin : walk_domain
+    wait (bench_started);
+    forever begin
+      @(posedge clk_walk);
+      walk_cycle++;
+      walk_reset_at_edge = rst_walk_n;
+      core_reset_walk_edges = (rst_core_n === 1'b1) ? 0 : core_reset_walk_edges + 1;
+      walk_reset_walk_edges = (rst_walk_n === 1'b1) ? 0 : walk_reset_walk_edges + 1;
+      both_high_walk_edges = (rst_core_n === 1'b1 && rst_walk_n === 1'b1) ? both_high_walk_edges + 1 : 0;
+      #0.1;
+      mmu_drive();
+      #(walk_period - 0.15);
+      walk_sample();
+    end
+  end
+
+  // ==========================================================================
+  // Reset control
+  // ==========================================================================
+  task automatic set_core_reset(logic value);
+    rst_core_n = value;
+    core_reset_moved = 1'b1;
+    if (!value) begin
+      both_high_walk_edges = 0;
+      core_flushed = 1'b0;
+      release_armed = 1'b0;
+      link_low_seen = 1'b0;
+      reset_check_pending = 1'b1;
+      resets_done++;
+    end else begin
+      release_armed = 1'b1;
+      edges_since_release = 0;
+    end
+  endtask
+
+  task automatic set_walk_reset(logic value);
+    rst_walk_n = value;
+    if (!value) begin
+      both_high_walk_edges = 0;
+      walk_reset_time = $realtime;
+      link_low_seen = 1'b0;
+      reset_check_pending = 1'b1;
+      resets_done++;
+    end
+  endtask
+
+  function automatic real release_time(real asserted, int core_edges, int walk_edges, real phase);
+    real t;
+    t = max_real(next_edge(asserted, core_origin, core_period) + real'(core_edges - 1) * core_period,
+                 next_edge(asserted, walk_origin, walk_period) + real'(walk_edges - 1) * walk_period);
+    return off_edge(t + phase);
+  endfunction
+
+  task automatic wait_until(real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // one or both resets from now, released after the given edges of both clocks
+  task automatic pulse_reset(bit core, bit walk, int core_edges, int walk_edges, real phase);
+    real asserted;
+    real released;
+    asserted = off_edge($realtime);
+    wait_until(asserted);
+    released = release_time(asserted, core_edges, walk_edges, phase);
+    walk_release_at = released;
+    if (core) set_core_reset(1'b0);
+    if (walk) set_walk_reset(1'b0);
+    wait_until(released);
+    if (core) set_core_reset(1'b1);
+    if (walk) set_walk_reset(1'b1);
+  endtask
+
+  task automatic min_reset(bit core, bit walk);
+    pulse_reset(core, walk, CORE_RESET_MIN, WALK_RESET_MIN, rand_real(0.03, core_period - 0.03));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic walk_cycles(int n);
+    repeat (n) @(posedge clk_walk);
+  endtask
+
+  task automatic push(int p, request_t r);
+    script[p].push_back(r);
+  endtask
+
+  task automatic configure(int p, int d, logic [35:0] pixel, logic [35:0] header,
+                           int ratio, int distance, bit valid);
+    push(p, write(d, 0, base_value(pixel)));
+    push(p, write(d, 1, base_value(header)));
+    push(p, write(d, 2, control_value(ratio, distance, valid)));
+  endtask
+
+  function automatic bit port_quiet(int p);
+    if (script[p].size() > 0 || cur_busy[p]) return 1'b0;
+    for (int t = 0; t < TAGS; t++) if (tag_busy[p][t]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < PORTS; p++) if (!port_quiet(p)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void report_outstanding();
+    for (int p = 0; p < PORTS; p++)
+      for (int t = 0; t < TAGS; t++)
+        if (tag_busy[p][t])
+          $display("BENCH INFO outstanding: %s", describe(p, t));
+    $display("BENCH INFO MMU queue %0d busy %0d credits owed %0d balance %0d link %b",
+             mmu_queue.size(), mmu_busy.size(), owed_credits, credit_balance, walk_link_up);
+  endfunction
+
+  task automatic wait_port(int p, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (!port_quiet(p)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("%s: port %0d did not finish within %0d cycles", what, p, limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int p, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (script[p].size() > 0 || cur_busy[p]) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("%s: port %0d did not accept within %0d cycles", what, p, limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_link_only(int limit);
+    longint start;
+    start = core_cycle;
+    while (!mmu_link) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("walk link not up after %0d cycles", limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (!all_quiet()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("%s: responses missing after %0d cycles", what, limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_link(int limit);
+    longint start;
+    start = core_cycle;
+    while (!(mmu_link && initial_credits_done)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("walk link not up with credits after %0d cycles", limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic generators_off();
+    for (int p = 0; p < PORTS; p++) gen_mode[p] = GEN_OFF;
+  endtask
+
+  task automatic all_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_prob[p] = 256;
+      burst_every[p] = 0;
+      burst_left[p] = 0;
+    end
+  endtask
+
+  // every walk answered and no new one for a while
+  task automatic settle_walks(int limit);
+    longint start;
+    int     quiet;
+    start = core_cycle;
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk_walk);
+      if (mmu_queue.size() == 0 && mmu_busy.size() == 0 && walk_req_valid !== 1'b1) quiet++;
+      else quiet = 0;
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("walks still running after %0d cycles", limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic check_idle(string what);
+    generators_off();
+    all_ready();
+    wait_quiet(30000, what);
+    wait_link(2000);
+    settle_walks(30000);
+    for (int s = 0; s <= SLICES; s++) push(s % PORTS, status(s, 8'(1 << F_IDLE), 64'd0));
+    push(rand_below(PORTS), status(rand_range(SLICES + 1, 15), 8'(1 << F_IDLE), 64'd0));
+    wait_quiet(2000, what);
+    cycles(4);
+    idle_window = 1'b1;
+    walk_cycles(40);
+    idle_window = 1'b0;
+  endtask
+
+  task automatic mmu_defaults();
+    mmu_init_credits = MAX_CREDITS;
+    mmu_latency_min = 8;
+    mmu_latency_max = 24;
+    mmu_take_prob = 256;
+    mmu_credit_prob = 256;
+    mmu_fill_prob = 256;
+    mmu_credit_delay = 0;
+    mmu_in_order = 1'b0;
+  endtask
+
+  task automatic mmu_latency(int low, int high);
+    mmu_latency_min = low;
+    mmu_latency_max = high;
+  endtask
+
+  // new credits apply from the next link session
+  task automatic restart_link(int credits);
+    mmu_init_credits = credits;
+    min_reset(1'b0, 1'b1);
+    wait_link(2000);
+  endtask
+
+  task automatic setup_surfaces(int count, int ratio_low, int ratio_high, int distance);
+    for (int d = 0; d < count; d++)
+      configure(d % PORTS, d, pixel_base(d, 27'(rand64()) & 27'h3FF_FFFF),
+                header_base(d, 27'(rand64()) & 27'h3FF_FFFF),
+                rand_range(ratio_low, ratio_high), distance, 1'b1);
+    wait_quiet(2000, "descriptor setup");
+  endtask
+
+  task automatic window_traffic(int prob, int window);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_WINDOW;
+      gen_prob[p] = prob;
+      gen_desc[p] = p;
+      gen_desc2[p] = -1;
+      gen_window[p] = window;
+      gen_offset[p] = {12'd0, 12'(rand64()), 24'd0};
+    end
+  endtask
+
+  // pixel page k of a 64-set stripe of one slice, with the header in step for ratio 0
+  function automatic logic [35:0] stripe_page(int d, int k, int slice, int tag_step);
+    logic [35:0] v;
+    v = desc_pixel[d] + {18'd0, 9'(tag_step), 9'd0} + {27'd0, 6'(k), 3'd0};
+    return aim_slice(v, slice);
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_count;
+    real    pairs;
+    int     ratio;
+    int     distance;
+    ratio = rand_range(3, 5);
+    distance = rand_range(5, 8);
+    mmu_latency(6, 20);
+    for (int p = 0; p < PORTS; p++)
+      configure(p, p, pixel_base(p, 27'(rand64())), header_base(p, 27'(rand64())), ratio, distance, 1'b1);
+    wait_quiet(2000, "workload setup");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_STREAM;
+      gen_prob[p] = 256;
+      gen_desc[p] = p;
+      gen_offset[p] = {12'd0, 20'(rand64()), 16'd0};
+      gen_stride[p] = 48'd256;
+    end
+    cycles(600);
+    start_cycle = core_cycle;
+    start_count = lookups_done;
+    cycles(3000);
+    pairs = real'(lookups_done - start_count) / real'(core_cycle - start_cycle);
+    check_idle("workload");
+    if (hit_pairs < 2000) fail($sformatf("only %0d hit pairs measured", hit_pairs));
+    $display("FIGURE pairs_per_cycle %0.3f", pairs);
+    $display("FIGURE hit_pair_latency_max %0d", hit_latency_max);
+  endtask
+
+  task automatic test_one_slice();
+    int          slice;
+    int          step;
+    int          p;
+    int          k;
+    longint      fills_before;
+    slice = rand_below(SLICES);
+    mmu_latency(10, 30);
+    for (int q = 0; q < PORTS; q++)
+      configure(q, q, pixel_base(q, 27'(rand64()) & 27'h7FF_FE00),
+                header_base(q, 27'(rand64()) & 27'h7FF_FC00), 0, (q == 3) ? 8 : 0, 1'b1);
+    wait_quiet(2000, "one_slice setup");
+
+    // warm sixteen pages a port, each in its own set
+    for (int q = 0; q < PORTS; q++) begin
+      page_list[q].delete();
+      for (int i = 0; i < 16; i++) begin
+        page_list[q].push_back(page_offset(q, stripe_page(q, 16 * q + i, slice, 0)));
+        push(q, lookup(q, page_list[q][i], 8'd0));
+      end
+    end
+    wait_quiet(5000, "one_slice warm-up");
+    settle_walks(5000);
+    cycles(SETTLE_CYCLES);
+
+    // every port streams its pages into the slice while misses fill it
+    fills_before = mmu_fills;
+    for (int q = 0; q < PORTS; q++) begin
+      gen_mode[q] = GEN_LIST;
+      gen_desc[q] = q;
+      gen_prob[q] = 256;
+    end
+    step = 1;
+    repeat (60) begin
+      cycles(rand_range(20, 45));
+      p = rand_below(PORTS);
+      k = 16 * p + rand_below(16);
+      push(p, lookup(p, page_offset(p, stripe_page(p, k, slice, step)), 8'd0));
+      step = (step + 2) % 512;
+    end
+    check_idle("one_slice");
+    if (hit_pairs < 600) fail($sformatf("only %0d hit pairs measured", hit_pairs));
+    if (mmu_fills - fills_before < 40) fail("too few fills during the stream");
+  endtask
+
+  task automatic test_backpressure();
+    mmu_latency(8, 40);
+    setup_surfaces(PORTS, 1, 3, 4);
+    window_traffic(200, 96);
+    gen_window[1] = 32;
+    gen_window[2] = 200;
+    gen_window[3] = 24;
+    gen_prob[3] = 256;
+    ready_prob[0] = 128;
+    burst_every[1] = 50;
+    ready_prob[2] = 220;
+    burst_every[2] = 200;
+    cycles(3000);
+    check_idle("backpressure");
+    if (port_hits[3] < 400) fail($sformatf("only %0d hit pairs measured on the ready port", port_hits[3]));
+  endtask
+
+  task automatic test_slow_walks();
+    int slice;
+    int k;
+    slice = rand_below(SLICES);
+
+    // pair-tracking entries run out in one home slice
+    mmu_latency(60, 160);
+    setup_surfaces(PORTS, 2, 2, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      page_list[p].delete();
+      for (int i = 0; i < 40; i++)
+        page_list[p].push_back(page_offset(p, stripe_page(p, rand_below(64), slice, rand_below(8))));
+      gen_mode[p] = GEN_LIST;
+      gen_desc[p] = p;
+      gen_prob[p] = 256;
+    end
+    cycles(1500);
+    check_idle("slow_walks pair tracking");
+
+    // miss table full: every header page in one slice
+    mmu_latency(80, 140);
+    for (int p = 0; p < PORTS; p++)
+      configure(p, p + 4, pixel_base(p + 4, 27'(rand64()) & 27'h7FF_FE00) + 36'd1,
+                header_base(p + 4, 27'(rand64()) & 27'h7FF_FE00), 0, 0, 1'b1);
+    wait_quiet(2000, "miss table setup");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 16; i++) begin
+        k = 16 * p + i;
+        push(p, lookup(p + 4, {27'd0, 6'(k), 3'(slice) ^ 3'(k), 12'h000}, 8'd0));
+      end
+    check_idle("slow_walks miss table");
+  endtask
+
+  task automatic test_walk_reset();
+    logic [47:0] offset;
+    mmu_latency(30, 90);
+    garbage_on = 1'b1;
+    setup_surfaces(PORTS, 1, 3, 3);
+    window_traffic(180, 200);
+    cycles(300);
+    for (int i = 0; i < 6; i++) begin
+      cycles(rand_range(150, 400));
+      shift_walk_phase(rand_real(0.05, 0.55));
+      if (i % 2 == 0) begin
+        min_reset(1'b0, 1'b1);
+      end else begin
+        fork
+          begin
+            cycles(14);
+            push(rand_below(PORTS), status(SLICES, 8'(1 << F_LINK_DOWN), 64'd0));
+          end
+        join_none
+        pulse_reset(1'b0, 1'b1, rand_range(60, 90), WALK_RESET_MIN, rand_real(0.0, 1.0));
+      end
+    end
+    check_idle("walk_reset traffic");
+
+    // translations survive a walk reset
+    offset = {12'd0, 12'hABC, 24'd0};
+    push(0, lookup(0, offset, 8'(1 << F_EXPECT_MISS)));
+    wait_quiet(3000, "walk_reset probe");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    min_reset(1'b0, 1'b1);
+    push(1, lookup(0, offset, 8'(1 << F_EXPECT_HIT)));
+    wait_link(2000);
+    push(2, lookup(0, offset + 48'h10_0000, 8'(1 << F_EXPECT_MISS)));
+    check_idle("walk_reset probe");
+    garbage_on = 1'b0;
+  endtask
+
+  // first accesses on every port while the core reset is low
+  task automatic first_accesses();
+    push(0, lookup(0, 48'h1000, 8'd0));
+    push(1, status(SLICES, 8'd0, 64'd0));
+    push(2, write(2, 0, base_value(desc_pixel[2])));
+    push(3, lookup(3, 48'h2000, 8'd0));
+  endtask
+
+  task automatic after_core_reset(logic [47:0] probe, int surfaces);
+    wait_quiet(2000, "first accesses after reset");
+    wait_link(2000);
+    for (int d = 0; d < surfaces; d++)
+      configure(d % PORTS, d, desc_pixel[d], desc_header[d], int'(desc_ratio[d]), 0, 1'b1);
+    wait_quiet(2000, "descriptors after reset");
+    push(1, lookup(0, probe, 8'(1 << F_EXPECT_MISS)));
+    wait_quiet(3000, "miss after reset");
+    cycles(SETTLE_CYCLES);
+    push(2, lookup(0, probe, 8'(1 << F_EXPECT_HIT)));
+    wait_quiet(2000, "hit after reset");
+    for (int d = 0; d < surfaces; d++)
+      configure(d % PORTS, d, desc_pixel[d], desc_header[d], int'(desc_ratio[d]), 3, 1'b1);
+    wait_quiet(2000, "lookahead after reset");
+  endtask
+
+  task automatic test_core_reset();
+    logic [47:0] probe;
+    real         t;
+    mmu_latency(10, 40);
+    setup_surfaces(PORTS, 1, 3, 3);
+    for (int phase = 0; phase < 8; phase++) begin
+      probe = {12'd0, 12'(phase + 1), 24'd0};
+      push(0, lookup(0, probe, 8'd0));
+      wait_quiet(3000, "probe before reset");
+      window_traffic(200, 128);
+      cycles(rand_range(200, 400));
+      case (phase)
+        0: begin
+          min_reset(1'b1, 1'b0);
+          first_accesses();
+        end
+        1: begin
+          min_reset(1'b0, 1'b1);
+          for (int p = 0; p < PORTS; p++) push(p, lookup(p, probe + {36'(p), 12'd0}, 8'd0));
+        end
+        2: begin
+          min_reset(1'b1, 1'b1);
+          first_accesses();
+        end
+        3: begin
+          t = off_edge($realtime);
+          wait_until(t);
+          set_core_reset(1'b0);
+          first_accesses();
+          cycles(3);
+          wait_until(off_edge($realtime + 0.2));
+          walk_release_at = release_time($realtime, CORE_RESET_MIN, WALK_RESET_MIN, 0.3);
+          set_walk_reset(1'b0);
+          wait_until(release_time(t, CORE_RESET_MIN, WALK_RESET_MIN, 0.4));
+          set_core_reset(1'b1);
+          wait_until(walk_release_at);
+          set_walk_reset(1'b1);
+        end
+        4: begin
+          t = off_edge($realtime);
+          wait_until(t);
+          walk_release_at = release_time(t, CORE_RESET_MIN + 6, WALK_RESET_MIN + 4, 0.2);
+          set_walk_reset(1'b0);
+          cycles(5);
+          t = off_edge($realtime + 0.2);
+          wait_until(t);
+          set_core_reset(1'b0);
+          first_accesses();
+          wait_until(walk_release_at);
+          set_walk_reset(1'b1);
+          wait_until(release_time(t, CORE_RESET_MIN, WALK_RESET_MIN, 0.5));
+          set_core_reset(1'b1);
+        end
+        5: begin
+          pulse_reset(1'b1, 1'b0, 40, WALK_RESET_MIN, rand_real(0.03, 0.8));
+          first_accesses();
+        end
+        6: begin
+          pulse_reset(1'b1, 1'b1, 30, 30, rand_real(0.03, 0.8));
+          first_accesses();
+        end
+        default: begin
+          pulse_reset(1'b0, 1'b1, 50, 40, rand_real(0.03, 0.8));
+          for (int p = 0; p < PORTS; p++) push(p, lookup(p, probe + {36'(p + 5), 12'd0}, 8'd0));
+        end
+      endcase
+      generators_off();
+      if (phase == 1 || phase == 7) wait_quiet(6000, "traffic across the walk reset");
+      else after_core_reset(probe, PORTS);
+    end
+    check_idle("core_reset");
+  endtask
+
+  task automatic test_reset_sweep();
+    int          kind;
+    int          crossing;
+    int          step;
+    real         anchor;
+    real         offset;
+    logic [47:0] page;
+    mmu_latency(2, 2);
+    mmu_in_order = 1'b1;
+    mmu_init_credits = 8;
+    restart_link(8);
+    configure(0, 0, pixel_base(0, 27'(rand64())), header_base(0, 27'(rand64())), 1, 0, 1'b1);
+    wait_quiet(2000, "sweep setup");
+    for (int i = 0; i < 48; i++) begin
+      crossing = i % 2;
+      kind = (i / 2) % 3;
+      step = i / 6;
+      page = {12'd0, 12'(i + 1), 24'd0};
+      shift_walk_phase(rand_real(0.05, 0.55));
+      push(i % PORTS, lookup(0, page, 8'd0));
+      if (crossing == 0) begin
+        wait_sent(i % PORTS, 2000, "sweep lookup");
+        anchor = last_accept[i % PORTS];
+        offset = (real'(step) + rand_real(0.0, 1.0)) * 13.0 / 8.0;
+      end else begin
+        @(fill_sent);
+        anchor = $realtime;
+        offset = (real'(step) + rand_real(0.0, 1.0)) * 8.0 / 8.0;
+      end
+      wait_until(anchor + offset);
+      pulse_reset(kind != 1, kind != 0, CORE_RESET_MIN, WALK_RESET_MIN,
+                  0.03 + real'(i % 7) * (core_period - 0.06) / 6.0);
+      if (kind != 1) begin
+        first_accesses();
+        wait_quiet(2000, "first accesses after sweep reset");
+        wait_link(2000);
+        configure(0, 0, desc_pixel[0], desc_header[0], 1, 0, 1'b1);
+        wait_quiet(2000, "descriptors after sweep reset");
+        push(1, lookup(0, page + 48'h40_0000, 8'(1 << F_EXPECT_MISS)));
+        wait_quiet(2000, "miss after sweep reset");
+        cycles(SETTLE_CYCLES);
+        push(2, lookup(0, page + 48'h40_0000, 8'(1 << F_EXPECT_HIT)));
+      end else begin
+        wait_quiet(3000, "lookup across the sweep reset");
+        wait_link(2000);
+        settle_walks(2000);
+        cycles(SETTLE_CYCLES);
+        push(3, lookup(0, page, 8'(1 << F_EXPECT_HIT)));
+      end
+      wait_quiet(2000, "hit after sweep reset");
+    end
+    check_idle("reset_sweep");
+  endtask
+
+  task automatic test_invalidate();
+    int          d;
+    int          p;
+    bit          one;
+    logic [47:0] page;
+    mmu_latency(20, 80);
+    for (int s = 0; s < 8; s++)
+      configure(s % PORTS, s, pixel_base(s, 27'(rand64())), header_base(s, 27'(rand64())),
+                (s < 4) ? 2 : 4, 2, 1'b1);
+    wait_quiet(2000, "invalidate setup");
+    window_traffic(200, 128);
+    for (int q = 0; q < PORTS; q++) gen_desc2[q] = q + 4;
+    cycles(300);
+
+    // invalidations with remaps under traffic
+    for (int i = 0; i < 12; i++) begin
+      cycles(rand_range(60, 200));
+      one = chance(180);
+      d = rand_below(8);
+      if (one) remap_region(d);
+      else for (int g = 0; g < 8; g++) remap_region(g);
+      p = rand_below(PORTS);
+      push(p, invalidate(one, d));
+      if (chance(64)) begin
+        remap_region((d + 1) % 8);
+        push((p + 1) % PORTS, invalidate(1'b1, (d + 1) % 8));
+      end
+    end
+    check_idle("invalidate traffic");
+
+    // a header lookup in flight meets the invalidation
+    configure(0, 4, desc_pixel[4], desc_header[4], 4, 0, 1'b1);
+    wait_quiet(2000, "header case setup");
+    mmu_latency(40, 60);
+    for (int i = 0; i < 8; i++) begin
+      page = {8'd0, 20'(i + 1), 4'd0, 16'd0};
+      push(0, lookup(4, page, 8'd0));
+      wait_sent(0, 2000, "header case lookup");
+      cycles(i);
+      remap_region(4);
+      push(1, invalidate(1'b1, 4));
+      push(0, lookup(4, page + 48'h1000, 8'd0));
+      push(2, lookup(4, page + 48'h2000, 8'd0));
+      wait_port(1, 2000, "header case invalidation");
+      push(0, lookup(4, page + 48'h3000, 8'd0));
+      push(3, lookup(4, page + 48'h4000, 8'd0));
+      push(2, lookup(4, page, 8'd0));
+      wait_quiet(3000, "header case");
+    end
+
+    // by surface leaves other surfaces, all clears everything
+    mmu_latency(8, 24);
+    page = {12'd0, 12'h5A5, 24'd0};
+    push(0, lookup(0, page, 8'd0));
+    push(1, lookup(1, page, 8'd0));
+    wait_quiet(2000, "invalidate probes");
+    settle_walks(2000);
+    cycles(SETTLE_CYCLES);
+    push(2, invalidate(1'b1, 0));
+    wait_quiet(2000, "invalidate one");
+    cycles(SETTLE_CYCLES);
+    push(3, lookup(1, page, 8'(1 << F_EXPECT_HIT)));
+    push(0, lookup(0, page, 8'(1 << F_EXPECT_MISS)));
+    wait_quiet(2000, "after invalidate one");
+    settle_walks(2000);
+    cycles(SETTLE_CYCLES);
+    push(1, invalidate(1'b0, 0));
+    wait_quiet(2000, "invalidate all");
+    push(2, lookup(1, page, 8'(1 << F_EXPECT_MISS)));
+    push(3, lookup(0, page, 8'(1 << F_EXPECT_MISS)));
+    check_idle("invalidate");
+  endtask
+
+  task automatic test_fill_stall();
+    int slice;
+    int step;
+    slice = rand_below(SLICES);
+    mmu_latency(6, 16);
+    for (int q = 0; q < PORTS; q++)
+      configure(q, q, pixel_base(q, 27'(rand64()) & 27'h7FF_FE00),
+                header_base(q, 27'(rand64()) & 27'h7FF_FC00), 0, 0, 1'b1);
+    wait_quiet(2000, "fill_stall setup");
+    for (int q = 0; q < 3; q++) begin
+      page_list[q].delete();
+      for (int i = 0; i < 16; i++) begin
+        page_list[q].push_back(page_offset(q, stripe_page(q, 16 * q + i, slice, 0)));
+        push(q, lookup(q, page_list[q][i], 8'd0));
+      end
+    end
+    wait_quiet(5000, "fill_stall warm-up");
+    settle_walks(5000);
+    cycles(SETTLE_CYCLES);
+
+    for (int q = 0; q < 3; q++) begin
+      gen_mode[q] = GEN_LIST;
+      gen_desc[q] = q;
+      gen_prob[q] = 256;
+    end
+    deadline_cycles = 1500;
+    step = 1;
+    for (int i = 0; i < 24; i++) begin
+      push(3, lookup(3, page_offset(3, stripe_page(3, 48 + (i % 16), slice, step)), 8'(1 << F_DEADLINE)));
+      step = step + 2;
+      cycles(20);
+    end
+    wait_port(3, 6000, "misses under continuous hits");
+    check_idle("fill_stall");
+  endtask
+
+  task automatic test_fast_walks();
+    mmu_latency(0, 0);
+    mmu_in_order = 1'b1;
+    setup_surfaces(PORTS, 1, 3, 4);
+    window_traffic(256, 4096);
+    cycles(1500);
+    check_idle("fast_walks");
+
+    restart_link(1);
+    window_traffic(256, 4096);
+    cycles(500);
+    check_idle("fast_walks one credit");
+
+    mmu_in_order = 1'b0;
+    mmu_latency(0, 5);
+    restart_link(MAX_CREDITS);
+    window_traffic(256, 2048);
+    cycles(800);
+    check_idle("fast_walks any order");
+  endtask
+
+  // a fresh pair whose two halves miss in different slices
+  function automatic logic [47:0] split_offset(int d, int region_page);
+    logic [47:0] offset;
+    for (int i = 0; i < 64; i++) begin
+      offset = {12'd0, 12'(region_page), 12'(i), 12'd0};
+      if (slice_of(pixel_vpn_of(d, offset)) != slice_of(header_vpn_of(d, offset))) return offset;
+    end
+    return offset;
+  endfunction
+
+  task automatic test_config();
+    logic [47:0] offset;
+    logic [35:0] base;
+    int          d;
+    int          a;
+    int          b;
+    logic [63:0] top;
+
+    // idle status and descriptors cleared by reset
+    for (int s = 0; s < 16; s++) push(s % PORTS, status(s, 8'(1 << F_IDLE), 64'd0));
+    for (int q = 0; q < 16; q++) push(q % PORTS, lookup(q, {8'd0, 40'(rand64())}, 8'd0));
+    wait_quiet(2000, "config idle");
+
+    // every descriptor and field
+    for (int q = 0; q < 16; q++)
+      configure(rand_below(PORTS), q, 36'(rand64()), 36'(rand64()), rand_below(16), rand_below(16),
+                (q % 5) != 4);
+    wait_quiet(3000, "config descriptors");
+    for (int i = 0; i < 240; i++) begin
+      push(i % PORTS, lookup(rand_below(16), {8'd0, 40'(rand64())}, 8'd0));
+      if (i % 16 == 15) cycles(rand_range(0, 40));
+    end
+    wait_quiet(20000, "config lookups");
+
+    // a write and a lookup meet in one cycle
+    for (int i = 0; i < 6; i++) begin
+      d = rand_below(16);
+      wait_quiet(2000, "write race");
+      cycles(3);
+      push(i % PORTS, write(d, i % 3, (i % 3 == 2) ? control_value(rand_below(16), 0, 1'b1)
+                                                    : base_value(36'(rand64()))));
+      push((i + 1) % PORTS, lookup(d, {8'd0, 40'(rand64())}, 8'd0));
+      push((i + 2) % PORTS, status(rand_below(9), 8'd0, 64'd0));
+      cycles(1);
+      push((i + 2) % PORTS, lookup(d, {8'd0, 40'(rand64())}, 8'd0));
+      push((i + 3) % PORTS, lookup(d, {8'd0, 40'(rand64())}, 8'd0));
+    end
+    wait_quiet(5000, "write race lookups");
+
+    // two writes to one field in one cycle
+    for (int i = 0; i < 4; i++) begin
+      d = rand_below(16);
+      wait_quiet(2000, "write pair");
+      cycles(3);
+      for (int p = 0; p < PORTS; p++) push(p, write(d, i % 2, base_value(36'(rand64()))));
+      cycles(1);
+      push(i % PORTS, lookup(d, {8'd0, 40'(rand64())}, 8'd0));
+    end
+    wait_quiet(5000, "write pair lookups");
+
+    // a write clears the hold registers
+    for (int i = 0; i < 6; i++) begin
+      d = 8 + i;
+      configure(i % PORTS, d, 36'(rand64()), 36'(rand64()), rand_below(6), 0, 1'b1);
+      wait_quiet(2000, "hold setup");
+      offset = {8'd0, 40'(rand64())};
+      push(i % PORTS, lookup(d, offset, 8'd0));
+      push(i % PORTS, lookup(d, offset + 48'h100, 8'd0));
+      wait_quiet(3000, "hold lookups");
+      if (i % 3 == 0) push(i % PORTS, write(d, 0, base_value(36'(rand64()))));
+      if (i % 3 == 1) push(i % PORTS, write(d, 1, base_value(36'(rand64()))));
+      if (i % 3 == 2) push(i % PORTS, write(d, 2, control_value(int'(desc_ratio[d]) + 3, 0, 1'b1)));
+      push(i % PORTS, lookup(d, offset + 48'h200, 8'd0));
+      push((i + 1) % PORTS, lookup(d, offset, 8'd0));
+      wait_quiet(3000, "hold after write");
+    end
+
+    // valid bit off and on
+    d = 5;
+    configure(0, d, pixel_base(d, 27'(rand64())), header_base(d, 27'(rand64())), 2, 0, 1'b0);
+    push(1, lookup(d, 48'h3000, 8'd0));
+    wait_quiet(2000, "invalid descriptor");
+    push(2, write(d, 2, control_value(2, 0, 1'b1)));
+    push(3, lookup(d, 48'h3000, 8'd0));
+    wait_quiet(3000, "valid again");
+
+    // lookahead walks follow the distance
+    d = 6;
+    configure(0, d, pixel_base(d, 27'(rand64())), header_base(d, 27'(rand64())), 3, 5, 1'b1);
+    wait_quiet(2000, "lookahead setup");
+    settle_walks(3000);
+    offset = 48'h7_0000;
+    push(1, lookup(d, offset, 8'd0));
+    wait_quiet(3000, "lookahead lookup");
+    settle_walks(3000);
+    if (!lookahead_seen.exists(page_key(1'b0, pixel_vpn_of(d, offset + 48'h5000))))
+      fail("no lookahead walk for the pixel page five pages ahead");
+
+    // entries in use while one pair waits on two slow walks
+    check_idle("config before status");
+    d = 7;
+    configure(0, d, pixel_base(d, 27'(rand64())), header_base(d, 27'(rand64())), 1, 0, 1'b1);
+    wait_quiet(2000, "status setup");
+    mmu_latency(500, 500);
+    offset = split_offset(d, 1);
+    a = slice_of(pixel_vpn_of(d, offset));
+    b = slice_of(header_vpn_of(d, offset));
+    push(0, lookup(d, offset, 8'd0));
+    cycles(100);
+    for (int s = 0; s < SLICES; s++)
+      push(s % PORTS, status(s, 8'(1 << F_EXACT), (s == a) ? 64'h042 : (s == b) ? 64'h040 : 64'h000));
+    top = {53'd0, 5'd2, 1'b1, 5'(mmu_init_credits)};
+    push(1, status(SLICES, 8'(1 << F_EXACT), top));
+    wait_quiet(3000, "status with walks in flight");
+
+    // walks waiting for credits
+    mmu_latency(8, 16);
+    mmu_init_credits = 5;
+    mmu_credit_delay = 400;
+    min_reset(1'b0, 1'b1);
+    wait_link_only(2000);
+    mmu_credit_delay = 0;
+    cycles(20);
+    offset = split_offset(d, 2);
+    a = slice_of(pixel_vpn_of(d, offset));
+    b = slice_of(header_vpn_of(d, offset));
+    push(0, lookup(d, offset, 8'd0));
+    cycles(60);
+    for (int s = 0; s < SLICES; s++)
+      push(s % PORTS, status(s, 8'(1 << F_EXACT), (s == a) ? 64'h842 : (s == b) ? 64'h840 : 64'h000));
+    push(2, status(SLICES, 8'(1 << F_EXACT), 64'h020));
+    wait_quiet(3000, "status with walks waiting");
+    check_idle("config");
+  endtask
+
+  task automatic test_mixed();
+    mixed_remap = 1'b1;
+    mmu_latency(4, 60);
+    mmu_take_prob = 200;
+    mmu_credit_prob = 180;
+    for (int s = 0; s < 8; s++)
+      configure(s % PORTS, s, pixel_base(s, 27'(rand64())), header_base(s, 27'(rand64())),
+                rand_range(0, 4), rand_range(0, 6), 1'b1);
+    wait_quiet(2000, "mixed setup");
+    window_traffic(200, 160);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_MIXED;
+      gen_desc2[p] = p + 4;
+    end
+    ready_prob[0] = 180;
+    burst_every[2] = 300;
+    cycles(1200);
+    shift_walk_phase(rand_real(0.05, 0.55));
+    min_reset(1'b0, 1'b1);
+    cycles(1200);
+    shift_walk_phase(rand_real(0.05, 0.55));
+    min_reset(1'b0, 1'b1);
+    cycles(600);
+    check_idle("mixed");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : run
+    real period;
+    test_name = "workload";
+    seed = 1;
+    period = 0.8888;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    trace = $test$plusargs("trace");
+    core_period = period;
+    walk_period = 1.25;
+    rng_state = mix64(longint'(seed) ^ 64'h0123_4567_89AB_CDEF);
+    table_salt = rand64();
+    core_origin = 2.0;
+    walk_origin = 2.0 + 0.3719 + rand_real(0.0, walk_period);
+    walk_shift = 0.0;
+    fault_rate = 0;
+    for (int g = 0; g < REGIONS; g++) begin
+      epoch[g] = 8'd0;
+      acked_epoch[g] = 8'd0;
+    end
+    for (int d = 0; d < 16; d++) begin
+      desc_pixel[d] = '0;
+      desc_header[d] = '0;
+      desc_ratio[d] = '0;
+      desc_dist[d] = '0;
+      desc_valid[d] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      free_tags[p].delete();
+      for (int t = 0; t < TAGS; t++) begin
+        free_tags[p].push_back((t * 7 + p) % TAGS);
+        tag_busy[p][t] = 1'b0;
+      end
+      cur_busy[p] = 1'b0;
+      cur_tag[p] = '0;
+      cur_request[p] = '0;
+      next_valid[p] = 1'b0;
+      next_data[p] = '0;
+      next_ready[p] = 1'b1;
+      req_valid[p] = 1'b0;
+      req_data[p] = '0;
+      rsp_ready[p] = 1'b1;
+      hold_rsp[p] = 1'b0;
+      hold_data[p] = '0;
+      last_block[p] = -1000;
+      last_accept[p] = 0.0;
+      ready_early[p] = 1'b0;
+      valid_early[p] = 1'b0;
+      gen_mode[p] = GEN_OFF;
+      gen_prob[p] = 0;
+      gen_desc[p] = p;
+      gen_desc2[p] = -1;
+      gen_offset[p] = '0;
+      gen_stride[p] = 48'd256;
+      gen_window[p] = 1;
+      list_last[p] = 0;
+      ready_prob[p] = 256;
+      burst_every[p] = 0;
+      burst_left[p] = 0;
+      port_hits[p] = 0;
+    end
+    mixed_remap = 1'b0;
+    lookups_done = 0;
+    hit_pairs = 0;
+    hit_latency_max = 0;
+    resets_done = 0;
+    deadline_cycles = 0;
+    last_config_time = -1.0;
+    error_count = 0;
+    core_cycle = 0;
+    walk_cycle = 0;
+    watchdog_cycles = 60000;
+    core_reset_at_edge = 1'b0;
+    walk_reset_at_edge = 1'b0;
+    core_flushed = 1'b0;
+    core_reset_moved = 1'b1;
+    release_armed = 1'b0;
+    edges_since_release = 0;
+    core_reset_walk_edges = 0;
+    walk_reset_walk_edges = 0;
+    both_high_walk_edges = 0;
+    reset_check_pending = 1'b0;
+    link_low_seen = 1'b1;
+    reset_since_up = 1'b1;
+    walk_reset_time = 0.0;
+    walk_release_at = 0.0;
+    core_checks = 1'b0;
+    walk_checks = 1'b0;
+    idle_window = 1'b0;
+    garbage_on = 1'b0;
+    mmu_link = 1'b0;
+    link_sampled = 1'b0;
+    owed_credits = 0;
+    initial_owed = 0;
+    initial_wait = 0;
+    credit_balance = 0;
+    pulse_on_wire = 1'b0;
+    mmu_requests = 0;
+    mmu_fills = 0;
+    initial_credits_done = 1'b0;
+    mmu_defaults();
+    walk_crd_return = 1'b0;
+    walk_fill_valid = 1'b0;
+    walk_fill_data = '0;
+    rst_core_n = 1'b0;
+    rst_walk_n = 1'b0;
+    bench_started = 1'b1;
+
+    case (test_name)
+      "workload":    watchdog_cycles = 20000;
+      "reset_sweep": watchdog_cycles = 80000;
+      default:       watchdog_cycles = 60000;
+    endcase
+    if (test_name == "config") fault_rate = 8192;
+    if (test_name == "mixed" || test_name == "backpressure") fault_rate = 1024;
+
+    // power-on reset
+    cycles(3);
+    core_checks = 1'b1;
+    walk_cycles(3);
+    walk_checks = 1'b1;
+    walk_release_at = off_edge(core_origin + 20.0 * core_period + rand_real(0.0, 2.0));
+    wait_until(off_edge(core_origin + 20.0 * core_period + rand_real(0.0, 2.0)));
+    set_core_reset(1'b1);
+    wait_until(walk_release_at);
+    set_walk_reset(1'b1);
+    wait_link(2000);
+
+    case (test_name)
+      "workload":     test_workload();
+      "one_slice":    test_one_slice();
+      "backpressure": test_backpressure();
+      "slow_walks":   test_slow_walks();
+      "walk_reset":   test_walk_reset();
+      "core_reset":   test_core_reset();
+      "reset_sweep":  test_reset_sweep();
+      "invalidate":   test_invalidate();
+      "fill_stall":   test_fill_stall();
+      "fast_walks":   test_fast_walks();
+      "config":       test_config();
+      "mixed":        test_mixed();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("BENCH INFO test=%s seed=%0d cycles=%0d lookups=%0d hit_pairs=%0d hit_latency_max=%0d walks=%0d fills=%0d resets=%0d",
+             test_name, seed, core_cycle, lookups_done, hit_pairs, hit_latency_max, mmu_requests,
+             mmu_fills, resets_done);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
