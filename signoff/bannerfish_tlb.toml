@@ -3,7 +3,7 @@ include = "signoff/bannerfish_tlb.limits.toml"
 design  = "designs/bannerfish_tlb.json"
 
 [files]
-synth = "build/bannerfish_tlb/results/1_synth.v"
+synth = "build/bannerfish_tlb/results/1_2_yosys.v"
 odb   = "build/bannerfish_tlb/results/6_final.odb"
 gds   = "build/bannerfish_tlb/results/6_final.gds"
 

@@ -1,0 +1,49 @@
+# ============================================================================
+# Makefile : Bannerfish-TLB build, test and sign-off
+# ============================================================================
+
+include flow/flow.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+RTL          := $(sort $(wildcard rtl/lib/*.v rtl/models/*.v rtl/slice/*.v rtl/top/*.v))
+
+.PHONY: all lint model estimate check early ci signoff clean
+
+all: check
+
+# ----------------------------------------------------------------------------
+# RTL and models
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall --top-module bannerfish_tlb tests/lint/waivers.vlt $(RTL)
+
+model:
+	$(MAKE) -C model model
+
+estimate:
+	$(MAKE) -C model estimate
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# Lock, design and bench at both levels, each in its own folder
+check:
+	$(SIGNOFF) run signoff/tlb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(BUILD_DIR)/signoff/check-tlb_slice
+	$(SIGNOFF) run signoff/bannerfish_tlb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(BUILD_DIR)/signoff/check-bannerfish_tlb
+
+# Constraints and taps: the slice on its placed database, the top on its netlist
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/tlb_slice.toml -j $(SIGNOFF_JOBS) \
+	    --early $(SLICE_BUILD)/results/3_place.odb --out $(BUILD_DIR)/signoff/early-tlb_slice
+	$(SIGNOFF) run signoff/bannerfish_tlb.toml -j $(SIGNOFF_JOBS) \
+	    --early $(TOP_BUILD)/results/1_2_yosys.v --out $(BUILD_DIR)/signoff/early-bannerfish_tlb
+
+ci: lint check slice-ci early
+
+clean:
+	rm -rf $(BUILD_DIR)/tlb_slice* $(BUILD_DIR)/bannerfish_tlb $(BUILD_DIR)/signoff

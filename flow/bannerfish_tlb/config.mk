@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : bannerfish_tlb settings for ORFS
+# ============================================================================
+
+include flow/common.mk
+
+export DESIGN_NAME         = bannerfish_tlb
+export DESIGN_NICKNAME     = bannerfish_tlb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slice is a hardened block, read from its abstract's LEF and Liberty
+SLICE_ABSTRACT            ?= $(BUILD_DIR)/tlb_slice/abstract
+
+export VERILOG_FILES       = $(sort $(wildcard rtl/top/*.v)) \
+                             rtl/lib/sync_2ff.v rtl/lib/reset_sync.v flow/synth/clock_gate.v
+export SDC_FILE            = constraints/bannerfish_tlb/flow.sdc
+
+export ADDITIONAL_LEFS     = $(SLICE_ABSTRACT)/tlb_slice.lef
+export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/tlb_slice.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# A 2:1 die of 586.44 x 293.22 um from the slice's 134.46 x 118.26 um: four
+# columns with 10.8 um channels and 8.1 um at the east and west edges, and
+# two rows with 4.32 um at the north and south edges, which leaves a spine of
+# 48.06 um on the centreline.
+export DIE_AREA            = 0 0 586.44 293.22
+export CORE_AREA           = 1.08 1.08 585.36 292.14
+
+export POST_FLOORPLAN_TCL  = flow/bannerfish_tlb/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/bannerfish_tlb/macros.tcl
+export PRE_TAPCELL_TCL     = flow/bannerfish_tlb/blockages.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.5
+export PDN_TCL             = flow/bannerfish_tlb/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.55
+export PRE_IO_PLACEMENT_TCL = flow/bannerfish_tlb/pins.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+export POST_GLOBAL_PLACE_TCL = flow/bannerfish_tlb/place.tcl
+export POST_DETAIL_PLACE_TCL = flow/repair.tcl
+
+# ----------------------------------------------------------------------------
+# CTS
+# ----------------------------------------------------------------------------
+
+export FLOW_SDC            = constraints/bannerfish_tlb/flow.sdc
+export POST_CTS_TCL        = flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

@@ -1,0 +1,21 @@
+# ============================================================================
+# place.tcl : bannerfish_tlb spares and scan chains after global placement
+# ============================================================================
+
+source flow/common.tcl
+source scripts/spare_cells.tcl
+source scripts/scan_stitch.tcl
+
+# Spares stand in the spine, outside the keep-out and the soft bands
+set keep_outs {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
+}
+
+spare_cells 0.022 clk_core L $keep_outs
+scan_stitch {{clk_core 2} {clk_walk 1}}
+
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1

@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk : tlb_slice settings for ORFS
+# ============================================================================
+
+include flow/common.mk
+
+export DESIGN_NAME         = tlb_slice
+export DESIGN_NICKNAME     = tlb_slice
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_RTL                 ?= $(sort $(wildcard rtl/slice/*.v))
+export VERILOG_FILES       = $(SLICE_RTL) rtl/lib/sync_2ff.v rtl/lib/reset_sync.v flow/synth/clock_gate.v
+export VERILOG_TOP_PARAMS  = PAIR_ENTRIES $(PAIR_ENTRIES)
+export SDC_FILE            = constraints/tlb_slice/flow.sdc
+
+export ADDITIONAL_LEFS     = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS     = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 132.3 x 116.1 um (2450 sites, 430 rows) for 54 % utilisation, from
+# the first synthesis at PAIR_ENTRIES = 16: 4,984 um2 of cells without ABC's
+# buffers, 518 um2 more as scan flops, 2.2 % spares, about 100 um2 of taps
+# and 5 % of repair, with 2,292 um2 of SRAM.
+export CORE_AREA           = 1.08 1.08 133.38 117.18
+export DIE_AREA            = 0 0 134.46 118.26
+
+export POST_FLOORPLAN_TCL  = flow/tlb_slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/tlb_slice/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = flow/tlb_slice/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.62
+export PRE_IO_PLACEMENT_TCL = flow/tlb_slice/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export POST_GLOBAL_PLACE_TCL = flow/tlb_slice/place.tcl
+export POST_DETAIL_PLACE_TCL = flow/repair.tcl
+
+# ----------------------------------------------------------------------------
+# CTS
+# ----------------------------------------------------------------------------
+
+export FLOW_SDC            = constraints/tlb_slice/flow.sdc
+export PRE_CTS_TCL         = flow/tlb_slice/clock.tcl
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
+export POST_CTS_TCL        = flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6

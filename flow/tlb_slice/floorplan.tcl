@@ -1,0 +1,6 @@
+# ============================================================================
+# floorplan.tcl : tlb_slice scan replacement after the floorplan
+# ============================================================================
+
+source scripts/scan_replace.tcl
+scan_replace
