@@ -1,0 +1,38 @@
+.. ============================================================================
+.. runs.rst : table of flow runs
+.. ============================================================================
+
+====================
+Bannerfish-TLB runs
+====================
+
+Every flow run that reached a stage is listed in the following table, in
+order. Times are UTC on 2026-12-25. WNS and TNS are setup figures at the SS
+corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
+Hold, overflow and DRC are given once a run reaches the stage that reports
+them. Figures that involve the SRAMs rest on their typical-only views with a
+10 % derate, so they are estimates. The RTL column names the commit, or the
+working state of that time where the RTL was not yet committed.
+
+=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
+Time   Block           Stage      RTL           WNS     TNS       Hold    Overflow  DRC  Cells    Util       Record or note
+=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
+05:12  tlb_slice       synth      05:10 state   -       -         -       -         -    39,485   -          PAIR_ENTRIES 16; first synthesis
+05:16  tlb_slice       synth      05:10 state   -       -         -       -         -    32,209   -          PAIR_ENTRIES 8; first synthesis
+05:16  tlb_slice       synth      05:10 state   -       -         -       -         -    46,897   -          PAIR_ENTRIES 24; first synthesis
+05:21  tlb_slice       place      05:10 state   -293    -721      -       -         -    -        56 %       PAIR_ENTRIES 16, no setup repair
+05:43  tlb_slice       place      05:40 state   -192.6  -368.8    -       -         -    46,186   55.6 %     PAIR_ENTRIES 16; slice placement
+05:46  bannerfish_tlb  synth      05:40 state   -       -         -       -         -    86,596   -          own logic; first synthesis
+06:17  tlb_slice       place      06:14 state   +0.1    0.0       -       -         -    38,339   54.7 %     PAIR_ENTRIES 16; slice placement
+06:36  tlb_slice       cts        06:30 state   -27.7   -         -0.1    -         -    -        58 %       PAIR_ENTRIES 16; untuned tree
+07:46  tlb_slice       place      eb01aad       -0.3    -0.3      -       -         -    38,203   55.4 %     PAIR_ENTRIES 16
+07:46  tlb_slice       cts        eb01aad       -44.6   -         -0.4    -         -    -        -          PAIR_ENTRIES 16; 913 hold buffers
+07:46  bannerfish_tlb  place      1c167f7       -435.4  -1,924    -       -         -    ~100k    -          top placement
+08:17  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8; slice placement
+=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
+
+The records of the runs that decided something are:
+
+* 2026-12-25_slice_first_synthesis.rst (the setting of PAIR_ENTRIES)
+* 2026-12-25_slice_placement.rst (the slice's long paths)
+* 2026-12-25_top_placement.rst (the top's long paths)
