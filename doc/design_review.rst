@@ -78,11 +78,11 @@ S3    Continuous hits on one slice    high      Fills wait in their miss-table  
 S4    A header miss with the miss     high      The outcome "not recorded": the   ``+test=slow_walks``
       table full started no walk,               demand pair is replayed, the
       and its pair waited forever               lookahead pair dropped
-S5    Fills had no back-pressure and  high      Fills never wait: each walk's     ``+test=fast_walks``
-      the credits were not defined              fill goes to its own miss-table
-      to cover them                             entry and the FIFO drains at the
-                                                core clock; the MMU returns a
-                                                credit when it takes a request
+S5    Fills had no back-pressure and  high      Each walk reserves a fill place   ``+test=fast_walks``
+      the credits were not defined              at its grant, released when its
+      to cover them                             fill leaves the FIFO; the MMU
+                                                returns a credit when it takes a
+                                                request
 ====  ==============================  ========  ================================  ===================================
 
 1.3 Protocol models
@@ -93,18 +93,18 @@ The cases found by the Murphi models are given in the following table.
 ====  ==============================  ========  ================================  ===================================
 Id    Failing case                    Severity  Fix                               Covered by
 ====  ==============================  ========  ================================  ===================================
-M1    A stale walk's fill on the bus  high      The bus hits only a fresh         the slice_pipeline model
-      in a later lookup's cycle 3               miss-table entry
+M1    A stale walk's fill on the bus  high      The bus hits only a fresh         the slice_pipeline model;
+      in a later lookup's cycle 3               miss-table entry                  ``+test=invalidate``, case a
       returned the old PPN after
       the acknowledgement
 M2    A pair allocated in the         high      A lookup is stale if an           the pair_protocol and
-      invalidation's cycle captured             invalidation falls in its cycles  slice_pipeline models
-      an old fill, and a later tag              3 to 5
+      invalidation's cycle captured             invalidation falls in its cycles  slice_pipeline models;
+      an old fill, and a later tag              3 to 5                            ``+test=invalidate``, case b
       merged into it
-M3    An invalidation in a fill's     medium    The invalidation wins             the slice_pipeline model
-      write cycle left the old
+M3    An invalidation in a fill's     medium    The invalidation wins             the slice_pipeline model;
+      write cycle left the old                                                    ``+test=invalidate``, case c
       translation valid
-M4    Without the capture of the      high      New entries capture the fill of   the slice_pipeline model
-      previous cycle's fill, a pair             their cycle and of the cycle
+M4    Without the capture of the      high      New entries capture the fill of   the slice_pipeline model;
+      previous cycle's fill, a pair             their cycle and of the cycle      ``+test=invalidate``, case d
       waited forever                            before
 ====  ==============================  ========  ================================  ===================================

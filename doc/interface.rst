@@ -75,16 +75,16 @@ Every request returns one response with its tag. Responses of one port can
 return in any order. The fields of ``clientP_rsp_data`` are given in the
 following table.
 
-=======  ================  =================================================
-Bits     Lookup            Other requests
-=======  ================  =================================================
-95:92    tag               tag
-91       pixel fault       zero
-90       header fault      zero
-89:62    pixel PPN         zero
-61:34    header PPN        zero
-33:0     compression state status word in 63:0 for a status read, else zero
-=======  ================  =================================================
+=======  ==================  ====================================================
+Bits     Lookup              Other requests
+=======  ==================  ====================================================
+95:92    tag                 tag
+91       pixel fault         zero
+90       header fault        zero
+89:62    pixel PPN           zero
+61:34    header PPN          zero
+33:0     compression state   zero, or the status word in 63:0 for a status read
+=======  ==================  ====================================================
 
 A faulted half returns its fault bit set and its PPN as zero, and a faulted
 pixel half returns a compression state of zero.
@@ -126,8 +126,8 @@ Bits     Field
 =======  ===============================================================
 4:0      walk credits available
 5        walk link up, as seen on clk_core
-12:6     walks sent and not yet filled
-63:13    zero
+10:6     fill places reserved (walks sent whose fill has not left the fill FIFO)
+63:11    zero
 =======  ===============================================================
 
 A select above 8 returns a word of zero.

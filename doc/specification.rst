@@ -44,17 +44,17 @@ physical addresses 40 bits, with 4 KiB pages, so a VPN has 36 bits and a PPN
 
 The parameters of the design are listed in the following table.
 
-================  =======  ==================================================
-Parameter         Value    Meaning
-================  =======  ==================================================
-PAIR_ENTRIES      16       pair-tracking entries in each slice
-MISS_ENTRIES      8        miss-table entries (walks) in each slice
-RSP_ENTRIES       8        response buffer places in each port
-FILL_FIFO_DEPTH   16       walk fills held on the core side of the walk link
-REQ_FIFO_DEPTH    8        walk requests held on the walk side of the link
-FILL_AGE_LIMIT    32       cycles a fill may wait for its SRAM slots
-LOOKAHEAD_RESERVE 0        credits a lookahead walk must leave (B0: 2)
-================  =======  ==================================================
+=================  =======  ==================================================
+Parameter          Value    Meaning
+=================  =======  ==================================================
+PAIR_ENTRIES       8        pair-tracking entries in each slice
+MISS_ENTRIES       8        miss-table entries (walks) in each slice
+RSP_ENTRIES        8        response buffer places in each port
+FILL_FIFO_DEPTH    16       walk fills held on the core side of the walk link
+REQ_FIFO_DEPTH     8        walk requests held on the walk side of the link
+FILL_AGE_LIMIT     32       cycles a fill may wait for its SRAM slots
+LOOKAHEAD_RESERVE  0        credits a lookahead walk must leave (B0: 2)
+=================  =======  ==================================================
 
 2 Data flow and pipeline
 ========================
@@ -371,88 +371,88 @@ sections 3.3 and 3.4 count from that registered copy.
 
 Common and test ports:
 
-===================  ===  ===================================================
-Port                 Dir  Meaning
-===================  ===  ===================================================
-clk_core             in   core clock
-rst_core_n           in   synchronous reset, active low, from the top
-test_mode            in   test mode (clock gates open)
-scan_en              in   scan shift enable
-scan_in[3:0]         in   scan chain inputs
-scan_out[3:0]        out  scan chain outputs
-===================  ===  ===================================================
+====================  ===  ==================================================
+Port                  Dir  Meaning
+====================  ===  ==================================================
+clk_core              in   core clock
+rst_core_n            in   synchronous reset, active low, from the top
+test_mode             in   test mode (clock gates open)
+scan_en               in   scan shift enable
+scan_in[3:0]          in   scan chain inputs
+scan_out[3:0]         out  scan chain outputs
+====================  ===  ==================================================
 
 Lookup and result ports:
 
-===================  ===  ===================================================
-Port                 Dir  Meaning
-===================  ===  ===================================================
-lk_valid             in   a lookup takes this slice's slot
-lk_status            in   status read in place of a lookup
-lk_pixel             in   the pixel half is looked up here
-lk_header            in   the header half is looked up here
-lk_home              in   this slice is the pair's home
-lk_lookahead         in   lookahead class
-lk_port[1:0]         in   port
-lk_tag[3:0]          in   tag
-lk_sid[3:0]          in   surface id
-lk_pixel_vpn[35:0]   in   pixel VPN (also for a home without the pixel half)
-lk_header_vpn[35:0]  in   header VPN
-rs_pixel_state[1:0]  out  0 hit, 1 recorded, 2 not recorded
-rs_pixel_fault       out  fault with a hit from a fill
-rs_pixel_ppn[27:0]   out  pixel PPN; status word for a status read
-rs_comp[33:0]        out  compression state
-rs_header_state[1:0] out  as rs_pixel_state
-rs_header_fault      out  as rs_pixel_fault
-rs_header_ppn[27:0]  out  header PPN
-===================  ===  ===================================================
+====================  ===  ==================================================
+Port                  Dir  Meaning
+====================  ===  ==================================================
+lk_valid              in   a lookup takes this slice's slot
+lk_status             in   status read in place of a lookup
+lk_pixel              in   the pixel half is looked up here
+lk_header             in   the header half is looked up here
+lk_home               in   this slice is the pair's home
+lk_lookahead          in   lookahead class
+lk_port[1:0]          in   port
+lk_tag[3:0]           in   tag
+lk_sid[3:0]           in   surface id
+lk_pixel_vpn[35:0]    in   pixel VPN (also for a home without the pixel half)
+lk_header_vpn[35:0]   in   header VPN
+rs_pixel_state[1:0]   out  0 hit, 1 recorded, 2 not recorded
+rs_pixel_fault        out  fault with a hit from a fill
+rs_pixel_ppn[27:0]    out  pixel PPN; status word for a status read
+rs_comp[33:0]         out  compression state
+rs_header_state[1:0]  out  as rs_pixel_state
+rs_header_fault       out  as rs_pixel_fault
+rs_header_ppn[27:0]   out  header PPN
+====================  ===  ==================================================
 
 Allocation, replay and completion ports (``pr_`` inputs are registered in the
 top and valid in cycle 5 for the home slice):
 
-===================  ===  ===================================================
-Port                 Dir  Meaning
-===================  ===  ===================================================
-pr_state[1:0]        in   outcome of the half not looked up here
-pr_fault             in   its fault bit
-pr_ppn[27:0]         in   its PPN
-pr_comp[33:0]        in   its compression state (pixel half from hold)
-rp_valid             out  replay of a demand pair
-rp_port[1:0]         out  its port
-rp_tag[3:0]          out  its tag
-cp_valid             out  a completion is offered
-cp_ready             in   the join takes it in this cycle
-cp_port[1:0]         out  port
-cp_tag[3:0]          out  tag
-cp_pixel_fault       out  pixel fault
-cp_header_fault      out  header fault
-cp_pixel_ppn[27:0]   out  pixel PPN
-cp_header_ppn[27:0]  out  header PPN
-cp_comp[33:0]        out  compression state
-===================  ===  ===================================================
+====================  ===  ==================================================
+Port                  Dir  Meaning
+====================  ===  ==================================================
+pr_state[1:0]         in   outcome of the half not looked up here
+pr_fault              in   its fault bit
+pr_ppn[27:0]          in   its PPN
+pr_comp[33:0]         in   its compression state (pixel half from hold)
+rp_valid              out  replay of a demand pair
+rp_port[1:0]          out  its port
+rp_tag[3:0]           out  its tag
+cp_valid              out  a completion is offered
+cp_ready              in   the join takes it in this cycle
+cp_port[1:0]          out  port
+cp_tag[3:0]           out  tag
+cp_pixel_fault        out  pixel fault
+cp_header_fault       out  header fault
+cp_pixel_ppn[27:0]    out  pixel PPN
+cp_header_ppn[27:0]   out  header PPN
+cp_comp[33:0]         out  compression state
+====================  ===  ==================================================
 
 Walk, fill and control ports:
 
-===================  ===  ===================================================
-Port                 Dir  Meaning
-===================  ===  ===================================================
-wr_valid             out  a walk is offered
-wr_grant             in   the walk arbiter takes it in this cycle
-wr_header            out  kind: 0 pixel, 1 header
-wr_lookahead         out  class: 0 demand, 1 lookahead
-wr_vpn[35:0]         out  VPN
-fl_valid             in   fill on the broadcast bus
-fl_header            in   kind
-fl_fault             in   walk fault
-fl_vpn[35:0]         in   VPN
-fl_ppn[27:0]         in   PPN
-fl_comp[33:0]        in   compression state
-link_up              in   the walk link is up
-inv_valid            in   invalidation in this cycle
-inv_all              in   every entry, else one surface id
-inv_sid[3:0]         in   surface id
-fill_stall           out  a fill has waited FILL_AGE_LIMIT cycles
-===================  ===  ===================================================
+====================  ===  ==================================================
+Port                  Dir  Meaning
+====================  ===  ==================================================
+wr_valid              out  a walk is offered
+wr_grant              in   the walk arbiter takes it in this cycle
+wr_header             out  kind: 0 pixel, 1 header
+wr_lookahead          out  class: 0 demand, 1 lookahead
+wr_vpn[35:0]          out  VPN
+fl_valid              in   fill on the broadcast bus
+fl_header             in   kind
+fl_fault              in   walk fault
+fl_vpn[35:0]          in   VPN
+fl_ppn[27:0]          in   PPN
+fl_comp[33:0]         in   compression state
+link_up               in   the walk link is up
+inv_valid             in   invalidation in this cycle
+inv_all               in   every entry, else one surface id
+inv_sid[3:0]          in   surface id
+fill_stall            out  a fill has waited FILL_AGE_LIMIT cycles
+====================  ===  ==================================================
 
 5 Walk path
 ===========
@@ -466,16 +466,16 @@ walk needs a credit above zero and a lookahead walk a credit count above
 LOOKAHEAD_RESERVE. No walk is granted while the link is down or the request
 FIFO is full, since the core side can grant faster than the walk side sends.
 
-The walk port has no fill ready, so no fill may ever wait for a slice. Each
-walk's destination is its own miss-table entry, which exists from the miss
-to the SRAM write, so the core side reads the fill FIFO in every cycle in
-which it holds a word. Fills arrive at most one per ``clk_walk`` cycle and
-leave at one per ``clk_core`` cycle, so the FIFO holds at most the words
-written during the pointer synchroniser's delay (about four), well below
-FILL_FIFO_DEPTH. A reservation of fill places at the grant is therefore not
-needed, and the throughput model of section 10 showed that it would limit
-the walks in flight to FILL_FIFO_DEPTH and the throughput at long walk
-latencies.
+The walk port has no fill ready, so a fill must never find the fill FIFO
+full. Every walk reserves a fill place at its grant, and the place is
+released when its fill leaves the fill FIFO, so at most FILL_FIFO_DEPTH
+walks are in flight. The core side reads the FIFO in every cycle in which it
+holds a word, since each fill's destination is its own miss-table entry, so
+the FIFO itself never holds more than a few words. The reservation therefore
+costs throughput only when the walk latency is long. The throughput model of
+section 10 put the mean at 4.00 pairs per cycle up to a walk latency of 48
+core cycles, 3.70 at 64 and 2.48 at 96, against 4.00 at all three without
+the reservation. A walk reset releases every place.
 
 5.2 Fill bus
 ------------

@@ -14,15 +14,15 @@ SS corner, 888.8 ps and 27 ps of uncertainty, ideal clock.
 The first run with repair (05:43, PAIR_ENTRIES 16) ended at -192.6 ps and
 -368.8 ns of TNS. The worst paths were the following.
 
-===========================================  =======  ==========================================
-Path                                          Slack    Cause
-===========================================  =======  ==========================================
-lk_valid to the valid bits                    -193 ps  valid updates behind the cycle-2 address mux
-wr_grant to the miss table                    -188 ps  next walk offer computed through the grant
-fl_header to the pair tracker                 -160 ps  fill compare with 576 loads on the kind bit
-pixel SRAM to the miss-table write gate       -104 ps  allocation in cycle 3 behind the tag compare
-comp SRAM to rs_comp                          -59 ps   output budget of 520 ps
-===========================================  =======  ==========================================
+=======================================  =======  ============================================
+Path                                     Slack    Cause
+=======================================  =======  ============================================
+lk_valid to the valid bits               -193 ps  valid updates behind the cycle-2 address mux
+wr_grant to the miss table               -188 ps  next walk offer computed through the grant
+fl_header to the pair tracker            -160 ps  fill compare with 576 loads on the kind bit
+pixel SRAM to the miss-table write gate  -104 ps  allocation in cycle 3 behind the tag compare
+comp SRAM to rs_comp                     -59 ps   output budget of 520 ps
+=======================================  =======  ============================================
 
 The fixes were made in the RTL (commit eb01aad). The valid, surface-id and
 pointer updates are driven from registered fill-engine state. The walk offer

@@ -174,10 +174,13 @@ module bannerfish_tlb_tb;
     return low + (high - low) * real'(rand64() & 64'hFFFFF) / 1048576.0;
   endfunction
 
+  string           case_label;
+
   function automatic void fail(string what);
     error_count++;
-    $display("BENCH FAIL test=%s seed=%0d cycle=%0d walk_cycle=%0d time=%0.3fns: %s",
-             test_name, seed, core_cycle, walk_cycle, $realtime, what);
+    $display("BENCH FAIL test=%s seed=%0d cycle=%0d walk_cycle=%0d time=%0.3fns: %s%s",
+             test_name, seed, core_cycle, walk_cycle, $realtime, what,
+             (case_label == "") ? "" : {" [", case_label, "]"});
     if (error_count >= 5) begin
       $display("BENCH FAIL stopping after %0d errors", error_count);
       $finish;
@@ -211,6 +214,16 @@ module bannerfish_tlb_tb;
     longint unsigned h;
     h = mix64({27'd0, kind, vpn} ^ table_salt ^ 64'h0F0F_1234_A5A5_0001);
     return int'(h[15:0]) < fault_rate;
+  endfunction
+
+  // A remap can also turn a page into a fault from a given epoch on.
+  logic [7:0] fault_from [bit [36:0]];
+
+  function automatic bit page_fault_at(logic kind, logic [35:0] vpn, logic [7:0] ep);
+    bit [36:0] key;
+    key = {kind, vpn};
+    if (fault_from.exists(key) && ep - fault_from[key] < 8'd128) return 1'b1;
+    return page_fault(kind, vpn);
   endfunction
 
   function automatic logic [27:0] page_ppn(logic kind, logic [35:0] vpn, logic [7:0] ep);
@@ -389,6 +402,7 @@ module bannerfish_tlb_tb;
   bit          reset_since_up;
   real         walk_reset_time;
   real         walk_release_at;
+  real         link_fell_at;
   bit          core_checks;
   bit          walk_checks;
   bit          idle_window;
@@ -418,6 +432,16 @@ module bannerfish_tlb_tb;
   longint      mmu_requests;
   longint      mmu_fills;
   bit          initial_credits_done;
+
+  // walks that the MMU keeps until the test releases them
+  bit          held_pages     [bit [36:0]];
+  bit          released_pages [bit [36:0]];
+  int          walk_count     [bit [36:0]];
+  real         fill_time      [bit [36:0]];
+
+  // expected order of walks from each slice
+  bit          order_check;
+  bit [36:0]   order_expect   [SLICES][$];
 
   event        fill_sent;
 
@@ -685,7 +709,21 @@ module bannerfish_tlb_tb;
     top = epoch[region_of(vpn)];
     e = floor;
     for (int i = 0; i < 256; i++) begin
-      if (page_ppn(kind, vpn, e) == ppn && page_comp(kind, vpn, e) == comp) return 1'b1;
+      if (!page_fault_at(kind, vpn, e) && page_ppn(kind, vpn, e) == ppn && page_comp(kind, vpn, e) == comp)
+        return 1'b1;
+      if (e == top) return 1'b0;
+      e = e + 8'd1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit fault_match(logic kind, logic [35:0] vpn, logic [7:0] floor);
+    logic [7:0] e;
+    logic [7:0] top;
+    top = epoch[region_of(vpn)];
+    e = floor;
+    for (int i = 0; i < 256; i++) begin
+      if (page_fault_at(kind, vpn, e)) return 1'b1;
       if (e == top) return 1'b0;
       e = e + 8'd1;
     end
@@ -711,6 +749,21 @@ module bannerfish_tlb_tb;
     end
     pf = page_fault(1'b0, pv);
     hf = page_fault(1'b1, hv);
+
+    // pages remapped to a fault may answer from either side of the remap
+    if (fault_from.exists(page_key(1'b0, pv))) begin
+      pf = data[91];
+      if (pf && !fault_match(1'b0, pv, tag_pfloor[p][t]))
+        fail($sformatf("%s: pixel fault, expected PPN %h state %h (epoch %0d)", describe(p, t),
+                       page_ppn(1'b0, pv, epoch[region_of(pv)]), page_comp(1'b0, pv, epoch[region_of(pv)]),
+                       epoch[region_of(pv)]));
+    end
+    if (fault_from.exists(page_key(1'b1, hv))) begin
+      hf = data[90];
+      if (hf && !fault_match(1'b1, hv, tag_hfloor[p][t]))
+        fail($sformatf("%s: header fault, expected PPN %h (epoch %0d)", describe(p, t),
+                       page_ppn(1'b1, hv, epoch[region_of(hv)]), epoch[region_of(hv)]));
+    end
     if (latency < PIPE_CYCLES)
       fail($sformatf("%s: response after %0d cycles, below the %0d-cycle pipeline",
                      describe(p, t), latency, PIPE_CYCLES));
@@ -721,16 +774,18 @@ module bannerfish_tlb_tb;
         fail($sformatf("%s: faulted pixel half returned PPN %h state %h", describe(p, t),
                        data[89:62], data[33:0]));
     end else if (!epoch_match(1'b0, pv, tag_pfloor[p][t], data[89:62], data[33:0])) begin
-      fail($sformatf("%s: pixel PPN %h state %h, expected PPN %h state %h (epoch %0d)", describe(p, t),
+      fail($sformatf("%s: pixel PPN %h state %h, expected PPN %h state %h (epoch %0d%s)", describe(p, t),
                      data[89:62], data[33:0], page_ppn(1'b0, pv, epoch[region_of(pv)]),
-                     page_comp(1'b0, pv, epoch[region_of(pv)]), epoch[region_of(pv)]));
+                     page_comp(1'b0, pv, epoch[region_of(pv)]), epoch[region_of(pv)],
+                     page_fault_at(1'b0, pv, epoch[region_of(pv)]) ? ", a fault" : ""));
     end
     if (hf) begin
       if (data[61:34] != 28'd0)
         fail($sformatf("%s: faulted header half returned PPN %h", describe(p, t), data[61:34]));
     end else if (!epoch_match(1'b1, hv, tag_hfloor[p][t], data[61:34], 34'd0)) begin
-      fail($sformatf("%s: header PPN %h, expected %h (epoch %0d)", describe(p, t), data[61:34],
-                     page_ppn(1'b1, hv, epoch[region_of(hv)]), epoch[region_of(hv)]));
+      fail($sformatf("%s: header PPN %h, expected %h (epoch %0d%s)", describe(p, t), data[61:34],
+                     page_ppn(1'b1, hv, epoch[region_of(hv)]), epoch[region_of(hv)],
+                     page_fault_at(1'b1, hv, epoch[region_of(hv)]) ? ", a fault" : ""));
     end
 
     // hit pairs
@@ -790,6 +845,10 @@ module bannerfish_tlb_tb;
       if (r.flags[F_LINK_DOWN] && !rst_walk_n &&
           tag_time[p][t] > walk_reset_time + 10.0 * core_period && w[5:0] != 6'd0)
         fail($sformatf("%s: top status %h during walk reset, expected link down and no credits",
+                       describe(p, t), w));
+      if (walk_link_up !== 1'b1 && link_sampled !== 1'b1 &&
+          link_fell_at < tag_time[p][t] - 10.0 * core_period && w[5:0] != 6'd0)
+        fail($sformatf("%s: top status %h while walk_link_up is low, expected link down and no credits",
                        describe(p, t), w));
     end else if (w != 64'd0) begin
       fail($sformatf("%s: status of select %0d is %h, expected zero", describe(p, t), sel, w));
@@ -982,7 +1041,7 @@ module bannerfish_tlb_tb;
     bit          fault;
     logic [27:0] ppn;
     logic [33:0] comp;
-    fault = page_fault(w.kind, w.vpn);
+    fault = page_fault_at(w.kind, w.vpn, w.epoch);
     ppn = fault ? 28'(rand64()) : page_ppn(w.kind, w.vpn, w.epoch);
     comp = w.kind ? 34'd0 : (fault ? 34'(rand64()) : page_comp(w.kind, w.vpn, w.epoch));
     return {w.kind, w.vpn, fault, ppn, comp};
@@ -1047,15 +1106,23 @@ module bannerfish_tlb_tb;
       if (initial_owed == 0 && owed_credits == 0) initial_credits_done = 1'b1;
 
       // one fill
-      foreach (mmu_busy[i]) if (longint'(mmu_busy[i].ready) <= walk_cycle) ready.push_back(i);
+      foreach (mmu_busy[i])
+        if (longint'(mmu_busy[i].ready) <= walk_cycle &&
+            !held_pages.exists(page_key(mmu_busy[i].kind, mmu_busy[i].vpn)))
+          ready.push_back(i);
       if (ready.size() > 0 && chance(mmu_fill_prob)) begin
         pick = mmu_in_order ? ready[0] : ready[rand_below(ready.size())];
+        foreach (ready[i])
+          if (released_pages.exists(page_key(mmu_busy[ready[i]].kind, mmu_busy[ready[i]].vpn)))
+            pick = ready[i];
         w = mmu_busy[pick];
         mmu_busy.delete(pick);
         fill = 1'b1;
         data = fill_word(w);
         key = page_key(w.kind, w.vpn);
         walk_pending.delete(key);
+        released_pages.delete(key);
+        fill_time[key] = $realtime;
         last_fill[key] = $realtime;
         mmu_fills++;
         if (trace) $display("TRACE cycle %0d fill %h", core_cycle, data);
@@ -1106,6 +1173,15 @@ module bannerfish_tlb_tb;
     if (mmu_queue.size() + mmu_busy.size() >= FILL_PLACES)
       fail($sformatf("walk request %h beyond %0d walks without fill", walk_req_data, FILL_PLACES));
     credit_balance--;
+    walk_count[key] = walk_count.exists(key) ? walk_count[key] + 1 : 1;
+    if (order_check) begin
+      if (order_expect[slice_of(w.vpn)].size() == 0 || order_expect[slice_of(w.vpn)][0] != key)
+        fail($sformatf("walk %h from slice %0d out of order, expected %s", walk_req_data, slice_of(w.vpn),
+                       (order_expect[slice_of(w.vpn)].size() == 0) ? "none" :
+                       $sformatf("%h", order_expect[slice_of(w.vpn)][0])));
+      else
+        void'(order_expect[slice_of(w.vpn)].pop_front());
+    end
     if (w.lookahead) lookahead_seen[key] = 1'b1;
     w.epoch = epoch[region_of(w.vpn)];
     walk_pending[key] = 1'b1;
@@ -1136,6 +1212,7 @@ module bannerfish_tlb_tb;
       end
     end
     if (link !== 1'b1) link_low_seen = 1'b1;
+    if (link !== 1'b1 && link_sampled === 1'b1) link_fell_at = $realtime;
     if (link === 1'b1 && link_sampled !== 1'b1) reset_since_up = 1'b0;
     link_sampled = link;
     if (walk_req_valid === 1'b1) mmu_request();
@@ -1418,6 +1495,393 @@ module bannerfish_tlb_tb;
   endfunction
 
   // ==========================================================================
+  // Held walks and protocol cases
+  // ==========================================================================
+  task automatic hold_page(logic kind, logic [35:0] vpn);
+    held_pages[page_key(kind, vpn)] = 1'b1;
+  endtask
+
+  task automatic release_page(logic kind, logic [35:0] vpn);
+    held_pages.delete(page_key(kind, vpn));
+    released_pages[page_key(kind, vpn)] = 1'b1;
+  endtask
+
+  task automatic release_at(logic kind, logic [35:0] vpn, real t);
+    wait_until(t);
+    release_page(kind, vpn);
+  endtask
+
+  task automatic push_at(int p, request_t r, real t);
+    wait_until(t);
+    push(p, r);
+  endtask
+
+  task automatic wait_walk(logic kind, logic [35:0] vpn, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (!walk_pending.exists(page_key(kind, vpn))) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("%s: no walk for %s within %0d cycles", what, page_history(kind, vpn), limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic expect_walks(logic kind, logic [35:0] vpn, int count, string what);
+    int seen;
+    seen = walk_count.exists(page_key(kind, vpn)) ? walk_count[page_key(kind, vpn)] : 0;
+    if (seen != count)
+      fail($sformatf("%s: %0d walks for %s, expected %0d", what, seen, page_history(kind, vpn), count));
+  endtask
+
+  // Start of the cycle in which a request pushed just before it is accepted.
+  // The acceptance cycle is pinned to a few edges ahead, so that a fill or an
+  // invalidation can be placed before it as well.
+  task automatic next_anchor(output real anchor);
+    @(posedge clk_core);
+    anchor = $realtime + 6.0 * core_period;
+  endtask
+
+  function automatic int accepted_cycle(int p);
+    return int'(tag_cycle[p][int'(cur_tag[p])]);
+  endfunction
+
+  task automatic case_setup(int d, int pixel_region, int header_region, int ratio);
+    configure(0, d, pixel_base(pixel_region, 27'(rand64()) & 27'h3FF_FFFF),
+              header_base(header_region, 27'(rand64()) & 27'h3FF_FFFF), ratio, 0, 1'b1);
+    wait_quiet(2000, "case setup");
+  endtask
+
+  // A stale walk's fill meets a lookup accepted after the invalidation
+  task automatic case_stale_fill();
+    logic [47:0] offset;
+    logic [35:0] pixel;
+    int          p;
+    int          step;
+    real         anchor;
+    case_setup(8, 8, 9, 1);
+    for (int i = 0; i < 40; i++) begin
+      offset = split_offset(8, 16 + i);
+      pixel = pixel_vpn_of(8, offset);
+      step = i % 20;
+      p = (i % 2 == 0) ? 0 : 2;
+      case_label = $sformatf("stale fill %0d, release at accept %0.1f cycles", i, real'(step) * 0.5 - 4.0);
+      hold_page(1'b0, pixel);
+      push(0, lookup(8, offset, 8'd0));
+      wait_walk(1'b0, pixel, 500, "stale fill");
+      cycles(24);
+      shift_walk_phase(rand_real(0.05, 0.55));
+      if (i % 4 >= 2) fault_from[page_key(1'b0, pixel)] = epoch[8] + 8'd1;
+      remap_region(8);
+      push(1, invalidate(1'b0, 0));
+      wait_port(1, 2000, "stale fill invalidation");
+      next_anchor(anchor);
+      fork
+        release_at(1'b0, pixel, anchor + (real'(step) * 0.5 - 4.0 + rand_real(0.0, 0.5)) * core_period);
+        push_at(p, lookup(8, offset, 8'd0), anchor - core_period + 0.2);
+      join
+      wait_quiet(3000, "stale fill");
+    end
+    case_label = "";
+  endtask
+
+  // The invalidation and a stale fill both fall inside one lookup
+  task automatic case_stale_window();
+    logic [47:0] offset;
+    logic [35:0] pixel;
+    logic [35:0] header;
+    int          inv_step;
+    int          fill_step;
+    int          cycle0;
+    real         anchor;
+    case_setup(10, 10, 11, 1);
+    for (int i = 0; i < 72; i++) begin
+      inv_step = i % 9 - 3;
+      fill_step = i / 9 - 4;
+      offset = split_offset(10, 16 + i);
+      pixel = pixel_vpn_of(10, offset);
+      header = header_vpn_of(10, offset);
+      case_label = $sformatf("stale window %0d, invalidation at %0d, fill at %0d", i, inv_step, fill_step);
+      hold_page(1'b0, pixel);
+      hold_page(1'b1, header);
+      push(3, lookup(10, offset, 8'd0));
+      wait_walk(1'b0, pixel, 500, "stale window");
+      wait_walk(1'b1, header, 500, "stale window");
+      remap_region(10);
+      shift_walk_phase(rand_real(0.05, 0.55));
+      next_anchor(anchor);
+      fork
+        release_at(1'b0, pixel, anchor + (real'(fill_step) + rand_real(0.0, 1.0)) * core_period);
+        push_at(0, lookup(10, offset, 8'd0), anchor - core_period + 0.2);
+        push_at(1, invalidate(1'b0, 0), anchor + real'(inv_step - 1) * core_period + 0.2);
+      join
+      wait_sent(0, 200, "stale window");
+      cycle0 = accepted_cycle(0);
+      wait_port(1, 2000, "stale window invalidation");
+      case_label = $sformatf("%s, first lookup in cycle %0d, invalidation in %0d", case_label, cycle0,
+                             int'(tag_cycle[1][int'(cur_tag[1])]));
+      push(0, lookup(10, offset + 48'h100, 8'd0));
+      wait_sent(0, 2000, "stale window");
+      cycles(rand_range(0, 6));
+      release_page(1'b1, header);
+      wait_quiet(3000, "stale window");
+    end
+    case_label = "";
+  endtask
+
+  // An invalidation against the SRAM write of a header fill
+  task automatic case_fill_write();
+    logic [47:0] offset;
+    logic [35:0] header;
+    int          inv_step;
+    bit          one;
+    real         anchor;
+    case_setup(12, 12, 12, 1);
+    for (int i = 0; i < 28; i++) begin
+      inv_step = i % 14 - 4;
+      one = (i / 14) % 2;
+      offset = split_offset(12, 16 + i);
+      header = header_vpn_of(12, offset);
+      case_label = $sformatf("fill write %0d, invalidation at %0d, %s", i, inv_step, one ? "surface" : "all");
+      hold_page(1'b1, header);
+      push(0, lookup(12, offset, 8'd0));
+      wait_walk(1'b1, header, 500, "fill write");
+      cycles(30);
+      remap_region(12);
+      shift_walk_phase(rand_real(0.05, 0.55));
+      next_anchor(anchor);
+      fork
+        release_at(1'b1, header, anchor + rand_real(0.0, 1.0) * core_period);
+        push_at(1, invalidate(one, 12), anchor + real'(inv_step - 1) * core_period + 0.2);
+      join
+      wait_port(1, 2000, "fill write invalidation");
+      push(2, lookup(12, offset + 48'h100, 8'd0));
+      wait_quiet(3000, "fill write");
+      cycles(SETTLE_CYCLES);
+      push(3, lookup(12, offset + 48'h200, 8'd0));
+      wait_quiet(3000, "fill write");
+    end
+    case_label = "";
+  endtask
+
+  // A half-miss pair meets the fill of its missing half
+  task automatic case_held_capture();
+    logic [47:0] offset;
+    logic [35:0] pixel;
+    logic [35:0] header;
+    int          step;
+    int          variant;
+    bit          kind;
+    logic [35:0] missing;
+    real         anchor;
+    case_setup(14, 14, 15, 1);
+    for (int i = 0; i < 40; i++) begin
+      step = i % 10 - 4;
+      variant = i / 10;
+      offset = split_offset(14, 16 + i);
+      pixel = pixel_vpn_of(14, offset);
+      header = header_vpn_of(14, offset);
+      kind = (variant != 2);
+      missing = kind ? header : pixel;
+      case_label = $sformatf("held capture %0d, variant %0d, fill at %0d", i, variant, step);
+      hold_page(kind, missing);
+      push(3, lookup(14, offset, 8'd0));
+      wait_walk(kind, missing, 500, "held capture");
+      cycles(40);
+      shift_walk_phase(rand_real(0.05, 0.55));
+      next_anchor(anchor);
+      fork
+        release_at(kind, missing, anchor + (real'(step) + rand_real(0.0, 1.0)) * core_period);
+        begin
+          wait_until(anchor - 2.0 * core_period + 0.2);
+          if (variant == 1) push(0, lookup(14, offset + 48'h100, 8'd0));
+          if (variant == 3) push(1, lookup(14, offset + 48'h100, 8'd0));
+          wait_until(anchor - core_period + 0.2);
+          push(0, lookup(14, offset + 48'h200, 8'd0));
+        end
+      join
+      wait_quiet(3000, "held capture");
+      expect_walks(1'b0, pixel, 1, "held capture");
+      expect_walks(1'b1, header, 1, "held capture");
+    end
+    case_label = "";
+  endtask
+
+  // ==========================================================================
+  // Whole-TLB cases
+  // ==========================================================================
+  // Page i of the sweep surfaces: pixel VPN base + i, header VPN base + i/2.
+  // The two descriptors share bases, and bit 9 of i picks the surface, so
+  // every set holds ways of both.
+  function automatic int sweep_surface(int i);
+    return 6 + ((i >> 9) & 1);
+  endfunction
+
+  function automatic logic [47:0] sweep_offset(int i);
+    return {24'd0, 12'(i), 4'(rand64()), 8'h00};
+  endfunction
+
+  task automatic sweep_pass(int first, int count, int flags_of_surface [2]);
+    int order [$];
+    for (int i = 0; i < count; i++) order.push_back(first + i);
+    order.shuffle();
+    foreach (order[i])
+      push(i % PORTS, lookup(sweep_surface(order[i]), sweep_offset(order[i]),
+                             8'(flags_of_surface[sweep_surface(order[i]) - 6])));
+    wait_quiet(40000, "TLB sweep");
+  endtask
+
+  task automatic sweep_settle();
+    settle_walks(20000);
+    cycles(SETTLE_CYCLES);
+  endtask
+
+  task automatic tlb_sweep();
+    logic [35:0] pixel;
+    logic [35:0] header;
+    real         acked;
+    int          miss_flags [2];
+    int          hit_flags [2];
+    int          split_flags [2];
+    miss_flags = '{0, 0};
+    hit_flags = '{1 << F_EXPECT_HIT, 1 << F_EXPECT_HIT};
+    split_flags = '{1 << F_EXPECT_HIT, 0};
+    pixel = pixel_base(6, 27'(rand64()) & 27'h3FF_F800);
+    header = header_base(6, 27'(rand64()) & 27'h3FF_FC00);
+    configure(0, 6, pixel, header, 1, 0, 1'b1);
+    configure(1, 7, pixel, header, 1, 0, 1'b1);
+    push(2, invalidate(1'b0, 0));
+    wait_quiet(2000, "TLB sweep setup");
+
+    // fill every way of every set, then every entry must hit
+    case_label = "TLB sweep fill";
+    sweep_pass(0, 2048, miss_flags);
+    sweep_settle();
+    case_label = "TLB sweep hits";
+    sweep_pass(0, 2048, hit_flags);
+
+    // invalidate one surface: its ways miss, the other surface's hit
+    case_label = "TLB sweep invalidate surface 7";
+    push(3, invalidate(1'b1, 7));
+    wait_quiet(2000, "TLB sweep invalidation");
+    acked = $realtime;
+    sweep_pass(0, 2048, split_flags);
+    sweep_settle();
+    for (int i = 0; i < 2048; i++)
+      if (sweep_surface(i) == 7) begin
+        if (!walked_since(1'b0, desc_pixel[7] + 36'(i), acked))
+          fail($sformatf("pixel %h of surface 7 hit after the invalidation", desc_pixel[7] + 36'(i)));
+        if (i % 2 == 0 && !walked_since(1'b1, desc_header[7] + 36'(i / 2), acked))
+          fail($sformatf("header %h of surface 7 hit after the invalidation", desc_header[7] + 36'(i / 2)));
+      end
+
+    // four new tags in every full set replace all four ways
+    case_label = "TLB sweep replacement";
+    sweep_pass(2048, 2048, miss_flags);
+    sweep_settle();
+    sweep_pass(2048, 2048, hit_flags);
+    case_label = "";
+  endtask
+
+  // pixel and header pages with the same VPN are walked side by side
+  task automatic same_vpn_pages();
+    logic [35:0] base;
+    logic [47:0] pages [$];
+    base = pixel_base(5, 27'(rand64()) & 27'h3FF_FFFF);
+    configure(0, 5, base, base, 0, 0, 1'b1);
+    wait_quiet(2000, "same VPN setup");
+    mmu_latency(4, 40);
+    for (int i = 0; i < 384; i++) pages.push_back({24'd0, 12'(i), 4'(rand64()), 8'h00});
+    case_label = "same VPN";
+    pages.shuffle();
+    foreach (pages[i]) push(i % PORTS, lookup(5, pages[i], 8'd0));
+    wait_quiet(20000, "same VPN");
+    settle_walks(20000);
+    cycles(SETTLE_CYCLES);
+    pages.shuffle();
+    foreach (pages[i]) push(i % PORTS, lookup(5, pages[i] + 48'h10, 8'(1 << F_EXPECT_HIT)));
+    wait_quiet(20000, "same VPN hits");
+    case_label = "";
+  endtask
+
+  // every tag of every port merges into one entry per port in one slice
+  task automatic merged_tags();
+    logic [47:0] offset [PORTS];
+    logic [35:0] pixel  [PORTS];
+    int          k;
+    case_setup(4, 4, 4, 2);
+    for (int s = 0; s < SLICES; s++) begin
+      case_label = $sformatf("merged tags in slice %0d", s);
+      k = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        do begin
+          offset[p] = {24'd0, 12'(64 * s + k), 12'd0};
+          k++;
+        end while (slice_of(pixel_vpn_of(4, offset[p])) != s);
+        pixel[p] = pixel_vpn_of(4, offset[p]);
+        hold_page(1'b0, pixel[p]);
+        for (int t = 0; t < TAGS; t++) push(p, lookup(4, offset[p] + {36'd0, 4'(t), 8'h00}, 8'd0));
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merged tags");
+      cycles(40);
+      for (int p = 0; p < PORTS; p++) release_page(1'b0, pixel[p]);
+      wait_quiet(5000, "merged tags");
+      for (int p = 0; p < PORTS; p++) expect_walks(1'b0, pixel[p], 1, "merged tags");
+    end
+    case_label = "";
+  endtask
+
+  // Each slice sends its waiting walks oldest first. Credits come back slowly
+  // after a long delay, so that every slice holds several waiting entries.
+  task automatic walk_order(int d);
+    logic [47:0] offset;
+    logic [35:0] pixel;
+    logic [35:0] header;
+    int          count [SLICES];
+    int          placed;
+    mmu_init_credits = 4;
+    mmu_credit_delay = 500;
+    mmu_credit_prob = 24;
+    min_reset(1'b0, 1'b1);
+    wait_link_only(2000);
+    mmu_credit_delay = 0;
+    cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      count[s] = 0;
+      order_expect[s].delete();
+    end
+    order_check = 1'b1;
+    case_label = "walk order";
+    placed = 0;
+    for (int j = 0; j < 512 && placed < 28; j++) begin
+      offset = {12'd0, 12'h3C0, 11'(j), 1'b0, 12'd0};
+      pixel = pixel_vpn_of(d, offset);
+      header = header_vpn_of(d, offset);
+      if (slice_of(pixel) != slice_of(header) && count[slice_of(pixel)] < 6 && count[slice_of(header)] < 6 &&
+          !walk_count.exists(page_key(1'b0, pixel)) && !walk_count.exists(page_key(1'b1, header))) begin
+        count[slice_of(pixel)]++;
+        count[slice_of(header)]++;
+        order_expect[slice_of(pixel)].push_back(page_key(1'b0, pixel));
+        order_expect[slice_of(header)].push_back(page_key(1'b1, header));
+        push(placed % PORTS, lookup(d, offset, 8'd0));
+        wait_sent(placed % PORTS, 200, "walk order");
+        cycles(3);
+        placed++;
+      end
+    end
+    wait_quiet(8000, "walk order");
+    order_check = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      if (order_expect[s].size() != 0)
+        fail($sformatf("slice %0d sent %0d walks fewer than expected", s, order_expect[s].size()));
+    case_label = "";
+    mmu_credit_prob = 256;
+    restart_link(MAX_CREDITS);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic test_workload();
@@ -1543,6 +2007,11 @@ module bannerfish_tlb_tb;
         push(p, lookup(p + 4, {27'd0, 6'(k), 3'(slice) ^ 3'(k), 12'h000}, 8'd0));
       end
     check_idle("slow_walks miss table");
+
+    mmu_latency(4, 20);
+    same_vpn_pages();
+    merged_tags();
+    check_idle("slow_walks merges");
   endtask
 
   task automatic test_walk_reset();
@@ -1556,6 +2025,12 @@ module bannerfish_tlb_tb;
       cycles(rand_range(150, 400));
       shift_walk_phase(rand_real(0.05, 0.55));
       if (i % 2 == 0) begin
+        fork
+          repeat (20) begin
+            push(rand_below(PORTS), status(SLICES, 8'd0, 64'd0));
+            cycles(2);
+          end
+        join_none
         min_reset(1'b0, 1'b1);
       end else begin
         fork
@@ -1805,6 +2280,17 @@ module bannerfish_tlb_tb;
     push(2, lookup(1, page, 8'(1 << F_EXPECT_MISS)));
     push(3, lookup(0, page, 8'(1 << F_EXPECT_MISS)));
     check_idle("invalidate");
+
+    // protocol cases with walks held by the MMU
+    mmu_latency(2, 4);
+    case_stale_fill();
+    case_stale_window();
+    case_fill_write();
+    case_held_capture();
+    check_idle("invalidate cases");
+
+    tlb_sweep();
+    check_idle("invalidate sweep");
   endtask
 
   task automatic test_fill_stall();
@@ -1996,6 +2482,8 @@ module bannerfish_tlb_tb;
       push(s % PORTS, status(s, 8'(1 << F_EXACT), (s == a) ? 64'h842 : (s == b) ? 64'h840 : 64'h000));
     push(2, status(SLICES, 8'(1 << F_EXACT), 64'h020));
     wait_quiet(3000, "status with walks waiting");
+    check_idle("config before walk order");
+    walk_order(d);
     check_idle("config");
   endtask
 
@@ -2115,12 +2603,15 @@ module bannerfish_tlb_tb;
     reset_since_up = 1'b1;
     walk_reset_time = 0.0;
     walk_release_at = 0.0;
+    link_fell_at = 0.0;
     core_checks = 1'b0;
     walk_checks = 1'b0;
     idle_window = 1'b0;
     garbage_on = 1'b0;
     mmu_link = 1'b0;
     link_sampled = 1'b0;
+    order_check = 1'b0;
+    case_label = "";
     owed_credits = 0;
     initial_owed = 0;
     initial_wait = 0;
@@ -2140,6 +2631,8 @@ module bannerfish_tlb_tb;
     case (test_name)
       "workload":    watchdog_cycles = 20000;
       "reset_sweep": watchdog_cycles = 80000;
+      "invalidate":  watchdog_cycles = 200000;
+      "slow_walks":  watchdog_cycles = 100000;
       default:       watchdog_cycles = 60000;
     endcase
     if (test_name == "config") fault_rate = 8192;

@@ -127,6 +127,8 @@ module bannerfish_tlb #(
     wire [143:0] dem_pixel_vpn;
     wire [143:0] dem_header_vpn;
     wire [3:0]   dem_inv_all;
+    wire [35:0]  dem_need_next;
+    wire [31:0]  la_need_next;
     wire [3:0]   dem_grant;
     wire [3:0]   la_valid;
     wire [31:0]  la_pixel_mask;
@@ -136,14 +138,16 @@ module bannerfish_tlb #(
     wire [143:0] la_pixel_vpn;
     wire [143:0] la_header_vpn;
     wire [3:0]   la_grant;
-    wire [63:0]  lane_home;
-    wire [15:0]  lane_state;
-    wire [7:0]   lane_fault;
-    wire [223:0] lane_ppn;
-    wire [271:0] lane_comp;
+    wire [63:0]  lane_slice_home;
+    wire [63:0]  lane_slice_sel;
+    wire [63:0]  lane_hold_home;
+    wire [15:0]  lane_hold_state;
+    wire [223:0] lane_hold_ppn;
+    wire [271:0] lane_hold_comp;
     wire [63:0]  replay_set;
     wire [3:0]   cp_offer;
     wire [3:0]   cp_take;
+    wire [3:0]   cp_store;
     wire [383:0] cp_response;
     wire [3:0]   cp_allow;
 
@@ -195,7 +199,7 @@ module bannerfish_tlb #(
     // walk path
     wire         link_up;
     wire         link_clear;
-    wire         req_room;
+    wire [3:0]   req_level;
     wire [4:0]   credit_count;
     wire         fill_pop;
     wire         req_write;
@@ -270,8 +274,10 @@ module bannerfish_tlb #(
                 .dem_pixel_vpn     (dem_pixel_vpn[36*p +: 36]),
                 .dem_header_vpn    (dem_header_vpn[36*p +: 36]),
                 .dem_inv_all       (dem_inv_all[p]),
+                .dem_need_next     (dem_need_next[9*p +: 9]),
                 .dem_grant         (dem_grant[p]),
                 .la_valid          (la_valid[p]),
+                .la_need_next      (la_need_next[8*p +: 8]),
                 .la_pixel_mask     (la_pixel_mask[8*p +: 8]),
                 .la_header_mask    (la_header_mask[8*p +: 8]),
                 .la_home_mask      (la_home_mask[8*p +: 8]),
@@ -286,19 +292,22 @@ module bannerfish_tlb #(
                 .rs_header_state   (rs_header_state),
                 .rs_header_fault   (rs_header_fault),
                 .rs_header_ppn     (rs_header_ppn),
-                .dem_peer_home     (lane_home[8*p +: 8]),
-                .dem_peer_state    (lane_state[2*p +: 2]),
-                .dem_peer_fault    (lane_fault[p]),
-                .dem_peer_ppn      (lane_ppn[28*p +: 28]),
-                .dem_peer_comp     (lane_comp[34*p +: 34]),
-                .la_peer_home      (lane_home[8*(p+4) +: 8]),
-                .la_peer_state     (lane_state[2*(p+4) +: 2]),
-                .la_peer_fault     (lane_fault[p+4]),
-                .la_peer_ppn       (lane_ppn[28*(p+4) +: 28]),
-                .la_peer_comp      (lane_comp[34*(p+4) +: 34]),
+                .dem_slice_home    (lane_slice_home[8*p +: 8]),
+                .dem_slice_sel     (lane_slice_sel[8*p +: 8]),
+                .la_slice_home     (lane_slice_home[8*(p+4) +: 8]),
+                .la_slice_sel      (lane_slice_sel[8*(p+4) +: 8]),
+                .dem_hold_home     (lane_hold_home[8*p +: 8]),
+                .dem_hold_state    (lane_hold_state[2*p +: 2]),
+                .dem_hold_ppn      (lane_hold_ppn[28*p +: 28]),
+                .dem_hold_comp     (lane_hold_comp[34*p +: 34]),
+                .la_hold_home      (lane_hold_home[8*(p+4) +: 8]),
+                .la_hold_state     (lane_hold_state[2*(p+4) +: 2]),
+                .la_hold_ppn       (lane_hold_ppn[28*(p+4) +: 28]),
+                .la_hold_comp      (lane_hold_comp[34*(p+4) +: 34]),
                 .replay_set        (replay_set[16*p +: 16]),
                 .cp_offer          (cp_offer[p]),
                 .cp_take           (cp_take[p]),
+                .cp_store          (cp_store[p]),
                 .cp_response       (cp_response[96*p +: 96]),
                 .cp_allow          (cp_allow[p])
             );
@@ -340,6 +349,7 @@ module bannerfish_tlb #(
         .dem_pixel_vpn   (dem_pixel_vpn),
         .dem_header_vpn  (dem_header_vpn),
         .dem_inv_all     (dem_inv_all),
+        .dem_need_next   (dem_need_next),
         .dem_grant       (dem_grant),
         .la_valid        (la_valid),
         .la_pixel_mask   (la_pixel_mask),
@@ -348,6 +358,7 @@ module bannerfish_tlb #(
         .la_sid          (la_sid),
         .la_pixel_vpn    (la_pixel_vpn),
         .la_header_vpn   (la_header_vpn),
+        .la_need_next    (la_need_next),
         .la_grant        (la_grant),
         .lk_valid        (lk_valid),
         .lk_status       (lk_status),
@@ -368,11 +379,15 @@ module bannerfish_tlb #(
     tlb_join u_join (
         .clk             (clk_core),
         .rst_n           (core_rst_sync_n),
-        .lane_home       (lane_home),
-        .lane_state      (lane_state),
-        .lane_fault      (lane_fault),
-        .lane_ppn        (lane_ppn),
-        .lane_comp       (lane_comp),
+        .lane_slice_home (lane_slice_home),
+        .lane_slice_sel  (lane_slice_sel),
+        .lane_hold_home  (lane_hold_home),
+        .lane_hold_state (lane_hold_state),
+        .lane_hold_ppn   (lane_hold_ppn),
+        .lane_hold_comp  (lane_hold_comp),
+        .rs_header_state (rs_header_state),
+        .rs_header_fault (rs_header_fault),
+        .rs_header_ppn   (rs_header_ppn),
         .pr_state        (pr_state),
         .pr_fault        (pr_fault),
         .pr_ppn          (pr_ppn),
@@ -393,6 +408,7 @@ module bannerfish_tlb #(
         .cp_allow        (cp_allow),
         .cp_offer        (cp_offer),
         .cp_take         (cp_take),
+        .cp_store        (cp_store),
         .cp_response     (cp_response)
     );
 
@@ -412,7 +428,7 @@ module bannerfish_tlb #(
         .wr_grant      (wr_grant),
         .link_up       (link_up),
         .link_clear    (link_clear),
-        .req_room      (req_room),
+        .req_level     (req_level),
         .credit_count  (credit_count),
         .fill_pop      (fill_pop),
         .req_write     (req_write),
@@ -426,7 +442,7 @@ module bannerfish_tlb #(
         .test_mode       (test_mode),
         .req_write       (req_write),
         .req_word        (req_word),
-        .req_room        (req_room),
+        .req_level       (req_level),
         .credit_count    (credit_count),
         .link_up         (link_up),
         .link_clear      (link_clear),

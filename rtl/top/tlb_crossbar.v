@@ -19,6 +19,7 @@ module tlb_crossbar (
     input  wire [143:0] dem_pixel_vpn,
     input  wire [143:0] dem_header_vpn,
     input  wire [3:0]   dem_inv_all,
+    input  wire [35:0]  dem_need_next,
     output wire [3:0]   dem_grant,
 
     // lookahead candidates
@@ -29,6 +30,7 @@ module tlb_crossbar (
     input  wire [15:0]  la_sid,
     input  wire [143:0] la_pixel_vpn,
     input  wire [143:0] la_header_vpn,
+    input  wire [31:0]  la_need_next,
     output wire [3:0]   la_grant,
 
     // slice lookup pins
@@ -53,6 +55,9 @@ module tlb_crossbar (
     // candidates 0 to 3 are demand, 4 to 7 lookahead, by port
     reg  [7:0]  candidate_valid;
     reg  [71:0] candidate_need;
+    reg  [71:0] need_next;
+    reg  [63:0] conflict_next;
+    reg  [63:0] conflict_pair;
     reg  [63:0] conflict;
     reg  [31:0] rotation_grant;
     reg  [3:0]  rotation_onehot;
@@ -72,6 +77,8 @@ module tlb_crossbar (
         for (p = 0; p < 4; p = p + 1) begin
             candidate_need[9*p +: 9] = dem_need[9*p +: 9];
             candidate_need[9*(p+4) +: 9] = {1'b0, la_pixel_mask[8*p +: 8] | la_header_mask[8*p +: 8]};
+            need_next[9*p +: 9] = dem_need_next[9*p +: 9];
+            need_next[9*(p+4) +: 9] = {1'b0, la_need_next[8*p +: 8]};
         end
     end
 
@@ -79,10 +86,25 @@ module tlb_crossbar (
     // Grant
     // ------------------------------------------------------------------------
 
+    // Conflicts between candidates are registered from the needs that the
+    // candidate registers load, which takes them off the grant path.
+    always @* begin
+        conflict_next = 64'd0;
+        for (a = 0; a < 8; a = a + 1) begin
+            for (b = a + 1; b < 8; b = b + 1) begin
+                conflict_next[8*a+b] = |(need_next[9*a +: 9] & need_next[9*b +: 9]);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        conflict_pair <= conflict_next;
+    end
+
     always @* begin
         for (a = 0; a < 8; a = a + 1) begin
             for (b = 0; b < 8; b = b + 1) begin
-                conflict[8*a+b] = |(candidate_need[9*a +: 9] & candidate_need[9*b +: 9]);
+                conflict[8*a+b] = (a < b) ? conflict_pair[8*a+b] : ((a > b) ? conflict_pair[8*b+a] : 1'b0);
             end
         end
     end

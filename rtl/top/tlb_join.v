@@ -6,12 +6,19 @@ module tlb_join (
     input  wire         clk,
     input  wire         rst_n,
 
-    // peer outcomes of eight lanes (demand lanes 0 to 3, lookahead 4 to 7)
-    input  wire [63:0]  lane_home,
-    input  wire [15:0]  lane_state,
-    input  wire [7:0]   lane_fault,
-    input  wire [223:0] lane_ppn,
-    input  wire [271:0] lane_comp,
+    // peer outcomes of eight lanes (demand lanes 0 to 3, lookahead 4 to 7):
+    // header half from another slice, chosen in cycle 3, or hold data
+    input  wire [63:0]  lane_slice_home,
+    input  wire [63:0]  lane_slice_sel,
+    input  wire [63:0]  lane_hold_home,
+    input  wire [15:0]  lane_hold_state,
+    input  wire [223:0] lane_hold_ppn,
+    input  wire [271:0] lane_hold_comp,
+
+    // slice header results in cycle 4
+    input  wire [15:0]  rs_header_state,
+    input  wire [7:0]   rs_header_fault,
+    input  wire [223:0] rs_header_ppn,
 
     // slice allocation pins in cycle 5
     output reg  [15:0]  pr_state,
@@ -34,10 +41,11 @@ module tlb_join (
     input  wire [223:0] cp_pixel_ppn,
     input  wire [223:0] cp_header_ppn,
     input  wire [271:0] cp_comp,
-    output wire [7:0]   cp_ready,
+    output reg  [7:0]   cp_ready,
     input  wire [3:0]   cp_allow,
     output reg  [3:0]   cp_offer,
     output wire [3:0]   cp_take,
+    output reg  [3:0]   cp_store,
     output reg  [383:0] cp_response
 );
 
@@ -45,18 +53,36 @@ module tlb_join (
     integer n;
     integer p;
     integer k;
+    integer q;
 
     // ------------------------------------------------------------------------
     // Peer outcomes
     // ------------------------------------------------------------------------
 
-    reg [15:0]  pr_state_next;
-    reg [7:0]   pr_fault_next;
-    reg [223:0] pr_ppn_next;
-    reg [271:0] pr_comp_next;
-    reg         lane_hit;
+    // Each slice is home to at most one lane a cycle and looks up at most
+    // one header half, so the peer select is one-hot in both directions.
+    reg  [63:0]  peer_slice_next;
+    reg  [63:0]  peer_slice;
+    reg  [15:0]  pr_state_next;
+    reg  [7:0]   pr_fault_next;
+    reg  [223:0] pr_ppn_next;
+    reg  [271:0] pr_comp_next;
+    reg          lane_hit;
 
-    // each slice is home to at most one lane a cycle
+    // peer_slice[8*h+k]: home slice h takes the header half of slice k
+    always @* begin
+        peer_slice_next = 64'd0;
+        for (s = 0; s < 8; s = s + 1) begin
+            for (n = 0; n < 8; n = n + 1) begin
+                peer_slice_next[8*s +: 8] = peer_slice_next[8*s +: 8] | ({8{lane_slice_home[8*n+s]}} & lane_slice_sel[8*n +: 8]);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        peer_slice <= peer_slice_next;
+    end
+
     always @* begin
         pr_state_next = 16'd0;
         pr_fault_next = 8'd0;
@@ -64,11 +90,14 @@ module tlb_join (
         pr_comp_next = 272'd0;
         for (s = 0; s < 8; s = s + 1) begin
             for (n = 0; n < 8; n = n + 1) begin
-                lane_hit = lane_home[8*n+s];
-                pr_state_next[2*s +: 2] = pr_state_next[2*s +: 2] | ({2{lane_hit}} & lane_state[2*n +: 2]);
-                pr_fault_next[s] = pr_fault_next[s] | (lane_hit & lane_fault[n]);
-                pr_ppn_next[28*s +: 28] = pr_ppn_next[28*s +: 28] | ({28{lane_hit}} & lane_ppn[28*n +: 28]);
-                pr_comp_next[34*s +: 34] = pr_comp_next[34*s +: 34] | ({34{lane_hit}} & lane_comp[34*n +: 34]);
+                lane_hit = peer_slice[8*s+n];
+                pr_state_next[2*s +: 2] = pr_state_next[2*s +: 2] | ({2{lane_hit}} & rs_header_state[2*n +: 2]);
+                pr_fault_next[s] = pr_fault_next[s] | (lane_hit & rs_header_fault[n]);
+                pr_ppn_next[28*s +: 28] = pr_ppn_next[28*s +: 28] | ({28{lane_hit}} & rs_header_ppn[28*n +: 28]);
+                lane_hit = lane_hold_home[8*n+s];
+                pr_state_next[2*s +: 2] = pr_state_next[2*s +: 2] | ({2{lane_hit}} & lane_hold_state[2*n +: 2]);
+                pr_ppn_next[28*s +: 28] = pr_ppn_next[28*s +: 28] | ({28{lane_hit}} & lane_hold_ppn[28*n +: 28]);
+                pr_comp_next[34*s +: 34] = pr_comp_next[34*s +: 34] | ({34{lane_hit}} & lane_hold_comp[34*n +: 34]);
             end
         end
     end
@@ -97,18 +126,25 @@ module tlb_join (
     // Completions, rotating over slices for each port
     // ------------------------------------------------------------------------
 
+    // The choice is registered. A slice chosen in cycle t sees cp_ready in
+    // t+1 and holds its completion until then, so it is left out of the
+    // choice in t+1, and the response buffer takes the word from its pins
+    // in t+1. The place is counted at the choice.
     reg [11:0] cp_next;
     reg [31:0] cp_pick;
+    reg [31:0] cp_chosen;
     reg [7:0]  port_offer;
     reg [7:0]  upper;
     reg        found;
+
+    wire [7:0] cp_open = cp_valid & ~cp_ready;
 
     always @* begin
         cp_offer = 4'd0;
         cp_pick = 32'd0;
         for (p = 0; p < 4; p = p + 1) begin
             for (s = 0; s < 8; s = s + 1) begin
-                port_offer[s] = cp_valid[s] & (cp_port[2*s +: 2] == p[1:0]);
+                port_offer[s] = cp_open[s] & (cp_port[2*s +: 2] == p[1:0]);
             end
             cp_offer[p] = |port_offer;
             upper = port_offer & (8'hff << cp_next[3*p +: 3]);
@@ -129,7 +165,22 @@ module tlb_join (
     end
 
     assign cp_take = cp_offer & cp_allow;
-    assign cp_ready = ({8{cp_take[0]}} & cp_pick[7:0]) | ({8{cp_take[1]}} & cp_pick[15:8]) | ({8{cp_take[2]}} & cp_pick[23:16]) | ({8{cp_take[3]}} & cp_pick[31:24]);
+
+    wire [31:0] cp_taken = {{8{cp_take[3]}}, {8{cp_take[2]}}, {8{cp_take[1]}}, {8{cp_take[0]}}} & cp_pick;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cp_ready <= 8'd0;
+            cp_store <= 4'd0;
+        end else begin
+            cp_ready <= cp_taken[7:0] | cp_taken[15:8] | cp_taken[23:16] | cp_taken[31:24];
+            cp_store <= cp_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        cp_chosen <= cp_taken;
+    end
 
     reg [11:0] pick_index;
 
@@ -148,9 +199,9 @@ module tlb_join (
         if (!rst_n) begin
             cp_next <= 12'd0;
         end else begin
-            for (p = 0; p < 4; p = p + 1) begin
-                if (cp_take[p]) begin
-                    cp_next[3*p +: 3] <= pick_index[3*p +: 3] + 3'd1;
+            for (q = 0; q < 4; q = q + 1) begin
+                if (cp_take[q]) begin
+                    cp_next[3*q +: 3] <= pick_index[3*q +: 3] + 3'd1;
                 end
             end
         end
@@ -165,7 +216,7 @@ module tlb_join (
         cp_response = 384'd0;
         for (p = 0; p < 4; p = p + 1) begin
             for (s = 0; s < 8; s = s + 1) begin
-                pick = cp_pick[8*p+s];
+                pick = cp_chosen[8*p+s];
                 pixel_fault = cp_pixel_fault[s];
                 header_fault = cp_header_fault[s];
                 cp_response[96*p +: 96] = cp_response[96*p +: 96] | ({96{pick}} & {cp_tag[4*s +: 4], pixel_fault, header_fault, pixel_fault ? 28'd0 : cp_pixel_ppn[28*s +: 28], header_fault ? 28'd0 : cp_header_ppn[28*s +: 28], pixel_fault ? 34'd0 : cp_comp[34*s +: 34]});

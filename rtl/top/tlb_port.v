@@ -51,10 +51,12 @@ module tlb_port #(
     output reg  [35:0]  dem_pixel_vpn,
     output reg  [35:0]  dem_header_vpn,
     output reg          dem_inv_all,
+    output wire [8:0]   dem_need_next,
     input  wire         dem_grant,
 
     // lookahead candidate
     output reg          la_valid,
+    output wire [7:0]   la_need_next,
     output reg  [7:0]   la_pixel_mask,
     output reg  [7:0]   la_header_mask,
     output reg  [7:0]   la_home_mask,
@@ -72,22 +74,26 @@ module tlb_port #(
     input  wire [7:0]   rs_header_fault,
     input  wire [223:0] rs_header_ppn,
 
-    // peer outcome for the home slice, demand and lookahead lanes
-    output wire [7:0]   dem_peer_home,
-    output wire [1:0]   dem_peer_state,
-    output wire         dem_peer_fault,
-    output wire [27:0]  dem_peer_ppn,
-    output wire [33:0]  dem_peer_comp,
-    output wire [7:0]   la_peer_home,
-    output wire [1:0]   la_peer_state,
-    output wire         la_peer_fault,
-    output wire [27:0]  la_peer_ppn,
-    output wire [33:0]  la_peer_comp,
+    // peer outcome for the home slice, demand and lookahead lanes: the
+    // header half of another slice (cycle 3 selects) or the hold data
+    output reg  [7:0]   dem_slice_home,
+    output reg  [7:0]   dem_slice_sel,
+    output reg  [7:0]   la_slice_home,
+    output reg  [7:0]   la_slice_sel,
+    output wire [7:0]   dem_hold_home,
+    output wire [1:0]   dem_hold_state,
+    output wire [27:0]  dem_hold_ppn,
+    output wire [33:0]  dem_hold_comp,
+    output wire [7:0]   la_hold_home,
+    output wire [1:0]   la_hold_state,
+    output wire [27:0]  la_hold_ppn,
+    output wire [33:0]  la_hold_comp,
 
     // replays and completions
     input  wire [15:0]  replay_set,
     input  wire         cp_offer,
     input  wire         cp_take,
+    input  wire         cp_store,
     input  wire [95:0]  cp_response,
     output wire         cp_allow
 );
@@ -174,8 +180,11 @@ module tlb_port #(
     reg         s4_valid;
     reg  [2:0]  s4_kind;
     reg  [3:0]  s4_tag;
+    reg         s4_lookup;
     reg  [7:0]  s4_pixel_sel;
     reg  [7:0]  s4_header_sel;
+    reg  [7:0]  s4_status_sel;
+    reg         s4_hold_peer;
     reg  [7:0]  s4_home;
     reg  [1:0]  s4_peer;
     reg         s4_need_pixel;
@@ -217,41 +226,80 @@ module tlb_port #(
     wire [639:0] replay_words;
 
     // ------------------------------------------------------------------------
+    // Hold state as seen in this cycle
+    // ------------------------------------------------------------------------
+
+    // Tag, generation and clear updates of an acceptance are written one
+    // cycle late from the decode register, to keep the request pins off the
+    // hold registers. Every reader uses these views, which add the pending
+    // update and so equal the state written at acceptance.
+    reg         d_fresh;
+    reg         clear_late;
+
+    wire        hold_clear = hold_clear_desc | hold_clear_inv;
+    wire        pixel_lead_late = d_fresh & d_leader_pixel;
+    wire        header_lead_late = d_fresh & d_leader_header;
+    wire [7:0]  pixel_lead_slot = pixel_lead_late ? (8'd1 << d_gen_pixel) : 8'd0;
+    wire [7:0]  header_lead_slot = header_lead_late ? (8'd1 << d_gen_header) : 8'd0;
+
+    wire        pixel_valid_now = ~clear_late & (pixel_lead_late | pixel_tag_valid);
+    wire [3:0]  pixel_sid_now = pixel_lead_late ? d_select : pixel_tag_sid;
+    wire [35:0] pixel_page_now = pixel_lead_late ? d_value[47:12] : pixel_tag_page;
+    wire [2:0]  pixel_gen_now = pixel_gen + {2'd0, clear_late | pixel_lead_late};
+    wire [7:0]  pixel_live_now = clear_late ? 8'd0 : (pixel_live | pixel_lead_slot);
+    wire [7:0]  pixel_present_now = clear_late ? 8'd0 : (pixel_present & ~pixel_lead_slot);
+
+    wire        header_valid_now = ~clear_late & (header_lead_late | header_tag_valid);
+    wire [3:0]  header_sid_now = header_lead_late ? d_select : header_tag_sid;
+    wire [35:0] header_page_now = header_lead_late ? d_value[47:12] : header_tag_page;
+    wire [14:0] header_mask_now = header_lead_late ? 15'h7fff : header_tag_mask;
+    wire [2:0]  header_gen_now = header_gen + {2'd0, clear_late | header_lead_late};
+    wire [7:0]  header_live_now = clear_late ? 8'd0 : (header_live | header_lead_slot);
+    wire [7:0]  header_present_now = clear_late ? 8'd0 : (header_present & ~header_lead_slot);
+
+    // ------------------------------------------------------------------------
     // Request and hold-tag compare (cycle 0)
     // ------------------------------------------------------------------------
 
     wire        accept = req_valid & req_ready;
     wire [1:0]  req_opcode = req_data[63:62];
-    wire [3:0]  req_tag = req_data[59:56];
     wire [3:0]  req_select = req_data[55:52];
     wire [35:0] req_page = req_data[47:12];
     wire        req_lookup = (req_opcode == 2'd0);
-    wire        hold_clear = hold_clear_desc | hold_clear_inv;
 
     assign desc_write_accept = accept & (req_opcode == 2'd1);
 
-    wire [14:0] header_low_diff = (req_page[14:0] ^ header_tag_page[14:0]) & header_tag_mask;
-    wire pixel_match = pixel_tag_valid & (req_select == pixel_tag_sid) & (req_page == pixel_tag_page);
-    wire header_match = header_tag_valid & (req_select == header_tag_sid) & (req_page[35:15] == header_tag_page[35:15]) & ~(|header_low_diff);
+    wire [14:0] header_low_diff = (req_page[14:0] ^ header_page_now[14:0]) & header_mask_now;
+    wire pixel_match = pixel_valid_now & (req_select == pixel_sid_now) & (req_page == pixel_page_now);
+    wire header_match = header_valid_now & (req_select == header_sid_now) & (req_page[35:15] == header_page_now[35:15]) & ~(|header_low_diff);
 
     // A lookup accepted while the tags clear neither follows nor becomes a
-    // leader, so it is looked up in full with the descriptor value of its
-    // own cycle.
-    wire hold_usable = req_lookup & ~hold_clear;
-    wire new_follow_pixel = hold_usable & pixel_match;
-    wire new_follow_header = hold_usable & header_match;
-    wire new_leader_pixel = hold_usable & ~pixel_match;
-    wire new_leader_header = hold_usable & ~header_match;
+    // leader. The stored flags leave the clear out, and the decode register
+    // drops them in the next cycle, but the slot need here must include it.
+    wire new_follow_pixel = req_lookup & pixel_match;
+    wire new_follow_header = req_lookup & header_match;
+    wire new_leader_pixel = req_lookup & ~pixel_match;
+    wire new_leader_header = req_lookup & ~header_match;
 
     reg new_needs;
 
     always @* begin
         case (req_opcode)
-            2'd0:    new_needs = ~(new_follow_pixel & new_follow_header);
+            2'd0:    new_needs = hold_clear | ~(pixel_match & header_match);
             2'd1:    new_needs = 1'b0;
             2'd2:    new_needs = 1'b1;
             default: new_needs = ~req_select[3];
         endcase
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            d_fresh <= 1'b0;
+            clear_late <= 1'b0;
+        end else begin
+            d_fresh <= accept;
+            clear_late <= hold_clear;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -268,8 +316,13 @@ module tlb_port #(
     wire [7:0]  decode_status_onehot = 8'd1 << d_select[2:0];
     wire        d_lookup = (d_opcode == 2'd0);
     wire        d_translate = d_lookup & desc_valid;
-    wire        decode_need_pixel = d_translate & ~d_follow_pixel;
-    wire        decode_need_header = d_translate & ~d_follow_header;
+    wire        d_dropped = d_fresh & clear_late;
+    wire        d_follow_pixel_now = d_follow_pixel & ~d_dropped;
+    wire        d_follow_header_now = d_follow_header & ~d_dropped;
+    wire        d_leader_pixel_now = d_leader_pixel & ~d_dropped;
+    wire        d_leader_header_now = d_leader_header & ~d_dropped;
+    wire        decode_need_pixel = d_translate & ~d_follow_pixel_now;
+    wire        decode_need_header = d_translate & ~d_follow_header_now;
     wire        decode_status_slice = (d_opcode == 2'd3) & ~d_select[3];
     wire [7:0]  decode_pixel_mask = decode_need_pixel ? decode_pixel_onehot : 8'd0;
     wire [7:0]  decode_header_mask = decode_need_header ? decode_header_onehot : 8'd0;
@@ -350,10 +403,12 @@ module tlb_port #(
         end
     end
 
+    // While req_ready is high the decode register is free or moving, so it
+    // loads the request pins whether or not a request is valid.
     always @(posedge clk) begin
-        if (accept) begin
+        if (req_ready) begin
             d_opcode <= req_opcode;
-            d_tag <= req_tag;
+            d_tag <= req_data[59:56];
             d_select <= req_select;
             d_field <= req_data[51:48];
             d_value <= req_data[47:0];
@@ -361,8 +416,8 @@ module tlb_port #(
             d_follow_header <= new_follow_header;
             d_leader_pixel <= new_leader_pixel;
             d_leader_header <= new_leader_header;
-            d_gen_pixel <= new_follow_pixel ? pixel_gen : pixel_gen + 3'd1;
-            d_gen_header <= new_follow_header ? header_gen : header_gen + 3'd1;
+            d_gen_pixel <= new_follow_pixel ? pixel_gen_now : pixel_gen_now + 3'd1;
+            d_gen_header <= new_follow_header ? header_gen_now : header_gen_now + 3'd1;
         end else if (replay_in) begin
             d_opcode <= 2'd0;
             d_tag <= replay_tag;
@@ -373,10 +428,17 @@ module tlb_port #(
             d_follow_header <= 1'b0;
             d_leader_pixel <= 1'b0;
             d_leader_header <= 1'b0;
+        end else if (d_dropped) begin
+            d_follow_pixel <= 1'b0;
+            d_follow_header <= 1'b0;
+            d_leader_pixel <= 1'b0;
+            d_leader_header <= 1'b0;
         end
     end
 
     // candidate register (cycle 2)
+    assign dem_need_next = d_move ? decode_need : dem_need;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             dem_valid <= 1'b0;
@@ -405,8 +467,8 @@ module tlb_port #(
             c_peer <= decode_peer;
             c_need_pixel <= decode_need_pixel;
             c_need_header <= decode_need_header;
-            c_leader_pixel <= d_leader_pixel;
-            c_leader_header <= d_leader_header;
+            c_leader_pixel <= d_leader_pixel_now;
+            c_leader_header <= d_leader_header_now;
             c_gen_pixel <= d_gen_pixel;
             c_gen_header <= d_gen_header;
         end
@@ -423,6 +485,8 @@ module tlb_port #(
         end
     end
 
+    wire s3_lookup = (s3_kind == KIND_LOOKUP);
+
     always @(posedge clk) begin
         s3_kind <= c_kind;
         s3_tag <= dem_tag;
@@ -438,10 +502,13 @@ module tlb_port #(
         s3_gen_header <= c_gen_header;
         s4_kind <= s3_kind;
         s4_tag <= s3_tag;
-        s4_pixel_sel <= s3_pixel_sel;
-        s4_header_sel <= s3_header_sel;
+        s4_lookup <= s3_lookup;
+        s4_pixel_sel <= s3_lookup ? s3_pixel_sel : 8'd0;
+        s4_header_sel <= s3_lookup ? s3_header_sel : 8'd0;
+        s4_status_sel <= (s3_kind == KIND_STATUS_SLICE) ? s3_pixel_sel : 8'd0;
         s4_home <= s3_home;
         s4_peer <= s3_peer;
+        s4_hold_peer <= (s3_peer == PEER_PIXEL) | ((s3_peer == PEER_HEADER) & ~s3_need_header);
         s4_need_pixel <= s3_need_pixel;
         s4_need_header <= s3_need_header;
         s4_leader_pixel <= s3_leader_pixel;
@@ -454,112 +521,154 @@ module tlb_port #(
     // Join (cycle 4)
     // ------------------------------------------------------------------------
 
-    reg [1:0]  sp_state;
+    // The selects are one-hot registers, so each slice result passes one
+    // AND-OR on its way to the response buffer. A faulted half reads as zero.
+    reg        sp_hit;
     reg        sp_fault;
     reg [27:0] sp_ppn;
     reg [33:0] sp_comp;
-    reg [1:0]  sh_state;
+    reg [27:0] sp_status;
+    reg        sh_hit;
     reg        sh_fault;
     reg [27:0] sh_ppn;
-    reg [1:0]  lh_state;
-    reg        lh_fault;
-    reg [27:0] lh_ppn;
+    reg        pixel_good;
+    reg        header_good;
 
     always @* begin
-        sp_state = 2'd0;
+        sp_hit = 1'b0;
         sp_fault = 1'b0;
         sp_ppn = 28'd0;
         sp_comp = 34'd0;
-        sh_state = 2'd0;
+        sp_status = 28'd0;
+        sh_hit = 1'b0;
         sh_fault = 1'b0;
         sh_ppn = 28'd0;
-        lh_state = 2'd0;
-        lh_fault = 1'b0;
-        lh_ppn = 28'd0;
         for (s = 0; s < 8; s = s + 1) begin
-            sp_state = sp_state | ({2{s4_pixel_sel[s]}} & rs_pixel_state[2*s +: 2]);
+            pixel_good = s4_pixel_sel[s] & ~rs_pixel_fault[s];
+            header_good = s4_header_sel[s] & ~rs_header_fault[s];
+            sp_hit = sp_hit | (s4_pixel_sel[s] & (rs_pixel_state[2*s +: 2] == STATE_HIT));
             sp_fault = sp_fault | (s4_pixel_sel[s] & rs_pixel_fault[s]);
-            sp_ppn = sp_ppn | ({28{s4_pixel_sel[s]}} & rs_pixel_ppn[28*s +: 28]);
-            sp_comp = sp_comp | ({34{s4_pixel_sel[s]}} & rs_comp[34*s +: 34]);
-            sh_state = sh_state | ({2{s4_header_sel[s]}} & rs_header_state[2*s +: 2]);
+            sp_ppn = sp_ppn | ({28{pixel_good}} & rs_pixel_ppn[28*s +: 28]);
+            sp_comp = sp_comp | ({34{pixel_good}} & rs_comp[34*s +: 34]);
+            sp_status = sp_status | ({28{s4_status_sel[s]}} & rs_pixel_ppn[28*s +: 28]);
+            sh_hit = sh_hit | (s4_header_sel[s] & (rs_header_state[2*s +: 2] == STATE_HIT));
             sh_fault = sh_fault | (s4_header_sel[s] & rs_header_fault[s]);
-            sh_ppn = sh_ppn | ({28{s4_header_sel[s]}} & rs_header_ppn[28*s +: 28]);
-            lh_state = lh_state | ({2{l4_header_sel[s]}} & rs_header_state[2*s +: 2]);
-            lh_fault = lh_fault | (l4_header_sel[s] & rs_header_fault[s]);
-            lh_ppn = lh_ppn | ({28{l4_header_sel[s]}} & rs_header_ppn[28*s +: 28]);
+            sh_ppn = sh_ppn | ({28{header_good}} & rs_header_ppn[28*s +: 28]);
         end
     end
 
     // demand halves, hold data of the follower's own generation
-    wire        pixel_hold_ok = pixel_present[s4_gen_pixel];
-    wire        header_hold_ok = header_present[s4_gen_header];
+    wire        pixel_hold_ok = pixel_present_now[s4_gen_pixel];
+    wire        header_hold_ok = header_present_now[s4_gen_header];
     wire [61:0] pixel_hold_word = pixel_slots[62*s4_gen_pixel +: 62];
     wire [27:0] pixel_hold_ppn = pixel_hold_word[61:34];
     wire [33:0] pixel_hold_comp = pixel_hold_word[33:0];
     wire [27:0] header_hold_ppn = header_slots[28*s4_gen_header +: 28];
-    wire [1:0] pixel_hold_state = pixel_hold_ok ? STATE_HIT : STATE_NOT_RECORDED;
-    wire [1:0] header_hold_state = header_hold_ok ? STATE_HIT : STATE_NOT_RECORDED;
+    wire        pixel_from_hold = s4_lookup & ~s4_need_pixel;
+    wire        header_from_hold = s4_lookup & ~s4_need_header;
 
-    wire [1:0]  pixel_state = s4_need_pixel ? sp_state : pixel_hold_state;
-    wire        pixel_fault = s4_need_pixel & sp_fault;
-    wire [27:0] pixel_ppn = s4_need_pixel ? sp_ppn : pixel_hold_ppn;
-    wire [33:0] pixel_comp = s4_need_pixel ? sp_comp : pixel_hold_comp;
-    wire [1:0]  header_state = s4_need_header ? sh_state : header_hold_state;
-    wire        header_fault = s4_need_header & sh_fault;
-    wire [27:0] header_ppn = s4_need_header ? sh_ppn : header_hold_ppn;
-    wire        full_hit = (pixel_state == STATE_HIT) & (header_state == STATE_HIT);
+    wire        pixel_hit = sp_hit | (pixel_from_hold & pixel_hold_ok);
+    wire        header_hit = sh_hit | (header_from_hold & header_hold_ok);
+    wire        full_hit = pixel_hit & header_hit;
+    wire [27:0] pixel_ppn = sp_ppn | ({28{pixel_from_hold}} & pixel_hold_ppn);
+    wire [33:0] pixel_comp = sp_comp | ({34{pixel_from_hold}} & pixel_hold_comp);
+    wire [27:0] header_ppn = sh_ppn | ({28{header_from_hold}} & header_hold_ppn);
 
-    wire        join_lookup = s4_valid & (s4_kind == KIND_LOOKUP);
+    wire        join_lookup = s4_valid & s4_lookup;
     wire        join_miss = join_lookup & ~full_hit;
-    wire        join_valid = s4_valid & ((s4_kind != KIND_LOOKUP) | full_hit);
+    wire        join_valid = s4_valid & (~s4_lookup | full_hit);
 
-    reg [95:0] join_response;
-
-    always @* begin
-        case (s4_kind)
-            KIND_LOOKUP:       join_response = {s4_tag, pixel_fault, header_fault, pixel_fault ? 28'd0 : pixel_ppn, header_fault ? 28'd0 : header_ppn, pixel_fault ? 34'd0 : pixel_comp};
-            KIND_FAULT:        join_response = {s4_tag, 2'b11, 90'd0};
-            KIND_STATUS_SLICE: join_response = {s4_tag, 64'd0, sp_ppn};
-            KIND_STATUS_TOP:   join_response = {s4_tag, 81'd0, top_status};
-            default:           join_response = {s4_tag, 92'd0};
-        endcase
-    end
+    wire        kind_fault = (s4_kind == KIND_FAULT);
+    wire        kind_top = (s4_kind == KIND_STATUS_TOP);
+    wire [33:0] low_word = pixel_comp | {6'd0, sp_status} | {23'd0, kind_top ? top_status : 11'd0};
+    wire [95:0] join_response = {s4_tag, sp_fault | kind_fault, sh_fault | kind_fault, pixel_ppn, header_ppn, low_word};
 
     // a pair that used no slice and lost its hold data is replayed here
     wire [15:0] top_replay = (join_miss & ~s4_need_pixel & ~s4_need_header) ? (16'd1 << s4_tag) : 16'd0;
 
-    // peer outcome, demand lane
-    assign dem_peer_home = join_lookup ? s4_home : 8'd0;
-    assign dem_peer_state = (s4_peer == PEER_HEADER) ? header_state : ((s4_peer == PEER_PIXEL) ? pixel_state : STATE_HIT);
-    assign dem_peer_fault = (s4_peer == PEER_HEADER) & header_fault;
-    assign dem_peer_ppn = (s4_peer == PEER_HEADER) ? header_ppn : ((s4_peer == PEER_PIXEL) ? pixel_ppn : 28'd0);
-    assign dem_peer_comp = (s4_peer == PEER_PIXEL) ? pixel_comp : 34'd0;
+    // peer outcome, demand lane: header half of another slice, else hold data
+    always @* begin
+        dem_slice_home = (s3_valid & (s3_peer == PEER_HEADER) & s3_need_header) ? s3_home : 8'd0;
+        dem_slice_sel = s3_header_sel;
+        la_slice_home = (l3_valid & (l3_peer == PEER_HEADER) & (|l3_header_sel)) ? l3_home : 8'd0;
+        la_slice_sel = l3_header_sel;
+    end
+
+    wire dem_peer_pixel = (s4_peer == PEER_PIXEL);
+
+    assign dem_hold_home = (s4_valid & s4_hold_peer) ? s4_home : 8'd0;
+    assign dem_hold_state = (dem_peer_pixel ? pixel_hold_ok : header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
+    assign dem_hold_ppn = dem_peer_pixel ? pixel_hold_ppn : header_hold_ppn;
+    assign dem_hold_comp = dem_peer_pixel ? pixel_hold_comp : 34'd0;
 
     // peer outcome, lookahead lane
-    wire        la_pixel_hold_ok = pixel_present[l4_gen_pixel];
-    wire        la_header_hold_ok = header_present[l4_gen_header];
+    wire        la_pixel_hold_ok = pixel_present_now[l4_gen_pixel];
+    wire        la_header_hold_ok = header_present_now[l4_gen_header];
     wire [61:0] la_pixel_hold_word = pixel_slots[62*l4_gen_pixel +: 62];
     wire [27:0] la_header_hold_ppn = header_slots[28*l4_gen_header +: 28];
+    wire        la_peer_pixel = (l4_peer == PEER_PIXEL);
+    wire        la_hold_peer = la_peer_pixel | ((l4_peer == PEER_HEADER) & ~(|l4_header_sel));
 
-    assign la_peer_home = l4_valid ? l4_home : 8'd0;
-    assign la_peer_state = (l4_peer == PEER_HEADER) ? ((|l4_header_sel) ? lh_state : (la_header_hold_ok ? STATE_HIT : STATE_NOT_RECORDED)) : ((l4_peer == PEER_PIXEL) ? (la_pixel_hold_ok ? STATE_HIT : STATE_NOT_RECORDED) : STATE_HIT);
-    assign la_peer_fault = (l4_peer == PEER_HEADER) & (|l4_header_sel) & lh_fault;
-    assign la_peer_ppn = (l4_peer == PEER_HEADER) ? ((|l4_header_sel) ? lh_ppn : la_header_hold_ppn) : ((l4_peer == PEER_PIXEL) ? la_pixel_hold_word[61:34] : 28'd0);
-    assign la_peer_comp = (l4_peer == PEER_PIXEL) ? la_pixel_hold_word[33:0] : 34'd0;
+    assign la_hold_home = (l4_valid & la_hold_peer) ? l4_home : 8'd0;
+    assign la_hold_state = (la_peer_pixel ? la_pixel_hold_ok : la_header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
+    assign la_hold_ppn = la_peer_pixel ? la_pixel_hold_word[61:34] : la_header_hold_ppn;
+    assign la_hold_comp = la_peer_pixel ? la_pixel_hold_word[33:0] : 34'd0;
 
-    // leader results
-    wire pixel_leader = s4_valid & s4_leader_pixel;
-    wire header_leader = s4_valid & s4_leader_header;
-    wire pixel_load = pixel_leader & join_lookup & pixel_live[s4_gen_pixel] & (sp_state == STATE_HIT) & ~sp_fault;
-    wire header_load = header_leader & join_lookup & header_live[s4_gen_header] & (sh_state == STATE_HIT) & ~sh_fault;
-    wire pixel_drop = pixel_leader & ~pixel_load & (pixel_gen == s4_gen_pixel);
-    wire header_drop = header_leader & ~header_load & (header_gen == s4_gen_header);
+    // Leader results. The slot is written whenever the leader's generation
+    // is live, so its clock gate sees registers only, and the data counts
+    // only once the present bit is set for a fresh hit.
+    wire pixel_write = s4_valid & s4_leader_pixel & s4_lookup & pixel_live_now[s4_gen_pixel];
+    wire header_write = s4_valid & s4_leader_header & s4_lookup & header_live_now[s4_gen_header];
+    wire pixel_load = pixel_write & sp_hit & ~sp_fault;
+    wire header_load = header_write & sh_hit & ~sh_fault;
+    wire pixel_drop = s4_valid & s4_leader_pixel & ~pixel_load & (pixel_gen_now == s4_gen_pixel);
+    wire header_drop = s4_valid & s4_leader_header & ~header_load & (header_gen_now == s4_gen_header);
+    wire [7:0] pixel_write_slot = pixel_write ? (8'd1 << s4_gen_pixel) : 8'd0;
+    wire [7:0] header_write_slot = header_write ? (8'd1 << s4_gen_header) : 8'd0;
+    wire [7:0] pixel_load_slot = pixel_load ? (8'd1 << s4_gen_pixel) : 8'd0;
+    wire [7:0] header_load_slot = header_load ? (8'd1 << s4_gen_header) : 8'd0;
 
     // ------------------------------------------------------------------------
     // Hold registers
     // ------------------------------------------------------------------------
 
-    wire header_mask_load = d_valid & d_leader_header & (d_gen_header == header_gen);
+    // Each generation keeps its own data, so that followers still in flight
+    // when the next leader is accepted are not replayed. A generation is
+    // reused only after eight advances, which takes longer than any pair
+    // needs from acceptance to its join.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pixel_tag_valid <= 1'b0;
+            pixel_gen <= 3'd0;
+            pixel_live <= 8'd0;
+            pixel_present <= 8'd0;
+            header_tag_valid <= 1'b0;
+            header_gen <= 3'd0;
+            header_live <= 8'd0;
+            header_present <= 8'd0;
+        end else begin
+            pixel_tag_valid <= pixel_valid_now & ~pixel_drop;
+            pixel_gen <= pixel_gen_now;
+            pixel_live <= pixel_live_now;
+            pixel_present <= pixel_present_now | pixel_load_slot;
+            header_tag_valid <= header_valid_now & ~header_drop;
+            header_gen <= header_gen_now;
+            header_live <= header_live_now;
+            header_present <= header_present_now | header_load_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pixel_lead_late) begin
+            pixel_tag_sid <= d_select;
+            pixel_tag_page <= d_value[47:12];
+        end
+    end
+
+    // Until the leader's decode reads the ratio, followers compare the whole
+    // page, which can only miss a match. The ratio may load during a clear,
+    // because the tag is then invalid until the next leader sets it again.
+    wire header_mask_load = d_valid & d_leader_header_now & (d_gen_header == header_gen_now);
     reg [14:0] ratio_mask;
 
     always @* begin
@@ -568,69 +677,18 @@ module tlb_port #(
         end
     end
 
-    // Each generation keeps its own data, so that followers still in flight
-    // when the next leader is accepted are not replayed. A generation is
-    // reused only after eight advances, which takes longer than any pair
-    // needs from acceptance to its join.
-    wire [2:0] pixel_gen_next = pixel_gen + 3'd1;
-    wire [2:0] header_gen_next = header_gen + 3'd1;
-    wire [7:0] pixel_new_slot = 8'd1 << pixel_gen_next;
-    wire [7:0] header_new_slot = 8'd1 << header_gen_next;
-    wire [7:0] pixel_load_slot = pixel_load ? (8'd1 << s4_gen_pixel) : 8'd0;
-    wire [7:0] header_load_slot = header_load ? (8'd1 << s4_gen_header) : 8'd0;
-    wire pixel_leader_now = accept & new_leader_pixel;
-    wire header_leader_now = accept & new_leader_header;
-
     always @(posedge clk) begin
-        if (!rst_n) begin
-            pixel_tag_valid <= 1'b0;
-            pixel_gen <= 3'd0;
-            pixel_live <= 8'd0;
-            pixel_present <= 8'd0;
-        end else if (hold_clear) begin
-            pixel_tag_valid <= 1'b0;
-            pixel_gen <= pixel_gen_next;
-            pixel_live <= 8'd0;
-            pixel_present <= 8'd0;
-        end else begin
-            if (pixel_leader_now) begin
-                pixel_tag_valid <= 1'b1;
-                pixel_gen <= pixel_gen_next;
-            end else if (pixel_drop) begin
-                pixel_tag_valid <= 1'b0;
-            end
-            pixel_live <= pixel_live | (pixel_leader_now ? pixel_new_slot : 8'd0);
-            pixel_present <= (pixel_present & ~(pixel_leader_now ? pixel_new_slot : 8'd0)) | pixel_load_slot;
+        if (header_lead_late) begin
+            header_tag_sid <= d_select;
+            header_tag_page <= d_value[47:12];
         end
     end
 
     always @(posedge clk) begin
-        if (pixel_leader_now) begin
-            pixel_tag_sid <= req_select;
-            pixel_tag_page <= req_page;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            header_tag_valid <= 1'b0;
-            header_gen <= 3'd0;
-            header_live <= 8'd0;
-            header_present <= 8'd0;
-        end else if (hold_clear) begin
-            header_tag_valid <= 1'b0;
-            header_gen <= header_gen_next;
-            header_live <= 8'd0;
-            header_present <= 8'd0;
+        if (header_mask_load) begin
+            header_tag_mask <= ratio_mask;
         end else begin
-            if (header_leader_now) begin
-                header_tag_valid <= 1'b1;
-                header_gen <= header_gen_next;
-            end else if (header_drop) begin
-                header_tag_valid <= 1'b0;
-            end
-            header_live <= header_live | (header_leader_now ? header_new_slot : 8'd0);
-            header_present <= (header_present & ~(header_leader_now ? header_new_slot : 8'd0)) | header_load_slot;
+            header_tag_mask <= header_mask_now;
         end
     end
 
@@ -644,14 +702,14 @@ module tlb_port #(
 
             clock_gate u_pixel_gate (
                 .clk         (clk),
-                .enable      (pixel_load_slot[t]),
+                .enable      (pixel_write_slot[t]),
                 .test_enable (test_mode),
                 .gated_clk   (pixel_slot_clk)
             );
 
             clock_gate u_header_gate (
                 .clk         (clk),
-                .enable      (header_load_slot[t]),
+                .enable      (header_write_slot[t]),
                 .test_enable (test_mode),
                 .gated_clk   (header_slot_clk)
             );
@@ -669,23 +727,11 @@ module tlb_port #(
         end
     endgenerate
 
-    // Until the leader's decode reads the ratio, followers compare the whole
-    // page, which can only miss a match.
-    always @(posedge clk) begin
-        if (header_leader_now) begin
-            header_tag_sid <= req_select;
-            header_tag_page <= req_page;
-            header_tag_mask <= 15'h7fff;
-        end else if (header_mask_load & ~hold_clear) begin
-            header_tag_mask <= ratio_mask;
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Lookahead generator
     // ------------------------------------------------------------------------
 
-    wire la_start = d_valid & d_translate & d_leader_pixel & (desc_distance != 4'd0);
+    wire la_start = d_valid & d_translate & d_leader_pixel_now & (desc_distance != 4'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -711,11 +757,15 @@ module tlb_port #(
     wire [2:0]  la_b_header_slice = la_b_header_vpn[2:0] ^ la_b_header_vpn[5:3];
     wire [7:0]  la_b_pixel_onehot = 8'd1 << la_b_pixel_slice;
     wire [7:0]  la_b_header_onehot = 8'd1 << la_b_header_slice;
-    wire [14:0] la_b_low_diff = (la_a_page[14:0] ^ header_tag_page[14:0]) & header_tag_mask;
-    wire la_b_follow_pixel = pixel_tag_valid & (la_a_sid == pixel_tag_sid) & (la_a_page == pixel_tag_page);
-    wire la_b_follow_header = header_tag_valid & (la_a_sid == header_tag_sid) & (la_a_page[35:15] == header_tag_page[35:15]) & ~(|la_b_low_diff);
+    wire [14:0] la_b_low_diff = (la_a_page[14:0] ^ header_page_now[14:0]) & header_mask_now;
+    wire la_b_follow_pixel = pixel_valid_now & (la_a_sid == pixel_sid_now) & (la_a_page == pixel_page_now);
+    wire la_b_follow_header = header_valid_now & (la_a_sid == header_sid_now) & (la_a_page[35:15] == header_page_now[35:15]) & ~(|la_b_low_diff);
     wire la_load = la_a_valid & ~(la_b_follow_pixel & la_b_follow_header);
-    wire la_stale = (la_follow_pixel & (la_gen_pixel != pixel_gen)) | (la_follow_header & (la_gen_header != header_gen));
+    wire [7:0] la_b_pixel_mask = la_b_follow_pixel ? 8'd0 : la_b_pixel_onehot;
+    wire [7:0] la_b_header_mask = la_b_follow_header ? 8'd0 : la_b_header_onehot;
+
+    assign la_need_next = la_load ? (la_b_pixel_mask | la_b_header_mask) : (la_pixel_mask | la_header_mask);
+    wire la_stale = (la_follow_pixel & (la_gen_pixel != pixel_gen_now)) | (la_follow_header & (la_gen_header != header_gen_now));
 
     reg [1:0] la_b_peer;
 
@@ -741,8 +791,8 @@ module tlb_port #(
 
     always @(posedge clk) begin
         if (la_load) begin
-            la_pixel_mask <= la_b_follow_pixel ? 8'd0 : la_b_pixel_onehot;
-            la_header_mask <= la_b_follow_header ? 8'd0 : la_b_header_onehot;
+            la_pixel_mask <= la_b_pixel_mask;
+            la_header_mask <= la_b_header_mask;
             la_home_mask <= la_b_follow_pixel ? la_b_header_onehot : la_b_pixel_onehot;
             la_sid <= la_a_sid;
             la_pixel_vpn <= la_b_pixel_vpn;
@@ -750,8 +800,8 @@ module tlb_port #(
             la_peer <= la_b_peer;
             la_follow_pixel <= la_b_follow_pixel;
             la_follow_header <= la_b_follow_header;
-            la_gen_pixel <= pixel_gen;
-            la_gen_header <= header_gen;
+            la_gen_pixel <= pixel_gen_now;
+            la_gen_header <= header_gen_now;
         end
     end
 
@@ -783,7 +833,9 @@ module tlb_port #(
     // Replay table
     // ------------------------------------------------------------------------
 
-    wire replay_write = accept & req_lookup;
+    // written from the decode register, a cycle after acceptance and long
+    // before the slice can ask for a replay
+    wire replay_write = d_fresh & d_lookup;
 
     generate
         for (t = 0; t < 16; t = t + 1) begin : g_replay
@@ -792,13 +844,13 @@ module tlb_port #(
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (replay_write & (req_tag == t)),
+                .enable      (replay_write & (d_tag == t)),
                 .test_enable (test_mode),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                word <= {req_select, req_page};
+                word <= {d_select, d_value[47:12]};
             end
 
             assign replay_words[40*t +: 40] = word;
@@ -872,7 +924,7 @@ module tlb_port #(
         .join_present    (s4_valid),
         .join_valid      (join_valid),
         .join_response   (join_response),
-        .cp_take         (cp_take),
+        .cp_store        (cp_store),
         .cp_response     (cp_response),
         .rsp_valid       (rsp_valid),
         .rsp_ready       (rsp_ready),

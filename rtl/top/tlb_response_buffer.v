@@ -13,13 +13,13 @@ module tlb_response_buffer (
     input  wire [95:0] join_response,
 
     // completion write port
-    input  wire        cp_take,
+    input  wire        cp_store,
     input  wire [95:0] cp_response,
 
     // client response channel
     output reg         rsp_valid,
     input  wire        rsp_ready,
-    output reg  [95:0] rsp_data,
+    output wire [95:0] rsp_data,
 
     output wire        out_load
 );
@@ -40,6 +40,8 @@ module tlb_response_buffer (
     genvar i;
     integer j;
     integer k;
+    integer a;
+    integer b;
 
     // ------------------------------------------------------------------------
     // Free places
@@ -91,23 +93,33 @@ module tlb_response_buffer (
     // Output choice
     // ------------------------------------------------------------------------
 
+    // The output data is chosen from registers and the join result alone,
+    // and the output register loads whenever it is free. Its clock gate is
+    // the only load of rsp_ready on the data side.
     wire out_free = ~rsp_valid | rsp_ready;
-    wire take_pipe = out_free & (|pipe_ready);
-    wire take_join = out_free & ~(|pipe_ready) & join_valid;
-    wire take_completion = out_free & ~(|pipe_ready) & ~join_valid & (|completion_ready);
-    wire [7:0] pop = take_pipe ? oldest_pipe : (take_completion ? oldest_completion : 8'd0);
+    wire any_pipe = |pipe_ready;
+    wire take_pipe = out_free & any_pipe;
+    wire take_join = out_free & ~any_pipe & join_valid;
+    wire take_completion = out_free & ~any_pipe & ~join_valid & (|completion_ready);
+    wire [7:0] pop_choice = any_pipe ? oldest_pipe : oldest_completion;
+    wire [7:0] pop = (take_pipe | take_completion) ? pop_choice : 8'd0;
     wire join_store = join_valid & ~take_join;
-    wire [7:0] join_write = join_store ? join_slot : 8'd0;
-    wire [7:0] cp_write = cp_take ? cp_slot : 8'd0;
+    wire [7:0] join_place = join_present ? join_slot : 8'd0;
+    wire [7:0] cp_write = cp_store ? cp_slot : 8'd0;
+    wire [7:0] written = join_place | cp_write;
 
     assign out_load = take_pipe | take_join | take_completion;
 
     always @* begin
         pop_data = 96'd0;
         for (j = 0; j < 8; j = j + 1) begin
-            pop_data = pop_data | ({96{pop[j]}} & entry_data[96*j +: 96]);
+            pop_data = pop_data | ({96{pop_choice[j]}} & entry_data[96*j +: 96]);
         end
     end
+
+    wire [95:0] out_data = (any_pipe | ~join_valid) ? pop_data : join_response;
+    wire        out_clk;
+    reg  [95:0] out_word;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -119,39 +131,47 @@ module tlb_response_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (out_load) begin
-            rsp_data <= take_join ? join_response : pop_data;
-        end
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_free),
+        .test_enable (test_mode),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_word <= out_data;
     end
+
+    assign rsp_data = out_word;
 
     // ------------------------------------------------------------------------
     // Place state and age
     // ------------------------------------------------------------------------
 
-    wire [7:0] kept = entry_valid & ~pop;
-
+    // A join place is treated as written even when the pair is not stored
+    // there. The place stays free, and its age and class are set again by
+    // its next write.
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 8'd0;
         end else begin
-            entry_valid <= kept | join_write | cp_write;
+            entry_valid <= (entry_valid & ~pop) | (join_store ? join_slot : 8'd0) | cp_write;
         end
     end
 
     always @(posedge clk) begin
-        entry_pipe <= (entry_pipe & ~cp_write) | join_write;
+        entry_pipe <= (entry_pipe & ~cp_write) | join_place;
     end
 
     // older[8*a+b] is set when entry a was written before entry b
     always @(posedge clk) begin
-        for (j = 0; j < 8; j = j + 1) begin
-            for (k = 0; k < 8; k = k + 1) begin
-                if (j != k) begin
-                    if (join_write[k] | cp_write[k]) begin
-                        older[8*j+k] <= kept[j] | (join_write[j] & cp_write[k]);
-                    end else if (join_write[j] | cp_write[j]) begin
-                        older[8*j+k] <= 1'b0;
+        for (a = 0; a < 8; a = a + 1) begin
+            for (b = 0; b < 8; b = b + 1) begin
+                if (a != b) begin
+                    if (written[b]) begin
+                        older[8*a+b] <= entry_valid[a] | (join_place[a] & cp_write[b]);
+                    end else if (written[a]) begin
+                        older[8*a+b] <= 1'b0;
                     end
                 end
             end

@@ -18,7 +18,7 @@ module tlb_walk_arbiter #(
     // walk link
     input  wire         link_up,
     input  wire         link_clear,
-    input  wire         req_room,
+    input  wire [3:0]   req_level,
     input  wire [4:0]   credit_count,
     input  wire         fill_pop,
     output wire         req_write,
@@ -76,31 +76,64 @@ module tlb_walk_arbiter #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Grant
+    // Choice
     // ------------------------------------------------------------------------
 
-    wire [7:0] demand_offer = wr_valid & ~wr_lookahead;
-    wire [7:0] lookahead_offer = wr_valid & wr_lookahead;
+    // The choice is registered and becomes wr_grant in the next cycle, when
+    // the request word is taken from the chosen slice's pins. The slice may
+    // offer another walk by then, and the word and the grant follow that
+    // offer. The walk being granted still holds a credit and a place in the
+    // choice, and its slice is left out until it offers its next walk.
+    reg  [7:0] chosen;
+    reg        lookahead_allowed;
 
-    wire link_ok = link_up & ~link_clear & req_room & (fill_reserved < FILL_PLACES);
+    wire       granting = |chosen;
+    wire [4:0] pending = {4'd0, granting};
+    wire [7:0] open_offer = wr_valid & ~chosen;
+    wire [7:0] demand_offer = open_offer & ~wr_lookahead;
+    wire [7:0] lookahead_offer = open_offer & wr_lookahead;
+
+    wire link_ok = link_up & ~link_clear;
+    wire room_ok = ({1'b0, req_level} + {4'd0, granting}) < 5'd8;
+    wire fill_ok = (fill_reserved + pending) < FILL_PLACES;
+    wire choice_ok = link_ok & room_ok & fill_ok;
 
     // B0 moves RESERVE to 2 with spare cells, so keep it as one term
-    wire demand_credit_ok = (credit_count > 5'd0);
-    wire lookahead_credit_ok = (credit_count > RESERVE);
+    wire demand_credit_ok = (credit_count > pending);
+    wire lookahead_credit_ok = (credit_count > (RESERVE + pending));
 
-    wire grant_demand = link_ok & demand_credit_ok & (|demand_offer);
-    wire grant_lookahead = link_ok & lookahead_credit_ok & ~(|demand_offer) & (|lookahead_offer);
+    wire choose_demand = choice_ok & demand_credit_ok & (|demand_offer);
+    wire choose_lookahead = choice_ok & lookahead_credit_ok & ~(|demand_offer) & (|lookahead_offer);
 
     wire [7:0] demand_pick = rotate_pick(demand_offer, demand_next);
     wire [7:0] lookahead_pick = rotate_pick(lookahead_offer, lookahead_next);
+    wire [7:0] choice = ({8{choose_demand}} & demand_pick) | ({8{choose_lookahead}} & lookahead_pick);
 
-    assign wr_grant = ({8{grant_demand}} & demand_pick) | ({8{grant_lookahead}} & lookahead_pick);
-    assign req_write = grant_demand | grant_lookahead;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            chosen <= 8'd0;
+        end else begin
+            chosen <= choice;
+        end
+    end
+
+    // a lookahead walk offered in place of a chosen demand walk still needs
+    // the lookahead credit margin
+    always @(posedge clk) begin
+        lookahead_allowed <= lookahead_credit_ok;
+    end
+
+    // ------------------------------------------------------------------------
+    // Grant
+    // ------------------------------------------------------------------------
+
+    assign wr_grant = chosen & {8{link_ok}} & (~wr_lookahead | {8{lookahead_allowed}});
+    assign req_write = |(wr_grant & wr_valid);
 
     always @* begin
         req_word = 38'd0;
         for (s = 0; s < 8; s = s + 1) begin
-            req_word = req_word | ({38{wr_grant[s]}} & {wr_lookahead[s], wr_header[s], wr_vpn[s*36 +: 36]});
+            req_word = req_word | ({38{chosen[s]}} & {wr_lookahead[s], wr_header[s], wr_vpn[s*36 +: 36]});
         end
     end
 
@@ -113,10 +146,10 @@ module tlb_walk_arbiter #(
             demand_next <= 3'd0;
             lookahead_next <= 3'd0;
         end else begin
-            if (grant_demand) begin
+            if (choose_demand) begin
                 demand_next <= encode(demand_pick) + 3'd1;
             end
-            if (grant_lookahead) begin
+            if (choose_lookahead) begin
                 lookahead_next <= encode(lookahead_pick) + 3'd1;
             end
         end

@@ -9,7 +9,7 @@ module tlb_walk_link (
     input  wire        test_mode,
     input  wire        req_write,
     input  wire [37:0] req_word,
-    output wire        req_room,
+    output wire [3:0]  req_level,
     output wire [4:0]  credit_count,
     output reg         link_up,
     output wire        link_clear,
@@ -122,7 +122,6 @@ module tlb_walk_link (
     wire [8*38-1:0]  req_words;
     wire [16*100-1:0] fill_words;
     wire [3:0] req_wptr_next = req_wptr + 4'd1;
-    wire [3:0] req_level = req_wptr - req_rptr_seen;
 
     integer b;
 
@@ -161,7 +160,7 @@ module tlb_walk_link (
         end
     end
 
-    assign req_room = (req_level != 4'd8);
+    assign req_level = req_wptr - req_rptr_seen;
     assign credit_count = credit_returned_seen - credit_sent;
     // No fill reaches the slices once the link is going down, because the
     // MMU has dropped its walks by then and the slices send them again.
