@@ -29,21 +29,23 @@ estimate:
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-# Lock, design and bench at both levels, each in its own folder
-check:
-	$(SIGNOFF) run signoff/tlb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
-	    --out $(BUILD_DIR)/signoff/check-tlb_slice
-	$(SIGNOFF) run signoff/bannerfish_tlb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
-	    --out $(BUILD_DIR)/signoff/check-bannerfish_tlb
+# Lock, design, bench and mutants at one level, in its own folder
+check-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	    --out $(BUILD_DIR)/signoff/check-$*
+
+check: check-tlb_slice check-bannerfish_tlb
 
 # Constraints and taps: the slice on its placed database, the top on its netlist
-early: slice-place top-synth
+early: slice-ci top-synth
 	$(SIGNOFF) run signoff/tlb_slice.toml -j $(SIGNOFF_JOBS) \
 	    --early $(SLICE_BUILD)/results/3_place.odb --out $(BUILD_DIR)/signoff/early-tlb_slice
 	$(SIGNOFF) run signoff/bannerfish_tlb.toml -j $(SIGNOFF_JOBS) \
 	    --early $(TOP_BUILD)/results/1_2_yosys.v --out $(BUILD_DIR)/signoff/early-bannerfish_tlb
 
-ci: lint check slice-ci early
+# The sign-off runs and the flow go side by side: 4 + 4 + 8 threads
+ci: lint
+	$(MAKE) --no-print-directory -j 3 check-tlb_slice check-bannerfish_tlb early
 
 clean:
 	rm -rf $(BUILD_DIR)/tlb_slice* $(BUILD_DIR)/bannerfish_tlb $(BUILD_DIR)/signoff

@@ -4,7 +4,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 BUILD_DIR    ?= build
-PAIR_ENTRIES ?= 16
+PAIR_ENTRIES ?= 8
 SLICE_RTL    ?= $(sort $(wildcard rtl/slice/*.v))
 
 export FLOW_HOME
@@ -16,7 +16,7 @@ FLOW_THREADS := 8
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-SLICE_BUILD  := $(BUILD_DIR)/tlb_slice$(if $(filter-out 16,$(PAIR_ENTRIES)),_pe$(PAIR_ENTRIES))
+SLICE_BUILD  := $(BUILD_DIR)/tlb_slice$(if $(filter-out 8,$(PAIR_ENTRIES)),_pe$(PAIR_ENTRIES))
 TOP_BUILD    := $(BUILD_DIR)/bannerfish_tlb
 
 STAGE        := flow/stage.sh

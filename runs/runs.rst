@@ -29,6 +29,10 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 07:46  tlb_slice       cts        eb01aad       -44.6   -         -0.4    -         -    -        -          PAIR_ENTRIES 16; 913 hold buffers
 07:46  bannerfish_tlb  place      1c167f7       -435.4  -1,924    -       -         -    ~100k    -          top placement
 08:17  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8; slice placement
+08:59  bannerfish_tlb  place      4862628       -308.3  -741.0    -       -         -    99,630   -          16-entry slices; top placement
+09:10  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8 from the committed flow
+09:10  tlb_slice       cts        eb01aad       +0.6    -         -11.1   -         -    -        -          PAIR_ENTRIES 8; 691 hold buffers
+09:23  bannerfish_tlb  place      1c167f7       -       -         -       -         -    -        -          8-entry slices centred in the 586 um die; GPL-0305
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

@@ -25,12 +25,13 @@ export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/tlb_slice.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# A 2:1 die of 586.44 x 293.22 um from the slice's 134.46 x 118.26 um: four
-# columns with 10.8 um channels and 8.1 um at the east and west edges, and
-# two rows with 4.32 um at the north and south edges, which leaves a spine of
-# 48.06 um on the centreline.
-export DIE_AREA            = 0 0 586.44 293.22
-export CORE_AREA           = 1.08 1.08 585.36 292.14
+# A 2:1 die of 555.12 x 277.56 um for the slice's 125.50 x 110.43 um: two
+# rows with 4.32 um at the north and south edges and a spine of 48.06 um on
+# the centreline, the height that held the top's own logic (about 16,000 um2
+# of cells) at the first placement, and four columns with 10.8 um channels,
+# centred, which leaves 10.37 um at the east and west edges.
+export DIE_AREA            = 0 0 555.12 277.56
+export CORE_AREA           = 1.08 1.08 554.04 276.48
 
 export POST_FLOORPLAN_TCL  = flow/bannerfish_tlb/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/bannerfish_tlb/macros.tcl

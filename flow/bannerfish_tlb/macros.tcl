@@ -17,12 +17,15 @@ set height [expr {$die_ymax - $die_ymin}]
 # row, west to east. A slice's pins are at the east end of its north edge
 # (R0), so each is turned to face the spine at the end nearest the hub,
 # which lies between columns 1 and 2.
-set edge_x  8.1
 set edge_y  4.32
 set channel 10.8
 
 set slice [$block findInst u_slice0]
 lassign [master_size $slice] slice_width slice_height
+
+# The array is centred east to west, on the placement grid
+set edge_x [expr {($width - 4 * $slice_width - 3 * $channel) / 2}]
+set edge_x [expr {floor($edge_x / 0.054) * 0.054}]
 
 set orients {
     0 {R0 R0 MY MY}

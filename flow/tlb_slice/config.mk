@@ -23,12 +23,12 @@ export ADDITIONAL_LIBS     = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lib/NLDM/$
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 132.3 x 116.1 um (2450 sites, 430 rows) for 54 % utilisation, from
-# the first synthesis at PAIR_ENTRIES = 16: 4,984 um2 of cells without ABC's
-# buffers, 518 um2 more as scan flops, 2.2 % spares, about 100 um2 of taps
-# and 5 % of repair, with 2,292 um2 of SRAM.
-export CORE_AREA           = 1.08 1.08 133.38 117.18
-export DIE_AREA            = 0 0 134.46 118.26
+# Core of 123.3 x 108.3 um (2284 sites, 401 rows) for 54 % utilisation, from
+# the synthesis at PAIR_ENTRIES = 8: 4,317 um2 of cells and 2,292 um2 of
+# SRAM, with 14 % more for scan flops, spares, taps and repair, as the
+# placement at 16 entries measured. The aspect ratio of 1.14 is kept.
+export CORE_AREA           = 1.08 1.08 124.416 109.35
+export DIE_AREA            = 0 0 125.496 110.43
 
 export POST_FLOORPLAN_TCL  = flow/tlb_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/tlb_slice/macros.tcl
