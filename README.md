@@ -17,40 +17,59 @@ at the east end of the north edge, spare cells in orange).
 
 ## Targets and results
 
-Figures from the runs named; the SRAM views are typical-only, so every figure
-that involves them is an estimate.
+The figures come from the runs named in runs/runs.rst and the commits given.
+The SRAM views are typical-only, so every figure that involves them is an
+estimate.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | `signoff run --only bench`; `make estimate` | ab30dc0; a26bc9f |
-| Hit-pair latency | at most 8 cycles | 6 | `signoff run --only bench` | ab30dc0 |
-| Slice setup at SS, placement | within about -44 ps | +0.4 ps, TNS 0 | runs table, 08:17 | eb01aad |
-| Top setup at SS, placement | within about -44 ps | -427 ps | runs table, 08:17 (top) | 1c167f7 |
-| Slice utilisation | 54 % | 54.3 % | runs table, 08:17 | eb01aad |
-| Top outline | 2:1, channels at most 12 um | 586.44 x 293.22 um, channels 10.8 um | runs table, 07:46 (top) | 1c167f7 |
-| Keep-out | 25 x 25 um, no cells, no M1 to M5 | placement and M1 to M5 blockage, check passes | `make top-check` | db68767 |
-| SLVT | at most 32 % of cells | slice 13.9 % | runs table, 08:17 | eb01aad |
-| Spare cells | at least 2 % of cell area | slice 2.20 %, top 2.14 % | runs table, 08:17 and 07:46 | eb01aad |
-| Slice size | about 26,000 cells | 30,565 at PAIR_ENTRIES 8 | runs table, 08:17 | eb01aad |
-| Top own logic | about 19,000 cells | 98,754 | runs table, 08:17 (top) | 1c167f7 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 67 %, 40 % | `signoff run --only mutants` | ab30dc0 |
+| Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | `signoff run --only bench`, 09:55; `make estimate` | 4862628; a26bc9f |
+| Hit-pair latency | at most 8 cycles | 5 | `signoff run --only bench`, 09:55 | 4862628 |
+| Slice setup at SS, placement | within about -44 ps | +0.4 ps, TNS 0 | 09:10 | 739d648 (slice RTL eb01aad) |
+| Slice after its clock tree, SS | setup and hold met | setup +0.6 ps, hold -11.1 ps | 09:10 | 739d648 |
+| Top setup at SS, placement | within about -44 ps | TOPWNS | TOPRUN | TOPCOMMIT |
+| Slice utilisation | 54 % | 54.3 % | 09:10 | 739d648 |
+| Top outline | 2:1, channels at most 12 um | 555.12 x 277.56 um, channels 10.8 um | TOPRUN | 739d648 |
+| Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; TOPCHECK | TOPRUN | 739d648 |
+| SLVT | at most 32 % of cells | slice 13.9 % | 08:17 | eb01aad |
+| Spare cells | at least 2 % of cell area | slice 2.20 %, top 2.14 % | 08:17; 07:46 | eb01aad; 1c167f7 |
+| Slice size | about 26,000 cells | 30,565 at PAIR_ENTRIES 8 | 09:10 | eb01aad |
+| Top own logic | about 19,000 cells | 99,630 | 08:59 | 4862628 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 67 %, 40 % (before the bench's new cases) | `signoff run --only mutants` | ab30dc0 |
 | Static IR drop | 0.5 % slice, 2.5 % top | not yet measured | | |
-| Routing, DRC, LVS, hold | clean | not yet run | | |
+| Routing, DRC, LVS, fast-corner hold | clean | not yet run | | |
 
 ## Closed and open
 
-Closed: the specification and interface specification, the reference model
-and its throughput estimate, the two Murphi protocol models, the full-size RTL
-of both levels, the self-checking testbench (12 runs, all passing), the
-setting of PAIR_ENTRIES from the first synthesis, and the slice placed on its
-floorplan at SS within its setup target.
+Closed: the specification and interface specification, the review table,
+the reference model and its throughput estimate, the two Murphi protocol
+models, the full-size RTL of both levels, the self-checking testbench (12
+runs, all passing, with the models' counterexamples as swept cases), the
+setting of PAIR_ENTRIES from the first synthesis, the slice placed on its
+floorplan at SS within its setup target, and `signoff run --early` at both
+levels.
 
-Open: the top's setup at placement (-427 ps, paths in
-runs/2026-12-25_top_placement.rst), the top's and the slice's cell counts
-against the plan, the mutation score, the top-level scan connection of the
-slices' chains, and everything from the clock tree on (routing, GDS, the full
-`signoff run`, IR drop, RTL freeze). The open sign-off items stand in
-signoff/pending with their figures. The design is not signed off.
+Open:
+
+- The top's setup at placement, far outside the target (paths and next
+  changes in runs/2026-12-25_top_placement.rst).
+- The cell counts of both levels against the plan; the top's own logic is
+  above the size check's ceiling of 57,000 cells.
+- The mutation score, which has not been measured since the bench's new
+  cases.
+- The bench takes about 10 minutes to compile at -O1 (595 s for the
+  bench check at 09:55) because Verilator inlines its tasks, and the
+  mutation check adds its own build and about 25 minutes of runs, so CI
+  takes far longer than its 20-minute aim.
+- The slices' scan chains are not yet connected to the top's scan ports.
+- The fill-place reservation limits the walks in flight to 16, which the
+  model shows costs throughput at walk latencies above about 48 core cycles.
+- Everything from the top's clock tree on: routing, GDS, hand-off views, the
+  full `signoff run`, the project's own sign-off scripts, coverage and RTL
+  freeze.
+
+The open sign-off items stand in signoff/pending with their figures. The
+design is not signed off.
 
 ## Use
 
@@ -82,4 +101,4 @@ netlist. Other targets: `make slice-place`, `make top-place`, `make model`,
 | signoff/ | sign-off configurations, locked limits, pending items |
 | runs/ | runs table, run records and pictures |
 
-The figures above come from commit ab30dc0 and earlier, as the table names.
+The figures above come from commit 739d648 and earlier, as the table names.
