@@ -47,6 +47,7 @@ Run    RTL      Slices      WNS     TNS (ns)  Note
 07:46  1c167f7  16 entries  -435.4  -1,924    first placement
 08:17  1c167f7  16 entries  -427.1  -1,776    same RTL, current constraints
 08:59  4862628  16 entries  -308.3  -741      after the RTL changes
+10:11  4862628  8 entries   -225.1  -429      die of 555.12 x 277.56 um
 =====  =======  ==========  ======  ========  ===============================
 
 The worst paths of the 08:59 run that touch no slice pin are the cycle-1
@@ -66,3 +67,17 @@ A run with the 8-entry slices centred in the old 586.44 um die (09:23) did
 not converge in global placement (GPL-0305) and was stopped by the tool. The
 die was then sized for the 8-entry slice with the spine height of the first
 placement (555.12 x 277.56 um).
+
+The run of 10:11 (flow of commit 739d648, RTL of 4862628) placed the top with
+the 8-entry slices on that die. The check of the floorplan targets passed
+(2:1, keep-out at 222.05, 138.78 um empty, orientations, channels, three
+chains of 7,470, 7,470 and 1,780 flip-flops, signal routing up to M7, grid
+up to M9). The shorter spine took about 80 ps off the worst paths. The
+worst endpoints are a slice's lk_header_vpn pin (-225.1 ps, with the
+insertion-delay effect), the ports' decode registers behind the VPN adds
+(-223.5 ps), req_ready (-220.7 ps), the lookahead page add (-218.5 ps) and
+the crossbar's conflict registers (-214.2 ps). The flow SDC leaves
+test_mode free, so the reset bypass of reset_sync puts test_mode in front of
+the walk link's registers (-54.5 ps in the max-delay group); the sign-off
+modes hold test_mode by case analysis, so that path is an artefact of the
+flow's constraints.

@@ -33,6 +33,7 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 09:10  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8 from the committed flow
 09:10  tlb_slice       cts        eb01aad       +0.6    -         -11.1   -         -    -        -          PAIR_ENTRIES 8; 691 hold buffers
 09:23  bannerfish_tlb  place      1c167f7       -       -         -       -         -    -        -          8-entry slices centred in the 586 um die; GPL-0305
+10:11  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          8-entry slices, 555.12 um die; top placement
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

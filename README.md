@@ -27,10 +27,10 @@ estimate.
 | Hit-pair latency | at most 8 cycles | 5 | `signoff run --only bench`, 09:55 | 4862628 |
 | Slice setup at SS, placement | within about -44 ps | +0.4 ps, TNS 0 | 09:10 | 739d648 (slice RTL eb01aad) |
 | Slice after its clock tree, SS | setup and hold met | setup +0.6 ps, hold -11.1 ps | 09:10 | 739d648 |
-| Top setup at SS, placement | within about -44 ps | TOPWNS | TOPRUN | TOPCOMMIT |
+| Top setup at SS, placement | within about -44 ps | -225.1 ps, TNS -429 ns | 10:11 | 739d648 (RTL 4862628) |
 | Slice utilisation | 54 % | 54.3 % | 09:10 | 739d648 |
-| Top outline | 2:1, channels at most 12 um | 555.12 x 277.56 um, channels 10.8 um | TOPRUN | 739d648 |
-| Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; TOPCHECK | TOPRUN | 739d648 |
+| Top outline | 2:1, channels at most 12 um | 555.12 x 277.56 um, channels 10.8 um | 10:11 | 739d648 |
+| Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; the check finds it empty | 10:11 | 739d648 |
 | SLVT | at most 32 % of cells | slice 13.9 % | 08:17 | eb01aad |
 | Spare cells | at least 2 % of cell area | slice 2.20 %, top 2.14 % | 08:17; 07:46 | eb01aad; 1c167f7 |
 | Slice size | about 26,000 cells | 30,565 at PAIR_ENTRIES 8 | 09:10 | eb01aad |
