@@ -35,7 +35,7 @@ estimate.
 | Spare cells | at least 2 % of cell area | slice 2.20 %, top 2.14 % | 08:17; 07:46 | eb01aad; 1c167f7 |
 | Slice size | about 26,000 cells | 30,565 at PAIR_ENTRIES 8 | 09:10 | eb01aad |
 | Top own logic | about 19,000 cells | 99,630 | 08:59 | 4862628 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 67 %, 40 % (before the bench's new cases) | `signoff run --only mutants` | ab30dc0 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 70 % (21 of 30), control 80 % (16 of 20) | `signoff run --only mutants`, 10:31 | 4862628 |
 | Static IR drop | 0.5 % slice, 2.5 % top | not yet measured | | |
 | Routing, DRC, LVS, fast-corner hold | clean | not yet run | | |
 
@@ -55,8 +55,9 @@ Open:
   changes in runs/2026-12-25_top_placement.rst).
 - The cell counts of both levels against the plan; the top's own logic is
   above the size check's ceiling of 57,000 cells.
-- The mutation score, which has not been measured since the bench's new
-  cases.
+- The mutation score over all modules (70 % against 85 %); the control
+  logic passes, and the slice level has not been scored on the current
+  bench.
 - The bench takes about 10 minutes to compile at -O1 (595 s for the
   bench check at 09:55) because Verilator inlines its tasks, and the
   mutation check adds its own build and about 25 minutes of runs, so CI
