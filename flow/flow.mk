@@ -81,11 +81,12 @@ slice-grt: slice-cts
 	$(STAGE) $(SLICE_BUILD) grt cts "$(call GRT_INPUTS,tlb_slice)" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-grt
 
-# LEF and slow-corner Liberty of the slice after its clock tree, for the top
+# LEF and Liberty of the slice after its clock tree, for the top, one
+# corner a session
 slice-abstract: slice-cts
 	$(STAGE) $(SLICE_BUILD) abstract cts "scripts/write_abstract.tcl constraints/tlb_slice/func.sdc" "" \
 	    env ODB=$(SLICE_BUILD)/results/4_cts.odb SDC=constraints/tlb_slice/func.sdc OUT=$(SLICE_BUILD)/abstract \
-	    $(OPENROAD) scripts/write_abstract.tcl
+	    sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) scripts/write_abstract.tcl || exit 1; done'
 
 # Placement picture
 slice-picture: slice-place
@@ -114,7 +115,7 @@ slice-ci: slice-place
 
 top-synth: slice-abstract
 	$(STAGE) $(TOP_BUILD) synth "" \
-	    "$(wildcard rtl/top/*.v) $(SLICE_BUILD)/abstract/tlb_slice.lef $(SLICE_BUILD)/abstract/tlb_slice.lib \
+	    "$(wildcard rtl/top/*.v) $(SLICE_BUILD)/abstract/tlb_slice.lef $(SLICE_BUILD)/abstract/tlb_slice_ss.lib \
 	    $(call SYNTH_INPUTS,bannerfish_tlb)" "$(SETTINGS)" \
 	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -139,5 +140,5 @@ top-check: top-place
 
 top-ci: top-place
 	BLOCK=bannerfish_tlb ODB=$(TOP_BUILD)/results/3_place.odb SDC=constraints/bannerfish_tlb/flow.sdc \
-	    EXTRA_LIBS=$(SLICE_BUILD)/abstract/tlb_slice.lib $(OPENROAD) scripts/check_setup.tcl
+	    EXTRA_LIBS=$(SLICE_BUILD)/abstract/tlb_slice_ss.lib $(OPENROAD) scripts/check_setup.tcl
 	$(TOP_CHECK)

@@ -1,14 +1,15 @@
 # ============================================================================
-# write_abstract.tcl : slice LEF and slow-corner Liberty for the top
+# write_abstract.tcl : slice LEF and one corner's Liberty
 # ============================================================================
 
 # openroad -exit scripts/write_abstract.tcl, with ODB (after the clock
-# tree), SDC and OUT set. One corner a session, so the view carries that
-# corner's delays alone.
+# tree), SDC, OUT and CORNER (SS, TT or FF) set. One corner a session: with
+# several loaded, the fast view gets the slow clock-to-output, which hides
+# hold misses at the top.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach flavour {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]] {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_$::env(CORNER)_nldm_*.lib*]] {
         read_liberty $lib
     }
 }
@@ -26,7 +27,13 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 file mkdir $::env(OUT)
-write_timing_model -library_name tlb_slice $::env(OUT)/tlb_slice.lib
+set corner [string tolower $::env(CORNER)]
+write_timing_model -library_name tlb_slice_$corner $::env(OUT)/tlb_slice_$corner.lib
+
+# LEF once, from the slow session
+if {$corner ne "ss"} {
+    exit
+}
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/tlb_slice.lef
 
 # The top turns the slice R0, MX, MY or R180, so the abstract allows flips

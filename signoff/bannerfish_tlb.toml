@@ -31,7 +31,7 @@ model = ["rtl/models/fakeram7_256x34.v"]
 name   = "tlb_slice"
 lef    = "build/tlb_slice/abstract/tlb_slice.lef"
 gds    = "build/tlb_slice/results/6_final.gds"
-lib    = { slow = "build/tlb_slice/abstract/tlb_slice.lib" }
+lib    = { slow = "build/tlb_slice/abstract/tlb_slice_ss.lib", typical = "build/tlb_slice/abstract/tlb_slice_tt.lib", fast = "build/tlb_slice/abstract/tlb_slice_ff.lib" }
 report = "build/signoff/tlb_slice/report.json"
 
 [[crossing]]

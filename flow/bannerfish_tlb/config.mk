@@ -19,7 +19,7 @@ export VERILOG_FILES       = $(sort $(wildcard rtl/top/*.v)) \
 export SDC_FILE            = constraints/bannerfish_tlb/flow.sdc
 
 export ADDITIONAL_LEFS     = $(SLICE_ABSTRACT)/tlb_slice.lef
-export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/tlb_slice.lib
+export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/tlb_slice_ss.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
