@@ -111,7 +111,7 @@ slice-ci: slice-place
 # bannerfish_tlb
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-picture top-check top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-picture top-check top-ci
 
 top-synth: slice-abstract
 	$(STAGE) $(TOP_BUILD) synth "" \
@@ -126,6 +126,14 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) $(TOP_BUILD) place floorplan "$(call PLACE_INPUTS,bannerfish_tlb)" "" \
 	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-place
+
+top-cts: top-place
+	$(STAGE) $(TOP_BUILD) cts place "$(call CTS_INPUTS,bannerfish_tlb) flow/bannerfish_tlb/slice_clock.tcl" "" \
+	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-cts
+
+top-grt: top-cts
+	$(STAGE) $(TOP_BUILD) grt cts "$(call GRT_INPUTS,bannerfish_tlb)" "" \
+	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-grt
 
 top-picture: top-place
 	ODB=$(TOP_BUILD)/results/3_place.odb BOXES=$(TOP_BUILD)/reports/place_boxes.txt \

@@ -34,6 +34,9 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 09:10  tlb_slice       cts        eb01aad       +0.6    -         -11.1   -         -    -        -          PAIR_ENTRIES 8; 691 hold buffers
 09:23  bannerfish_tlb  place      1c167f7       -       -         -       -         -    -        -          8-entry slices centred in the 586 um die; GPL-0305
 10:11  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          8-entry slices, 555.12 um die; top placement
+12:20  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          flow of 060a09b at 4 threads; repeats 10:11
+12:34  bannerfish_tlb  cts        4862628       -522.5  -         -2.4    -         -    -        -          stock tree; slices on the macro tree
+13:02  bannerfish_tlb  cts        4862628       -369.8  -         -2.4    -         -    -        -          slices hung on taps; top clock tree record
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -41,3 +44,4 @@ The records of the runs that decided something are:
 * 2026-12-25_slice_first_synthesis.rst (the setting of PAIR_ENTRIES)
 * 2026-12-25_slice_placement.rst (the slice's long paths)
 * 2026-12-25_top_placement.rst (the top's long paths)
+* 2026-12-25_top_clock_tree.rst (the top's first clock trees)

@@ -57,7 +57,9 @@ export POST_DETAIL_PLACE_TCL = flow/repair.tcl
 # ----------------------------------------------------------------------------
 
 export FLOW_SDC            = constraints/bannerfish_tlb/flow.sdc
-export POST_CTS_TCL        = flow/cts.tcl
+export PRE_CTS_TCL         = flow/bannerfish_tlb/clock.tcl
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
+export POST_CTS_TCL        = flow/bannerfish_tlb/slice_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
