@@ -48,4 +48,6 @@ ci: lint
 	$(MAKE) --no-print-directory -j 3 check-tlb_slice check-bannerfish_tlb early
 
 clean:
-	rm -rf $(BUILD_DIR)/tlb_slice* $(BUILD_DIR)/bannerfish_tlb $(BUILD_DIR)/signoff
+	rm -rf $(BUILD_DIR)/tlb_slice* $(BUILD_DIR)/bannerfish_tlb $(BUILD_DIR)/signoff $(BUILD_DIR)/own-checks
+
+include flow/signoff.mk

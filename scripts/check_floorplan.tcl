@@ -203,13 +203,16 @@ if {$block_name eq "bannerfish_tlb"} {
 
 source scripts/scan_stitch.tcl
 
-# SI pins and ports that a net reaches, directly or through buffers that
-# repair added: {instances ports}
+# SI pins, ports and slice chains that a net reaches, directly or through
+# buffers that repair added: {instances ports segments}. A slice's chain k
+# is passed from its scan_in[k] to its scan_out[k], since the slice's own
+# check holds the chain inside it.
 proc scan_reach {net} {
     set flops {}
     set ports {}
+    set segments {}
     set nets [list $net]
-    for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
         set next_nets {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
@@ -222,6 +225,12 @@ proc scan_reach {net} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend flops $inst
+                } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> k]} {
+                    lappend segments "[$inst getName]/$k"
+                    set output [[$inst findITerm "scan_out\[$k\]"] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next_nets $output
+                    }
                 } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
@@ -232,10 +241,11 @@ proc scan_reach {net} {
         }
         set nets $next_nets
     }
-    return [list $flops $ports]
+    return [list $flops $ports $segments]
 }
 
 set on_chain {}
+set on_segment {}
 set index 0
 foreach {clock count} [dict get $target chains] {
     for {set chain 0} {$chain < $count} {incr chain} {
@@ -244,8 +254,13 @@ foreach {clock count} [dict get $target chains] {
         set last ""
         set visited {}
         set ends 0
+        set passed 0
         while {$net ne "NULL"} {
-            lassign [scan_reach $net] successors ports
+            lassign [scan_reach $net] successors ports segments
+            foreach segment $segments {
+                dict lappend on_segment $segment $index
+                incr passed
+            }
             if {[llength $successors] == 0 && "scan_out\[$index\]" in $ports} {
                 set ends 1
             }
@@ -272,12 +287,36 @@ foreach {clock count} [dict get $target chains] {
         if {$last ne "" && [string match *stage1* [$last getName]]} {
             fail "chain $index ends on the synchroniser stage [$last getName]"
         }
-        pass "chain $index on $clock: $length flops"
+        if {$block_name eq "bannerfish_tlb"} {
+            pass "chain $index on $clock: $length flops and $passed slice chains"
+        } else {
+            pass "chain $index on $clock: $length flops"
+        }
         incr index
     }
 }
 if {[$block findNet "scan_in\[$index\]"] ne "NULL"} {
     fail "more scan inputs than the [expr {$index}] chains of the targets"
+}
+
+# Every chain of every slice is passed exactly once
+set missed 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> k]} {
+            continue
+        }
+        set segment "[$inst getName]/$k"
+        if {![dict exists $on_segment $segment] || [llength [dict get $on_segment $segment]] != 1} {
+            incr missed
+            if {$missed <= 5} {
+                puts "  chain $k of [$inst getName] is on [expr {[dict exists $on_segment $segment] ? [llength [dict get $on_segment $segment]] : 0}] chains"
+            }
+        }
+    }
+}
+if {$missed > 0} {
+    fail "$missed slice chains are not on exactly one chain"
 }
 
 # Every flop is on a chain, but the reset synchronisers' flops, whose

@@ -63,6 +63,7 @@ if {$inside > 0} {
 # ----------------------------------------------------------------------------
 
 # Each slice's pin group must face the spine at the end nearest the hub
+set before [llength $failures]
 set hub_x [expr {$die_xmin + 0.5 * $width}]
 set rows {}
 foreach inst $macros {
@@ -83,13 +84,23 @@ foreach inst $macros {
     }
     dict lappend rows $south [list $xmin $xmax [$inst getName]]
 }
+set widest 0.0
 dict for {south entries} $rows {
+    if {[llength $entries] != 4} {
+        fail "[llength $entries] slices in the [expr {$south ? {south} : {north}}] row, not 4"
+    }
     set entries [lsort -real -index 0 $entries]
     for {set i 1} {$i < [llength $entries]} {incr i} {
         set gap [expr {[lindex $entries $i 0] - [lindex $entries [expr {$i - 1}] 1]}]
+        set widest [expr {max($widest, $gap)}]
         if {$gap > 12.0} {
             fail [format "channel of %.2f um before %s" $gap [lindex $entries $i 2]]
         }
     }
 }
-pass "slice orientations and channels checked"
+if {[dict size $rows] != 2} {
+    fail "slices stand in [dict size $rows] rows, not 2"
+}
+if {[llength $failures] == $before} {
+    pass [format "slice orientations, two rows of four, widest channel %.2f um" $widest]
+}
