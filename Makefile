@@ -45,7 +45,7 @@ early: slice-ci top-synth
 
 # The sign-off runs and the flow go side by side: 4 + 4 + 8 threads
 ci: lint
-	$(MAKE) --no-print-directory -j 3 check-tlb_slice check-bannerfish_tlb early
+	$(MAKE) --no-print-directory -j 3 check-tlb_slice check-bannerfish_tlb early SLICE_VIEWS=place
 
 clean:
 	rm -rf $(BUILD_DIR)/tlb_slice* $(BUILD_DIR)/bannerfish_tlb $(BUILD_DIR)/signoff $(BUILD_DIR)/own-checks

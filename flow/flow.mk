@@ -51,6 +51,7 @@ PLACE_INPUTS  = flow/common.mk:Placement flow/$(1)/config.mk:Placement \
     scripts/scan_stitch.tcl scripts/spare_cells.tcl
 CTS_INPUTS    = flow/common.mk:CTS flow/$(1)/config.mk:CTS flow/cts.tcl $(wildcard flow/$(1)/clock.tcl)
 GRT_INPUTS    = flow/$(1)/config.mk:Routing
+FINAL_INPUTS  = flow/$(1)/config.mk:Finishing flow/final_timing.tcl
 
 SETTINGS      = $(FLOW_THREADS) $(PAIR_ENTRIES) $(FLOW_DONT_USE)
 
@@ -58,7 +59,8 @@ SETTINGS      = $(FLOW_THREADS) $(PAIR_ENTRIES) $(FLOW_DONT_USE)
 # tlb_slice
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-abstract slice-picture slice-check slice-ci
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
+    slice-repair slice-picture slice-check slice-ci
 
 slice-synth:
 	$(STAGE) $(SLICE_BUILD) synth "" \
@@ -81,19 +83,46 @@ slice-grt: slice-cts
 	$(STAGE) $(SLICE_BUILD) grt cts "$(call GRT_INPUTS,tlb_slice)" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-grt
 
-# LEF and Liberty of the slice after its clock tree, for the top, one
-# corner a session
-slice-abstract: slice-cts
-	$(STAGE) $(SLICE_BUILD) abstract cts "scripts/write_abstract.tcl constraints/tlb_slice/func.sdc" "" \
-	    env ODB=$(SLICE_BUILD)/results/4_cts.odb SDC=constraints/tlb_slice/func.sdc OUT=$(SLICE_BUILD)/abstract \
-	    sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) scripts/write_abstract.tcl || exit 1; done'
+slice-route: slice-grt
+	$(STAGE) $(SLICE_BUILD) route grt "" "" \
+	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Placement picture
-slice-picture: slice-place
-	ODB=$(SLICE_BUILD)/results/3_place.odb BOXES=$(SLICE_BUILD)/reports/place_boxes.txt \
+# Timing repair on the extracted routing, and routing of the touched nets
+slice-repair: slice-route
+	$(STAGE) $(SLICE_BUILD) repair route "flow/extract.tcl flow/route_repair.tcl" "" \
+	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+
+# Extraction, timing at both corners, netlist and GDS
+slice-final: slice-repair
+	$(STAGE) $(SLICE_BUILD) final repair "$(call FINAL_INPUTS,tlb_slice)" "" \
+	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-finish do-gds
+
+# Hand-off views of the routed slice for the top, one corner a session: LEF,
+# Liberty for SS, TT and FF, netlist, SPEF and SDC. CI stops at placement,
+# so there SLICE_VIEWS = place writes the LEF and Liberty of the placed
+# slice, which serve the top's synthesis and its constraint checks.
+SLICE_VIEWS      ?= final
+SLICE_VIEW_INPUTS = flow/tlb_slice/views.tcl constraints/tlb_slice/func.sdc constraints/tlb_slice/common.sdc
+
+ifeq ($(SLICE_VIEWS),place)
+slice-abstract: slice-place
+	$(STAGE) $(SLICE_BUILD) abstract place "scripts/write_abstract.tcl constraints/tlb_slice/func.sdc" "" \
+	    env ODB=$(SLICE_BUILD)/results/3_place.odb SDC=constraints/tlb_slice/func.sdc OUT=$(SLICE_BUILD)/abstract \
+	    sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) scripts/write_abstract.tcl || exit 1; done'
+else
+slice-abstract: slice-final
+	$(STAGE) $(SLICE_BUILD) abstract final "$(SLICE_VIEW_INPUTS)" "" \
+	    env ODB=$(SLICE_BUILD)/results/6_final.odb SPEF=$(SLICE_BUILD)/results/6_final.spef \
+	    SDC=constraints/tlb_slice/func.sdc OUT=$(SLICE_BUILD)/abstract \
+	    sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/tlb_slice/views.tcl || exit 1; done'
+endif
+
+# Picture of the routed slice
+slice-picture: slice-final
+	ODB=$(SLICE_BUILD)/results/6_final.odb BOXES=$(SLICE_BUILD)/reports/final_boxes.txt \
 	    $(OPENROAD) scripts/layout_picture.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SLICE_BUILD)/reports/place_boxes.txt \
-	    -rd png=$(SLICE_BUILD)/reports/tlb_slice_placed.png
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SLICE_BUILD)/reports/final_boxes.txt \
+	    -rd png=$(SLICE_BUILD)/reports/tlb_slice_routed.png
 
 # Floorplan and scan targets on the placed slice
 SLICE_CHECK = BLOCK=tlb_slice ODB=$(SLICE_BUILD)/results/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -111,7 +140,7 @@ slice-ci: slice-place
 # bannerfish_tlb
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-picture top-check top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check top-ci
 
 top-synth: slice-abstract
 	$(STAGE) $(TOP_BUILD) synth "" \
@@ -134,6 +163,14 @@ top-cts: top-place
 top-grt: top-cts
 	$(STAGE) $(TOP_BUILD) grt cts "$(call GRT_INPUTS,bannerfish_tlb)" "" \
 	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-grt
+
+top-route: top-grt
+	$(STAGE) $(TOP_BUILD) route grt "" "" \
+	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(STAGE) $(TOP_BUILD) final route "$(call FINAL_INPUTS,bannerfish_tlb)" "" \
+	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-finish do-gds
 
 top-picture: top-place
 	ODB=$(TOP_BUILD)/results/3_place.odb BOXES=$(TOP_BUILD)/reports/place_boxes.txt \

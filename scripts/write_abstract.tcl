@@ -2,8 +2,8 @@
 # write_abstract.tcl : slice LEF and one corner's Liberty
 # ============================================================================
 
-# openroad -exit scripts/write_abstract.tcl, with ODB (after the clock
-# tree), SDC, OUT and CORNER (SS, TT or FF) set. One corner a session: with
+# openroad -exit scripts/write_abstract.tcl, with ODB (the placed slice, for
+# CI), SDC, OUT and CORNER (SS, TT or FF) set. One corner a session: with
 # several loaded, the fast view gets the slow clock-to-output, which hides
 # hold misses at the top.
 

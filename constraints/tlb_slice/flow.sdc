@@ -13,3 +13,14 @@ source constraints/tlb_slice/common.sdc
 # keep the flow from treating its 7,000-pin tree as a one-cycle path.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold  1 -from [get_ports scan_en]
+
+# Ahead of the tree the clock is ideal, and the clock gates' enable checks
+# would read 140 ps easier than they are: the tree clocks the gates that much
+# before the registers at SS. Placement and its repair take the gates so
+# clocked, and the latency is taken off once the tree is built.
+set gate_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $gate_clocks
+} else {
+    set_clock_latency -140 $gate_clocks
+}

@@ -37,6 +37,12 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = flow/tlb_slice/pdn.tcl
 
+# Every stage from here on times SS and FF, so that hold is repaired at FF.
+# The SRAM views are typical-only and stand in both corners.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -56,6 +62,7 @@ export FLOW_SDC            = constraints/tlb_slice/flow.sdc
 export PRE_CTS_TCL         = flow/tlb_slice/clock.tcl
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL        = flow/cts.tcl
+export HOLD_SLACK_MARGIN   = 10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -63,3 +70,9 @@ export POST_CTS_TCL        = flow/cts.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl
