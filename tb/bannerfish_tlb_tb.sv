@@ -12,7 +12,8 @@ module bannerfish_tlb_tb;
   localparam int TAGS           = 16;
   localparam int SLICES         = 8;
   localparam int REGIONS        = 16;
-  localparam int PAIR_ENTRIES   = 16;
+  localparam int PAIR_ENTRIES   = 8;
+  localparam int LOOKAHEAD_CAP  = PAIR_ENTRIES / 2;
   localparam int MISS_ENTRIES   = 8;
   localparam int FILL_PLACES    = 16;
   localparam int MAX_CREDITS    = 16;
@@ -39,6 +40,7 @@ module bannerfish_tlb_tb;
   localparam int F_EXACT       = 3;
   localparam int F_LINK_DOWN   = 4;
   localparam int F_DEADLINE    = 5;
+  localparam int F_ENTRIES     = 6;
 
   // generator modes
   localparam int GEN_OFF    = 0;
@@ -834,6 +836,9 @@ module bannerfish_tlb_tb;
         fail($sformatf("%s: slice status %h counts more entries than exist", describe(p, t), w));
       if (r.flags[F_IDLE] && w != 64'd0)
         fail($sformatf("%s: idle slice status %h, expected zero", describe(p, t), w));
+      if (r.flags[F_ENTRIES] && w[5:1] != r.word[5:1])
+        fail($sformatf("%s: slice status %h counts %0d pair-tracking entries, expected %0d",
+                       describe(p, t), w, w[5:1], r.word[5:1]));
     end else if (sel == SLICES) begin
       if (w[63:11] != 53'd0)
         fail($sformatf("%s: top status %h has reserved bits set", describe(p, t), w));
@@ -1317,20 +1322,25 @@ module bannerfish_tlb_tb;
     push(p, write(d, 2, control_value(ratio, distance, valid)));
   endtask
 
+  // Zero, but not a constant: Verilator then keeps these loops as loops.
+  // The waits below are inlined at every call, and unrolled copies of these
+  // loops made the bench's C++ four times larger and its build 10 minutes.
+  int loop_pad = 0;
+
   function automatic bit port_quiet(int p);
     if (script[p].size() > 0 || cur_busy[p]) return 1'b0;
-    for (int t = 0; t < TAGS; t++) if (tag_busy[p][t]) return 1'b0;
+    for (int t = 0; t < TAGS + loop_pad; t++) if (tag_busy[p][t]) return 1'b0;
     return 1'b1;
   endfunction
 
   function automatic bit all_quiet();
-    for (int p = 0; p < PORTS; p++) if (!port_quiet(p)) return 1'b0;
+    for (int p = 0; p < PORTS + loop_pad; p++) if (!port_quiet(p)) return 1'b0;
     return 1'b1;
   endfunction
 
   function automatic void report_outstanding();
-    for (int p = 0; p < PORTS; p++)
-      for (int t = 0; t < TAGS; t++)
+    for (int p = 0; p < PORTS + loop_pad; p++)
+      for (int t = 0; t < TAGS + loop_pad; t++)
         if (tag_busy[p][t])
           $display("BENCH INFO outstanding: %s", describe(p, t));
     $display("BENCH INFO MMU queue %0d busy %0d credits owed %0d balance %0d link %b",
@@ -1833,6 +1843,366 @@ module bannerfish_tlb_tb;
     case_label = "";
   endtask
 
+  // Pairs of one port on one pixel page share one entry. Four slices at a
+  // time hold one waiting entry for each port, counted by a status read.
+  task automatic merged_entries();
+    logic [47:0] offset [PORTS][4];
+    logic [35:0] pixel  [PORTS][4];
+    int          page;
+    int          slice;
+    page = 2048;
+    for (int group = 0; group < 2; group++) begin
+      case_label = $sformatf("merged entries in slices %0d to %0d", 4 * group, 4 * group + 3);
+      for (int p = 0; p < PORTS; p++)
+        for (int j = 0; j < 4; j++) begin
+          slice = 4 * group + j;
+          do begin
+            offset[p][j] = {24'd0, 12'(page), 12'd0};
+            page++;
+          end while (slice_of(pixel_vpn_of(4, offset[p][j])) != slice);
+          pixel[p][j] = pixel_vpn_of(4, offset[p][j]);
+          hold_page(1'b0, pixel[p][j]);
+        end
+      for (int t = 0; t < 3; t++)
+        for (int j = 0; j < 4; j++)
+          for (int p = 0; p < PORTS; p++)
+            push(p, lookup(4, offset[p][j] + {36'd0, 4'(5 * t + p), 8'h00}, 8'd0));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merged entries");
+      cycles(80);
+      for (int j = 0; j < 4; j++)
+        push(j, status(4 * group + j, 8'(1 << F_ENTRIES), {58'd0, 5'(PORTS), 1'b0}));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merged entries status");
+      cycles(20);
+      for (int p = 0; p < PORTS; p++)
+        for (int j = 0; j < 4; j++) release_page(1'b0, pixel[p][j]);
+      wait_quiet(5000, "merged entries");
+      for (int p = 0; p < PORTS; p++)
+        for (int j = 0; j < 4; j++) expect_walks(1'b0, pixel[p][j], 1, "merged entries");
+    end
+    case_label = "";
+  endtask
+
+  // Merges reach every entry. Two slices at a time hold seven entries, each
+  // of which takes a second tag. A new entry then takes the eighth place,
+  // the first entry completes, and the seven that are left take a third tag.
+  task automatic merge_every_entry();
+    logic [47:0] offset [2][8];
+    logic [35:0] pixel  [2][8];
+    int          page;
+    int          slice;
+    page = 3072;
+    for (int group = 0; group < 4; group++) begin
+      case_label = $sformatf("merges into every entry of slices %0d and %0d", 2 * group, 2 * group + 1);
+      for (int j = 0; j < 2; j++)
+        for (int k = 0; k < PAIR_ENTRIES; k++) begin
+          slice = 2 * group + j;
+          do begin
+            offset[j][k] = {24'd0, 12'(page), 12'd0};
+            page++;
+          end while (slice_of(pixel_vpn_of(4, offset[j][k])) != slice);
+          pixel[j][k] = pixel_vpn_of(4, offset[j][k]);
+          hold_page(1'b0, pixel[j][k]);
+        end
+
+      // seven entries, then a second tag for each
+      for (int k = 0; k < PAIR_ENTRIES - 1; k++) begin
+        for (int j = 0; j < 2; j++) push(k % PORTS, lookup(4, offset[j][k], 8'd0));
+        wait_sent(k % PORTS, 2000, "merges into every entry");
+        cycles(8);
+      end
+      for (int k = 0; k < PAIR_ENTRIES - 1; k++)
+        for (int j = 0; j < 2; j++) push(k % PORTS, lookup(4, offset[j][k] + 48'h100, 8'd0));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merges into every entry");
+      cycles(80);
+      for (int j = 0; j < 2; j++)
+        push(j, status(2 * group + j, 8'(1 << F_ENTRIES), 64'(2 * (PAIR_ENTRIES - 1))));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merges into every entry status");
+      cycles(20);
+
+      // the eighth entry, the first one freed, and a third tag for the rest
+      for (int j = 0; j < 2; j++) push(3, lookup(4, offset[j][PAIR_ENTRIES - 1], 8'd0));
+      wait_sent(3, 2000, "merges into every entry");
+      cycles(20);
+      for (int j = 0; j < 2; j++) release_page(1'b0, pixel[j][0]);
+      for (int j = 0; j < 2; j++) wait_fill(1'b0, pixel[j][0], 3000, "merges into every entry");
+      cycles(SETTLE_CYCLES + 40);
+      for (int k = 1; k < PAIR_ENTRIES; k++)
+        for (int j = 0; j < 2; j++) push(k % PORTS, lookup(4, offset[j][k] + 48'h200, 8'd0));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merges into every entry");
+      cycles(80);
+      for (int j = 0; j < 2; j++)
+        push(j, status(2 * group + j, 8'(1 << F_ENTRIES), 64'(2 * (PAIR_ENTRIES - 1))));
+      for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "merges into every entry status");
+      cycles(20);
+      for (int j = 0; j < 2; j++)
+        for (int k = 1; k < PAIR_ENTRIES; k++) release_page(1'b0, pixel[j][k]);
+      wait_quiet(5000, "merges into every entry");
+      for (int j = 0; j < 2; j++)
+        for (int k = 0; k < PAIR_ENTRIES; k++) expect_walks(1'b0, pixel[j][k], 1, "merges into every entry");
+    end
+    case_label = "";
+  endtask
+
+  // Demand entries do not count against the lookahead cap. Four held demand
+  // pairs and four lookahead pairs fill two slices. Once the demand pairs
+  // complete, further lookahead pairs are still dropped.
+  task automatic lookahead_after_demand(int d_demand);
+    logic [47:0] offset;
+    logic [35:0] ahead  [$];
+    logic [35:0] demand [$];
+    int          distance;
+    int          page;
+    int          placed [2];
+    int          target;
+    distance = 3;
+    configure(0, d_demand, pixel_base(d_demand, 27'(rand64())), header_base(d_demand, 27'(rand64())),
+              12, 0, 1'b1);
+    wait_quiet(2000, "lookahead after demand setup");
+    push(2, lookup(d_demand, 48'h0, 8'd0));
+    wait_quiet(2000, "lookahead after demand warm-up");
+    settle_walks(3000);
+    page = 1024;
+    for (int group = 0; group < 4; group++) begin
+      case_label = $sformatf("lookahead cap after demand in slices %0d and %0d", 2 * group, 2 * group + 1);
+      ahead.delete();
+      demand.delete();
+      for (int j = 0; j < 2; j++)
+        for (int k = 0; k < LOOKAHEAD_CAP; k++) begin
+          do begin
+            offset = {24'd0, 12'(page), 12'd0};
+            page++;
+          end while (slice_of(pixel_vpn_of(d_demand, offset)) != 2 * group + j);
+          demand.push_back(pixel_vpn_of(d_demand, offset));
+          hold_page(1'b0, demand[$]);
+          push(k % PORTS, lookup(d_demand, offset, 8'd0));
+          wait_sent(k % PORTS, 2000, "lookahead after demand");
+          cycles(8);
+        end
+
+      // lookahead pairs up to the cap and beyond, then once more after the
+      // demand pairs have completed
+      for (int phase = 0; phase < 2; phase++) begin
+        target = (phase == 0) ? LOOKAHEAD_CAP + 2 : LOOKAHEAD_CAP + 4;
+        placed = '{0, 0};
+        for (int i = 0; i < ahead.size(); i++) placed[slice_of(ahead[i]) & 1]++;
+        while (placed[0] < target || placed[1] < target) begin
+          if (page >= 4000) begin
+            fail("lookahead after demand: no more pages");
+            $finish;
+          end
+          offset = {24'd0, 12'(page), 12'd0};
+          page = page + 2;
+          for (int k = 0; k < 2; k++)
+            if (slice_of(pixel_vpn_of(9, offset + {32'd0, 4'(distance), 12'd0})) == 2 * group + k &&
+                (slice_of(pixel_vpn_of(9, offset)) >> 1) != group && placed[k] < target) begin
+              placed[k]++;
+              ahead.push_back(pixel_vpn_of(9, offset + {32'd0, 4'(distance), 12'd0}));
+              hold_page(1'b0, ahead[$]);
+              push(ahead.size() % PORTS, lookup(9, offset, 8'd0));
+              wait_sent(ahead.size() % PORTS, 2000, "lookahead after demand");
+              cycles(10);
+            end
+        end
+        cycles(60);
+        for (int k = 0; k < 2; k++)
+          push(k, status(2 * group + k, 8'(1 << F_ENTRIES),
+                         64'(2 * ((phase == 0) ? 2 * LOOKAHEAD_CAP : LOOKAHEAD_CAP))));
+        for (int p = 0; p < PORTS; p++) wait_sent(p, 2000, "lookahead after demand status");
+        cycles(20);
+        if (phase == 0) begin
+          foreach (demand[i]) release_page(1'b0, demand[i]);
+          foreach (demand[i]) wait_fill(1'b0, demand[i], 3000, "lookahead after demand");
+          cycles(SETTLE_CYCLES + 40);
+        end
+      end
+      foreach (ahead[i]) release_page(1'b0, ahead[i]);
+      wait_quiet(3000, "lookahead after demand");
+      settle_walks(5000);
+    end
+    case_label = "";
+  endtask
+
+  // Every entry of every slice completes a pair whose pixel or header walk
+  // faults. The faulting walks are held until all entries of two slices wait.
+  task automatic fault_completions(int d);
+    logic [47:0] offset [$];
+    logic [35:0] vpn    [$];
+    logic [35:0] pixel;
+    logic [35:0] header;
+    int          page;
+    int          placed [2];
+    int          header_count [SLICES];
+    configure(0, d, pixel_base(d, 27'(rand64())), header_base(d, 27'(rand64())), 1, 0, 1'b1);
+    wait_quiet(2000, "fault completions setup");
+    page = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int group = 0; group < 4; group++) begin
+        case_label = $sformatf("%s faults in completions of slices %0d and %0d", kind ? "header" : "pixel",
+                               2 * group, 2 * group + 1);
+        offset.delete();
+        vpn.delete();
+        placed = '{0, 0};
+        for (int s = 0; s < SLICES; s++) header_count[s] = 0;
+        while (placed[0] < PAIR_ENTRIES || placed[1] < PAIR_ENTRIES) begin
+          if (page >= 4096) begin
+            fail("fault completions: no more pages");
+            $finish;
+          end
+          offset.push_back({24'd0, 12'(page), 12'd0});
+          page++;
+          pixel = pixel_vpn_of(d, offset[$]);
+          header = header_vpn_of(d, offset[$]);
+          if ((slice_of(pixel) >> 1) != group || placed[slice_of(pixel) & 1] >= PAIR_ENTRIES ||
+              (slice_of(header) >> 1) == group || header_count[slice_of(header)] >= MISS_ENTRIES - 2) begin
+            void'(offset.pop_back());
+          end else begin
+            placed[slice_of(pixel) & 1]++;
+            header_count[slice_of(header)]++;
+            if (vpn.size() == 0 || vpn[$] != (kind ? header : pixel)) begin
+              vpn.push_back(kind ? header : pixel);
+              fault_from[page_key(1'(kind), vpn[$])] = epoch[region_of(vpn[$])];
+              hold_page(1'(kind), vpn[$]);
+            end
+          end
+        end
+        foreach (offset[i]) push(i % PORTS, lookup(d, offset[i], 8'd0));
+        for (int p = 0; p < PORTS; p++) wait_sent(p, 3000, "fault completions");
+        cycles(60);
+        foreach (vpn[i]) release_page(1'(kind), vpn[i]);
+        wait_quiet(5000, "fault completions");
+      end
+    case_label = "";
+  endtask
+
+  // Lookahead pairs take at most half of a slice's entries. Each demand pair
+  // of a new pixel page starts a lookahead pair whose pixel walk is held, and
+  // the header page is shared and already loaded.
+  task automatic lookahead_cap();
+    logic [47:0] offset;
+    logic [35:0] ahead [$];
+    int          distance;
+    int          page;
+    int          placed [2];
+    distance = 3;
+    configure(0, 9, pixel_base(9, 27'(rand64()) & 27'h3FF_FF00), header_base(9, 27'(rand64())),
+              12, distance, 1'b1);
+    wait_quiet(2000, "lookahead cap setup");
+    push(1, lookup(9, 48'h1000, 8'd0));
+    wait_quiet(2000, "lookahead cap warm-up");
+    settle_walks(3000);
+    page = 16;
+    for (int group = 0; group < 4; group++) begin
+      case_label = $sformatf("lookahead cap in slices %0d and %0d", 2 * group, 2 * group + 1);
+      ahead.delete();
+      placed = '{0, 0};
+      while (placed[0] < LOOKAHEAD_CAP + 2 || placed[1] < LOOKAHEAD_CAP + 2) begin
+        offset = {24'd0, 12'(page), 12'd0};
+        page = page + 2;
+        for (int k = 0; k < 2; k++)
+          if (slice_of(pixel_vpn_of(9, offset + {32'd0, 4'(distance), 12'd0})) == 2 * group + k &&
+              placed[k] < LOOKAHEAD_CAP + 2) begin
+            placed[k]++;
+            ahead.push_back(pixel_vpn_of(9, offset + {32'd0, 4'(distance), 12'd0}));
+            hold_page(1'b0, ahead[$]);
+            push(ahead.size() % PORTS, lookup(9, offset, 8'd0));
+            wait_sent(ahead.size() % PORTS, 2000, "lookahead cap");
+            cycles(10);
+          end
+      end
+      wait_quiet(3000, "lookahead cap demand");
+      cycles(20);
+      for (int k = 0; k < 2; k++)
+        push(k, status(2 * group + k, 8'(1 << F_ENTRIES), {58'd0, 5'(LOOKAHEAD_CAP), 1'b0}));
+      wait_quiet(2000, "lookahead cap status");
+      foreach (ahead[i]) release_page(1'b0, ahead[i]);
+      settle_walks(5000);
+    end
+    case_label = "";
+  endtask
+
+  task automatic wait_fill(logic kind, logic [35:0] vpn, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (!fill_time.exists(page_key(kind, vpn))) begin
+      @(posedge clk_core);
+      if (core_cycle - start > longint'(limit)) begin
+        report_outstanding();
+        fail($sformatf("%s: no fill for %s within %0d cycles", what, page_history(kind, vpn), limit));
+        $finish;
+      end
+    end
+  endtask
+
+  // After a walk reset each slice sends its walks again oldest first. The
+  // first and sixth entries are held by the MMU across the reset while the
+  // others fill, so the two misses that follow take entries below the sixth.
+  task automatic resend_order(int d);
+    logic [47:0] offset [4][8];
+    logic [35:0] pixel  [4][8];
+    int          page;
+    int          slice;
+    configure(0, d, pixel_base(d, 27'(rand64()) & 27'h3FF_F000), header_base(d, 27'(rand64())),
+              15, 0, 1'b1);
+    wait_quiet(2000, "resend order setup");
+    push(1, lookup(d, 48'h0, 8'd0));
+    wait_quiet(2000, "resend order warm-up");
+    settle_walks(3000);
+    page = 1;
+    for (int group = 0; group < 2; group++) begin
+      case_label = $sformatf("resend order in slices %0d to %0d", 4 * group, 4 * group + 3);
+      for (int j = 0; j < 4; j++) begin
+        slice = 4 * group + j;
+        for (int k = 0; k < 8; k++) begin
+          do begin
+            offset[j][k] = {24'd0, 12'(page), 12'd0};
+            page++;
+          end while (slice_of(pixel_vpn_of(d, offset[j][k])) != slice);
+          pixel[j][k] = pixel_vpn_of(d, offset[j][k]);
+          if (k < 6) hold_page(1'b0, pixel[j][k]);
+        end
+      end
+
+      // six entries a slice in allocation order
+      for (int k = 0; k < 6; k++) begin
+        for (int j = 0; j < 4; j++) push(j, lookup(d, offset[j][k], 8'd0));
+        for (int j = 0; j < 4; j++) wait_sent(j, 2000, "resend order");
+        cycles(12);
+      end
+      for (int j = 0; j < 4; j++)
+        for (int k = 1; k < 5; k++) release_page(1'b0, pixel[j][k]);
+      for (int j = 0; j < 4; j++)
+        for (int k = 1; k < 5; k++) wait_fill(1'b0, pixel[j][k], 3000, "resend order");
+      cycles(SETTLE_CYCLES + 40);
+
+      // link down with the first and sixth entries sent, then two new misses
+      mmu_credit_delay = 300;
+      min_reset(1'b0, 1'b1);
+      while (mmu_link) @(posedge clk_core);
+      for (int s = 0; s < SLICES; s++) order_expect[s].delete();
+      for (int j = 0; j < 4; j++) begin
+        release_page(1'b0, pixel[j][0]);
+        release_page(1'b0, pixel[j][5]);
+        order_expect[4 * group + j].push_back(page_key(1'b0, pixel[j][0]));
+        order_expect[4 * group + j].push_back(page_key(1'b0, pixel[j][5]));
+        order_expect[4 * group + j].push_back(page_key(1'b0, pixel[j][6]));
+        order_expect[4 * group + j].push_back(page_key(1'b0, pixel[j][7]));
+      end
+      order_check = 1'b1;
+      for (int k = 6; k < 8; k++) begin
+        for (int j = 0; j < 4; j++) push(j, lookup(d, offset[j][k], 8'd0));
+        for (int j = 0; j < 4; j++) wait_sent(j, 2000, "resend order");
+        cycles(12);
+      end
+      wait_quiet(8000, "resend order");
+      order_check = 1'b0;
+      mmu_credit_delay = 0;
+      for (int s = 0; s < SLICES; s++)
+        if (order_expect[s].size() != 0)
+          fail($sformatf("slice %0d sent %0d walks fewer than expected", s, order_expect[s].size()));
+    end
+    case_label = "";
+  endtask
+
   // Each slice sends its waiting walks oldest first. Credits come back slowly
   // after a long delay, so that every slice holds several waiting entries.
   task automatic walk_order(int d);
@@ -1957,6 +2327,11 @@ module bannerfish_tlb_tb;
     check_idle("one_slice");
     if (hit_pairs < 600) fail($sformatf("only %0d hit pairs measured", hit_pairs));
     if (mmu_fills - fills_before < 40) fail("too few fills during the stream");
+
+    generators_off();
+    mmu_latency(6, 16);
+    fault_completions(11);
+    check_idle("one_slice fault completions");
   endtask
 
   task automatic test_backpressure();
@@ -1974,6 +2349,16 @@ module bannerfish_tlb_tb;
     cycles(3000);
     check_idle("backpressure");
     if (port_hits[3] < 400) fail($sformatf("only %0d hit pairs measured on the ready port", port_hits[3]));
+
+    // every port stalls while its completions and hits meet in the buffer
+    mmu_latency(16, 48);
+    window_traffic(240, 48);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_prob[p] = 96 + 40 * p;
+      burst_every[p] = 40 + 20 * p;
+    end
+    cycles(1500);
+    check_idle("backpressure on every port");
   endtask
 
   task automatic test_slow_walks();
@@ -2011,6 +2396,10 @@ module bannerfish_tlb_tb;
     mmu_latency(4, 20);
     same_vpn_pages();
     merged_tags();
+    merged_entries();
+    merge_every_entry();
+    lookahead_cap();
+    lookahead_after_demand(10);
     check_idle("slow_walks merges");
   endtask
 
@@ -2056,6 +2445,9 @@ module bannerfish_tlb_tb;
     push(2, lookup(0, offset + 48'h10_0000, 8'(1 << F_EXPECT_MISS)));
     check_idle("walk_reset probe");
     garbage_on = 1'b0;
+
+    resend_order(10);
+    check_idle("walk_reset resend order");
   endtask
 
   // first accesses on every port while the core reset is low
@@ -2447,6 +2839,16 @@ module bannerfish_tlb_tb;
     settle_walks(3000);
     if (!lookahead_seen.exists(page_key(1'b0, pixel_vpn_of(d, offset + 48'h5000))))
       fail("no lookahead walk for the pixel page five pages ahead");
+
+    // every port has its own lookahead generator
+    for (int p = 0; p < PORTS; p++) begin
+      offset = {12'd0, 12'(p + 1), 24'h07_0000};
+      push(p, lookup(d, offset, 8'd0));
+      wait_quiet(3000, "lookahead lookup");
+      settle_walks(3000);
+      if (!lookahead_seen.exists(page_key(1'b0, pixel_vpn_of(d, offset + 48'h5000))))
+        fail($sformatf("no lookahead walk from port %0d for the pixel page five pages ahead", p));
+    end
 
     // entries in use while one pair waits on two slow walks
     check_idle("config before status");
