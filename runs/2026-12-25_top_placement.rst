@@ -81,3 +81,53 @@ test_mode free, so the reset bypass of reset_sync puts test_mode in front of
 the walk link's registers (-54.5 ps in the max-delay group); the sign-off
 modes hold test_mode by case analysis, so that path is an artefact of the
 flow's constraints.
+
+Further RTL changes were then made and judged at placement (SS, ideal
+clocks, 4 threads, the slices' post-CTS views). The cycle-1 descriptor read
+uses a one-hot select register per port, so the read is one AND-OR ahead
+of the VPN adds. The next req_ready, follow and leader values are formed
+for both outcomes of the hold-tag compare, and a kept two-way select
+(tlb_late_select) picks one as the last gate, because synthesis had folded
+the compare ten gates deep into the ready logic. The clock-gated response
+output register became an enable flop with rsp_ready as its last select.
+Hold data for the peer outcome is registered in cycle 3, and the header
+offset of the lookahead pair is shifted in cycle 1. The runs are given in
+the following table. Top TNS counts only the paths that touch no slice pin.
+
+=====  =========================================  ======  ========  ========  ===========
+Run    RTL state                                  WNS     TNS (ns)  Top TNS   Own cells
+=====  =========================================  ======  ========  ========  ===========
+12:12  one-hot select, ready, enable flop, hold   -283.1  -550      -213      109,213
+12:55  generation from the leader bit, split la   -218.8  -264      -135      108,587
+13:24  tlb_late_select on req_ready, follow       -197.7  -324      -108      108,317
+14:00  late selects on rsp_ready and release      -194.0  -262      -86       110,286
+=====  =========================================  ======  ========  ========  ===========
+
+A run of the 14:00 RTL at a placement density of 0.75 ended at -442.1 ps,
+so a denser spine makes the wires longer, not shorter. The placer had
+already raised the density from 0.55 to 0.72 on its own: the top's own
+cells (about 16,200 um2) fill the whole spine, and a port's logic spreads
+over about 500 um (port 1's output flops were placed 240 um from its pins).
+
+The paths left at 14:00 are the request pins into req_ready and the follow
+and leader bits (-194 to -160 ps: the pins and their wire reach the logic
+at about 689 ps, then 210 ps of compare and 40 ps of select), the cycle-1
+descriptor read into the VPN adds and the lookahead offset (-190 to -160
+ps: the table stands at the west end of the spine and synthesis builds the
+36-bit adds as near-ripple chains), and test_mode into the clock gates and
+the walk link (-171 ps, the flow SDC's artefact). Closing them needs flow
+work that was not tried: a region near the hub for each port's pin
+registers, and faster adders from synthesis. ABC_CLOCK_PERIOD_IN_PS has no
+effect here, because the platform's abc_speed script has no period
+placeholder.
+
+A synthesis of each top module alone (RVT, cells with flops) gives the
+top's size: tlb_port 13,420 (3,286) four times, tlb_descriptor_table 10,439
+(1,344; 13,887 before the one-hot select), tlb_join 8,214 (640),
+tlb_walk_link 5,291 (2,262), tlb_crossbar 3,322 and tlb_walk_arbiter 425,
+81,371 in all. The storage that the specification requires (eight hold
+generations, 16 x 40 replay words and 8 x 96 response words a port, a
+16 x 100 fill FIFO and 16 descriptors) comes to about 17,000 flops, so the
+size check's ceiling of 57,000 cells cannot be met without a change to the
+specification, such as a fill FIFO of 8 entries or one descriptor write a
+cycle.

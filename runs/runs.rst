@@ -37,14 +37,19 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 11:55  tlb_slice       place      eb01aad       0.0     0.0       -       -         -    32,760   54.4 %     R1: SS and FF from the floorplan
 12:00  tlb_slice       cts        eb01aad       -9.4    -         -4.3    -         -    37,518   -          R1: clock-gate enables miss
 12:03  tlb_slice       grt        eb01aad       -18.2   -108.9    -5.2    0         -    37,638   58.0 %     R1, 4 threads; routing stopped for R2
+12:12  bannerfish_tlb  place      11:38 state   -283.1  -550      -       -         -    109,213  -          one-hot select, late ready; 4 threads
 12:20  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          flow of 060a09b at 4 threads; repeats 10:11
 12:27  tlb_slice       place      eb01aad       0.0     0.0       -       -         -    32,940   54.5 %     R2: gates clocked 140 ps early
 12:31  tlb_slice       cts        eb01aad       -0.5    -         -8.9    -         -    38,191   -          R2, 4 threads
 12:34  bannerfish_tlb  cts        4862628       -522.5  -         -2.4    -         -    -        -          stock tree; slices on the macro tree
 12:46  tlb_slice       grt        eb01aad       +0.1    0.0       -3.2    0         -    38,344   58.5 %     R2, 4 threads
+12:55  bannerfish_tlb  place      12:28 state   -218.8  -264      -       -         -    108,587  -          split lookahead compare; 4 threads
 13:02  bannerfish_tlb  cts        4862628       -369.8  -         -2.4    -         -    -        -          slices hung on taps; top clock tree record
+13:24  bannerfish_tlb  place      12:56 state   -197.7  -324      -       -         -    108,317  -          tlb_late_select; 4 threads
 13:35  tlb_slice       route      eb01aad       -28.9   -594.6    -7.6    -         0    -        -          R2: 13,832 violations to 0
+14:00  bannerfish_tlb  place      13:25 state   -194.0  -262      -       -         -    110,286  -          late rsp_ready; 2 threads
 14:10  tlb_slice       final      eb01aad       -14.2   -73.9     -4.6    -         0    38,419   58.5 %     R2 after repair; slice route record
+14:25  bannerfish_tlb  place      13:25 state   -442.1  -737      -       -         -    112,341  -          density 0.75 experiment
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

@@ -36,9 +36,14 @@ proc scan_clock_root {net} {
     return ""
 }
 
-# The tie or constant that drives a scan output in the RTL is taken off, and
-# the net (behind any port buffer) is driven by the chain's last flop.
-proc scan_drive_output {block port qn} {
+# Where a chain's own flops begin, and the net that scan_out hangs on
+# behind any port buffers: {head port_net}. A tie that drives the port in
+# the RTL is taken off, and the chain begins at scan_in, as it does for an
+# undriven port. A slice chain that drives the port stays as the head, and
+# the port side moves to a net of its own, so that the top's flops go in
+# between.
+proc scan_output_source {block index} {
+    set port "scan_out\[$index\]"
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
         utl::error FLW 20 "scan_stitch: no port $port"
@@ -55,8 +60,8 @@ proc scan_drive_output {block port qn} {
             break
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^TIE(LO|HI)} $master]} {
+        set master [$inst getMaster]
+        if {[regexp {^TIE(LO|HI)} [$master getName]]} {
             $driver disconnect
             set used 0
             foreach iterm [$inst getITerms] {
@@ -67,9 +72,22 @@ proc scan_drive_output {block port qn} {
             if {!$used} {
                 odb::dbInst_destroy $inst
             }
-            break
+            return [list [$block findNet "scan_in\[$index\]"] $net]
         }
-        if {[regexp {^BUF} $master]} {
+        if {[$master isBlock]} {
+            set port_net [odb::dbNet_create $block "${port}_scan"]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $port_net
+                }
+            }
+            foreach port_term [$net getBTerms] {
+                $port_term connect $port_net
+            }
+            return [list $net $port_net]
+        }
+        if {[regexp {^BUF} [$master getName]]} {
             set net [[$inst findITerm A] getNet]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block "${port}_scan"]
@@ -77,10 +95,14 @@ proc scan_drive_output {block port qn} {
             }
             continue
         }
-        utl::error FLW 21 "scan_stitch: $port is driven by $master, not by a tie"
+        utl::error FLW 21 "scan_stitch: $port is driven by [$master getName], not by a tie or a slice"
     }
+    return [list [$block findNet "scan_in\[$index\]"] $net]
+}
 
-    # The port's own net now has no driver: merge it into the flop's output
+# The port net, which has no driver now, is merged into the last flop's
+# output
+proc scan_drive_output {net qn} {
     foreach iterm [$net getITerms] {
         set sink_pin $iterm
         $iterm disconnect
@@ -120,8 +142,8 @@ proc scan_next_flop {inst} {
     return ""
 }
 
-# Stitch every SDFH flop. chains is a list of {clock count}, with chains
-# numbered in that order onto scan_in[i] and scan_out[i].
+# Stitch every SDFH flop of the block. chains is a list of {clock count},
+# with chains numbered in that order onto scan_in[i] and scan_out[i].
 proc scan_stitch {chains} {
     set block [ord::get_db_block]
 
@@ -184,7 +206,7 @@ proc scan_stitch {chains} {
             }
             set members [lrange $ordered $first $last]
 
-            set previous [$block findNet "scan_in\[$index\]"]
+            lassign [scan_output_source $block $index] previous port_net
             if {$previous eq "NULL"} {
                 utl::error FLW 23 "scan_stitch: no net scan_in\[$index\]"
             }
@@ -196,7 +218,7 @@ proc scan_stitch {chains} {
                     [$inst findITerm QN] connect $previous
                 }
             }
-            scan_drive_output $block "scan_out\[$index\]" $previous
+            scan_drive_output $port_net $previous
             utl::info FLW 24 "scan_stitch: chain $index on $clock, [llength $members] flops"
             set first [expr {$last + 1}]
             incr index

@@ -58,6 +58,15 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
+# The scan ports carry the slices' chains from the RTL on
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.300]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"

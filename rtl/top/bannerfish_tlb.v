@@ -47,9 +47,7 @@ module bannerfish_tlb #(
     // test
     input  wire        test_mode,
     input  wire        scan_en,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [2:0]  scan_in,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire [2:0]  scan_out
 );
 
@@ -76,8 +74,16 @@ module bannerfish_tlb #(
         .rst_sync_n  (walk_rst_sync_n)
     );
 
-    // scan chains are stitched after synthesis
-    assign scan_out = 3'b000;
+    // Scan chains 0 and 1 run through the four slices of the south and the
+    // north row, west to east, then through the top's own flops, which are
+    // stitched in after placement between the last slice and scan_out. The
+    // walk chain is all top flops, stitched from a tie.
+    wire [31:0] slice_scan_in;
+    wire [31:0] slice_scan_out;
+
+    assign slice_scan_in[15:0] = {slice_scan_out[14:0], scan_in[0]};
+    assign slice_scan_in[31:16] = {slice_scan_out[30:16], scan_in[1]};
+    assign scan_out = {1'b0, slice_scan_out[31], slice_scan_out[15]};
 
     // ------------------------------------------------------------------------
     // Signals
@@ -106,14 +112,14 @@ module bannerfish_tlb #(
 
     // port to table, crossbar and join
     wire [3:0]   desc_write_accept;
-    wire [15:0]  desc_read_index;
+    wire [63:0]  desc_read_select;
     wire [3:0]   desc_read_valid;
     wire [143:0] desc_read_pixel_base;
     wire [143:0] desc_read_header_base;
     wire [15:0]  desc_read_ratio;
     wire [15:0]  desc_read_distance;
     wire [3:0]   desc_write_valid;
-    wire [15:0]  desc_write_index;
+    wire [63:0]  desc_write_select;
     wire [15:0]  desc_write_field;
     wire [191:0] desc_write_value;
     wire [3:0]   dem_valid;
@@ -192,9 +198,6 @@ module bannerfish_tlb #(
     wire [7:0]   wr_lookahead;
     wire [287:0] wr_vpn;
     wire [7:0]   fill_stall;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0]  slice_scan_out;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // walk path
     wire         link_up;
@@ -253,14 +256,14 @@ module bannerfish_tlb #(
                 .hold_clear_inv    (inv_valid),
                 .top_status        (top_status),
                 .desc_write_accept (desc_write_accept[p]),
-                .desc_read_index   (desc_read_index[4*p +: 4]),
+                .desc_read_select  (desc_read_select[16*p +: 16]),
                 .desc_valid        (desc_read_valid[p]),
                 .desc_pixel_base   (desc_read_pixel_base[36*p +: 36]),
                 .desc_header_base  (desc_read_header_base[36*p +: 36]),
                 .desc_ratio        (desc_read_ratio[4*p +: 4]),
                 .desc_distance     (desc_read_distance[4*p +: 4]),
                 .desc_write_valid  (desc_write_valid[p]),
-                .desc_write_index  (desc_write_index[4*p +: 4]),
+                .desc_write_select (desc_write_select[16*p +: 16]),
                 .desc_write_field  (desc_write_field[4*p +: 4]),
                 .desc_write_value  (desc_write_value[48*p +: 48]),
                 .dem_valid         (dem_valid[p]),
@@ -323,10 +326,10 @@ module bannerfish_tlb #(
         .rst_n            (core_rst_sync_n),
         .test_mode        (test_mode),
         .write_valid      (desc_write_valid),
-        .write_index      (desc_write_index),
+        .write_select     (desc_write_select),
         .write_field      (desc_write_field),
         .write_value      (desc_write_value),
-        .read_index       (desc_read_index),
+        .read_select      (desc_read_select),
         .read_valid       (desc_read_valid),
         .read_pixel_base  (desc_read_pixel_base),
         .read_header_base (desc_read_header_base),
@@ -468,7 +471,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*0 +: 4]),
         .scan_out        (slice_scan_out[4*0 +: 4]),
         .lk_valid        (lk_valid[0]),
         .lk_status       (lk_status[0]),
@@ -527,7 +530,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*1 +: 4]),
         .scan_out        (slice_scan_out[4*1 +: 4]),
         .lk_valid        (lk_valid[1]),
         .lk_status       (lk_status[1]),
@@ -586,7 +589,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*2 +: 4]),
         .scan_out        (slice_scan_out[4*2 +: 4]),
         .lk_valid        (lk_valid[2]),
         .lk_status       (lk_status[2]),
@@ -645,7 +648,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*3 +: 4]),
         .scan_out        (slice_scan_out[4*3 +: 4]),
         .lk_valid        (lk_valid[3]),
         .lk_status       (lk_status[3]),
@@ -704,7 +707,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*4 +: 4]),
         .scan_out        (slice_scan_out[4*4 +: 4]),
         .lk_valid        (lk_valid[4]),
         .lk_status       (lk_status[4]),
@@ -763,7 +766,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*5 +: 4]),
         .scan_out        (slice_scan_out[4*5 +: 4]),
         .lk_valid        (lk_valid[5]),
         .lk_status       (lk_status[5]),
@@ -822,7 +825,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*6 +: 4]),
         .scan_out        (slice_scan_out[4*6 +: 4]),
         .lk_valid        (lk_valid[6]),
         .lk_status       (lk_status[6]),
@@ -881,7 +884,7 @@ module bannerfish_tlb #(
         .rst_core_n      (core_rst_sync_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
-        .scan_in         (4'b0000),
+        .scan_in         (slice_scan_in[4*7 +: 4]),
         .scan_out        (slice_scan_out[4*7 +: 4]),
         .lk_valid        (lk_valid[7]),
         .lk_status       (lk_status[7]),

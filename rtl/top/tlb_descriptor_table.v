@@ -7,14 +7,14 @@ module tlb_descriptor_table (
     input  wire         rst_n,
     input  wire         test_mode,
 
-    // writes, one per port, highest port wins
+    // writes, one per port, highest port wins; selects are one-hot
     input  wire [3:0]   write_valid,
-    input  wire [15:0]  write_index,
+    input  wire [63:0]  write_select,
     input  wire [15:0]  write_field,
     input  wire [191:0] write_value,
 
     // reads, one per port
-    input  wire [15:0]  read_index,
+    input  wire [63:0]  read_select,
     output reg  [3:0]   read_valid,
     output reg  [143:0] read_pixel_base,
     output reg  [143:0] read_header_base,
@@ -30,6 +30,7 @@ module tlb_descriptor_table (
 
     genvar e;
     integer p;
+    integer r;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -56,7 +57,7 @@ module tlb_descriptor_table (
                 header_data = 36'd0;
                 control_data = 9'd0;
                 for (q = 0; q < 4; q = q + 1) begin
-                    if (write_valid[q] & (write_index[4*q +: 4] == e)) begin
+                    if (write_valid[q] & write_select[16*q+e]) begin
                         if (write_field[4*q +: 4] == 4'd0) begin
                             write_hit[0] = 1'b1;
                             pixel_data = write_value[48*q+12 +: 36];
@@ -126,13 +127,22 @@ module tlb_descriptor_table (
     // Read ports
     // ------------------------------------------------------------------------
 
+    // The select is a one-hot register in each port, so a read is one AND-OR
+    // over the entries and no select bit fans out to the whole table.
     always @* begin
+        read_valid = 4'd0;
+        read_pixel_base = 144'd0;
+        read_header_base = 144'd0;
+        read_ratio = 16'd0;
+        read_distance = 16'd0;
         for (p = 0; p < 4; p = p + 1) begin
-            read_valid[p] = entry_valid[read_index[4*p +: 4]];
-            read_pixel_base[36*p +: 36] = entry_pixel_base[36*read_index[4*p +: 4] +: 36];
-            read_header_base[36*p +: 36] = entry_header_base[36*read_index[4*p +: 4] +: 36];
-            read_ratio[4*p +: 4] = entry_ratio[4*read_index[4*p +: 4] +: 4];
-            read_distance[4*p +: 4] = entry_distance[4*read_index[4*p +: 4] +: 4];
+            for (r = 0; r < 16; r = r + 1) begin
+                read_valid[p] = read_valid[p] | (read_select[16*p+r] & entry_valid[r]);
+                read_pixel_base[36*p +: 36] = read_pixel_base[36*p +: 36] | ({36{read_select[16*p+r]}} & entry_pixel_base[36*r +: 36]);
+                read_header_base[36*p +: 36] = read_header_base[36*p +: 36] | ({36{read_select[16*p+r]}} & entry_header_base[36*r +: 36]);
+                read_ratio[4*p +: 4] = read_ratio[4*p +: 4] | ({4{read_select[16*p+r]}} & entry_ratio[4*r +: 4]);
+                read_distance[4*p +: 4] = read_distance[4*p +: 4] | ({4{read_select[16*p+r]}} & entry_distance[4*r +: 4]);
+            end
         end
     end
 

@@ -28,14 +28,14 @@ module tlb_port #(
     output wire         desc_write_accept,
 
     // descriptor table
-    output wire [3:0]   desc_read_index,
+    output wire [15:0]  desc_read_select,
     input  wire         desc_valid,
     input  wire [35:0]  desc_pixel_base,
     input  wire [35:0]  desc_header_base,
     input  wire [3:0]   desc_ratio,
     input  wire [3:0]   desc_distance,
     output wire         desc_write_valid,
-    output wire [3:0]   desc_write_index,
+    output wire [15:0]  desc_write_select,
     output wire [3:0]   desc_write_field,
     output wire [47:0]  desc_write_value,
 
@@ -142,14 +142,21 @@ module tlb_port #(
     reg  [1:0]  d_opcode;
     reg  [3:0]  d_tag;
     reg  [3:0]  d_select;
+    reg  [15:0] d_select_onehot;
     reg  [3:0]  d_field;
     reg  [47:0] d_value;
     reg         d_follow_pixel;
     reg         d_follow_header;
     reg         d_leader_pixel;
     reg         d_leader_header;
-    reg  [2:0]  d_gen_pixel;
-    reg  [2:0]  d_gen_header;
+    reg  [2:0]  d_gen_pixel_base;
+    reg  [2:0]  d_gen_header_base;
+
+    // A leader takes the generation after the current one. The increment
+    // is made here from the stored leader bit, which keeps the request pins
+    // and the tag compare off the generation registers.
+    wire [2:0]  d_gen_pixel = d_gen_pixel_base + {2'd0, d_leader_pixel};
+    wire [2:0]  d_gen_header = d_gen_header_base + {2'd0, d_leader_header};
 
     // candidate register, beyond the crossbar outputs
     reg  [2:0]  c_kind;
@@ -193,12 +200,14 @@ module tlb_port #(
     reg         s4_leader_header;
     reg  [2:0]  s4_gen_pixel;
     reg  [2:0]  s4_gen_header;
+    reg  [61:0] s4_hold_word;
+    reg  [27:0] s4_header_hold;
 
     // lookahead generator and lane
     reg         la_a_valid;
     reg  [3:0]  la_a_sid;
     reg  [35:0] la_a_page;
-    reg  [3:0]  la_a_ratio;
+    reg  [35:0] la_a_header_offset;
     reg  [35:0] la_a_pixel_base;
     reg  [35:0] la_a_header_base;
     reg  [1:0]  la_peer;
@@ -218,6 +227,7 @@ module tlb_port #(
     reg  [1:0]  l4_peer;
     reg  [2:0]  l4_gen_pixel;
     reg  [2:0]  l4_gen_header;
+    reg  [61:0] l4_hold;
 
     // replays and response places
     reg  [15:0] replay_pending;
@@ -273,24 +283,7 @@ module tlb_port #(
     wire pixel_match = pixel_valid_now & (req_select == pixel_sid_now) & (req_page == pixel_page_now);
     wire header_match = header_valid_now & (req_select == header_sid_now) & (req_page[35:15] == header_page_now[35:15]) & ~(|header_low_diff);
 
-    // A lookup accepted while the tags clear neither follows nor becomes a
-    // leader. The stored flags leave the clear out, and the decode register
-    // drops them in the next cycle, but the slot need here must include it.
-    wire new_follow_pixel = req_lookup & pixel_match;
-    wire new_follow_header = req_lookup & header_match;
-    wire new_leader_pixel = req_lookup & ~pixel_match;
-    wire new_leader_header = req_lookup & ~header_match;
-
-    reg new_needs;
-
-    always @* begin
-        case (req_opcode)
-            2'd0:    new_needs = hold_clear | ~(pixel_match & header_match);
-            2'd1:    new_needs = 1'b0;
-            2'd2:    new_needs = 1'b1;
-            default: new_needs = ~req_select[3];
-        endcase
-    end
+    wire pair_held = pixel_match & header_match;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -353,12 +346,12 @@ module tlb_port #(
         end
     end
 
-    assign desc_read_index = d_select;
+    assign desc_read_select = d_select_onehot;
 
     // the decode register never stalls for a descriptor write, so it is
     // written exactly once
     assign desc_write_valid = d_valid & (d_opcode == 2'd1);
-    assign desc_write_index = d_select;
+    assign desc_write_select = d_select_onehot;
     assign desc_write_field = d_field;
     assign desc_write_value = d_value;
 
@@ -392,7 +385,14 @@ module tlb_port #(
         end
     end
 
-    wire [39:0] replay_word = replay_words[40*replay_tag +: 40];
+    reg  [39:0] replay_word;
+
+    always @* begin
+        replay_word = 40'd0;
+        for (s = 0; s < 16; s = s + 1) begin
+            replay_word = replay_word | ({40{replay_pick[s]}} & replay_words[40*s +: 40]);
+        end
+    end
 
     // decode register
     always @(posedge clk) begin
@@ -404,36 +404,60 @@ module tlb_port #(
     end
 
     // While req_ready is high the decode register is free or moving, so it
-    // loads the request pins whether or not a request is valid.
+    // loads the request pins whether or not a request is valid. Otherwise a
+    // free register loads the first replay whether or not it enters, which
+    // keeps the fill stall and the replay terms off the load select. d_valid
+    // alone says whether the register holds a pair.
     always @(posedge clk) begin
         if (req_ready) begin
             d_opcode <= req_opcode;
             d_tag <= req_data[59:56];
             d_select <= req_select;
+            d_select_onehot <= 16'd1 << req_select;
             d_field <= req_data[51:48];
             d_value <= req_data[47:0];
-            d_follow_pixel <= new_follow_pixel;
-            d_follow_header <= new_follow_header;
-            d_leader_pixel <= new_leader_pixel;
-            d_leader_header <= new_leader_header;
-            d_gen_pixel <= new_follow_pixel ? pixel_gen_now : pixel_gen_now + 3'd1;
-            d_gen_header <= new_follow_header ? header_gen_now : header_gen_now + 3'd1;
-        end else if (replay_in) begin
+            d_gen_pixel_base <= pixel_gen_now;
+            d_gen_header_base <= header_gen_now;
+        end else if (d_free) begin
             d_opcode <= 2'd0;
             d_tag <= replay_tag;
             d_select <= replay_word[39:36];
+            d_select_onehot <= 16'd1 << replay_word[39:36];
             d_field <= 4'd0;
             d_value <= {replay_word[35:0], 12'd0};
-            d_follow_pixel <= 1'b0;
-            d_follow_header <= 1'b0;
-            d_leader_pixel <= 1'b0;
-            d_leader_header <= 1'b0;
-        end else if (d_dropped) begin
-            d_follow_pixel <= 1'b0;
-            d_follow_header <= 1'b0;
-            d_leader_pixel <= 1'b0;
-            d_leader_header <= 1'b0;
         end
+    end
+
+    // Follow and leader bits, with the tag compare as the last select. A
+    // replay or a drop clears them.
+    wire [1:0] pixel_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_pixel, d_leader_pixel};
+    wire [1:0] header_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_header, d_leader_header};
+    wire [1:0] pixel_role_next;
+    wire [1:0] header_role_next;
+
+    tlb_late_select #(
+        .WIDTH (2)
+    ) u_pixel_role (
+        .select     (pixel_match),
+        .when_set   (req_ready ? {req_lookup, 1'b0} : pixel_role_kept),
+        .when_clear (req_ready ? {1'b0, req_lookup} : pixel_role_kept),
+        .out        (pixel_role_next)
+    );
+
+    tlb_late_select #(
+        .WIDTH (2)
+    ) u_header_role (
+        .select     (header_match),
+        .when_set   (req_ready ? {req_lookup, 1'b0} : header_role_kept),
+        .when_clear (req_ready ? {1'b0, req_lookup} : header_role_kept),
+        .out        (header_role_next)
+    );
+
+    always @(posedge clk) begin
+        d_follow_pixel <= pixel_role_next[1];
+        d_leader_pixel <= pixel_role_next[0];
+        d_follow_header <= header_role_next[1];
+        d_leader_header <= header_role_next[0];
     end
 
     // candidate register (cycle 2)
@@ -560,10 +584,9 @@ module tlb_port #(
     // demand halves, hold data of the follower's own generation
     wire        pixel_hold_ok = pixel_present_now[s4_gen_pixel];
     wire        header_hold_ok = header_present_now[s4_gen_header];
-    wire [61:0] pixel_hold_word = pixel_slots[62*s4_gen_pixel +: 62];
-    wire [27:0] pixel_hold_ppn = pixel_hold_word[61:34];
-    wire [33:0] pixel_hold_comp = pixel_hold_word[33:0];
-    wire [27:0] header_hold_ppn = header_slots[28*s4_gen_header +: 28];
+    wire [27:0] pixel_hold_ppn = s4_hold_word[61:34];
+    wire [33:0] pixel_hold_comp = s4_hold_word[33:0];
+    wire [27:0] header_hold_ppn = s4_need_pixel ? s4_hold_word[61:34] : s4_header_hold;
     wire        pixel_from_hold = s4_lookup & ~s4_need_pixel;
     wire        header_from_hold = s4_lookup & ~s4_need_header;
 
@@ -598,21 +621,19 @@ module tlb_port #(
 
     assign dem_hold_home = (s4_valid & s4_hold_peer) ? s4_home : 8'd0;
     assign dem_hold_state = (dem_peer_pixel ? pixel_hold_ok : header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
-    assign dem_hold_ppn = dem_peer_pixel ? pixel_hold_ppn : header_hold_ppn;
-    assign dem_hold_comp = dem_peer_pixel ? pixel_hold_comp : 34'd0;
+    assign dem_hold_ppn = s4_hold_word[61:34];
+    assign dem_hold_comp = s4_hold_word[33:0];
 
     // peer outcome, lookahead lane
     wire        la_pixel_hold_ok = pixel_present_now[l4_gen_pixel];
     wire        la_header_hold_ok = header_present_now[l4_gen_header];
-    wire [61:0] la_pixel_hold_word = pixel_slots[62*l4_gen_pixel +: 62];
-    wire [27:0] la_header_hold_ppn = header_slots[28*l4_gen_header +: 28];
     wire        la_peer_pixel = (l4_peer == PEER_PIXEL);
     wire        la_hold_peer = la_peer_pixel | ((l4_peer == PEER_HEADER) & ~(|l4_header_sel));
 
     assign la_hold_home = (l4_valid & la_hold_peer) ? l4_home : 8'd0;
     assign la_hold_state = (la_peer_pixel ? la_pixel_hold_ok : la_header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
-    assign la_hold_ppn = la_peer_pixel ? la_pixel_hold_word[61:34] : la_header_hold_ppn;
-    assign la_hold_comp = la_peer_pixel ? la_pixel_hold_word[33:0] : 34'd0;
+    assign la_hold_ppn = l4_hold[61:34];
+    assign la_hold_comp = l4_hold[33:0];
 
     // Leader results. The slot is written whenever the leader's generation
     // is live, so its clock gate sees registers only, and the data counts
@@ -627,6 +648,27 @@ module tlb_port #(
     wire [7:0] header_write_slot = header_write ? (8'd1 << s4_gen_header) : 8'd0;
     wire [7:0] pixel_load_slot = pixel_load ? (8'd1 << s4_gen_pixel) : 8'd0;
     wire [7:0] header_load_slot = header_load ? (8'd1 << s4_gen_header) : 8'd0;
+
+    // Hold data is read in cycle 3 for the join of cycle 4, to keep the
+    // generation select off the join and peer-outcome paths. A word that a
+    // leader writes in this cycle is passed through, whether or not its
+    // generation is still live, because a generation that is not live has
+    // no present data. The first word holds the half taken from hold data,
+    // which is also the peer outcome when the other half is looked up. The
+    // second holds the header half of a pair that takes both from hold data.
+    wire [61:0] pixel_write_word = {sp_ppn, sp_comp};
+    wire        pixel_leader_join = s4_valid & s4_leader_pixel & s4_lookup;
+    wire        header_leader_join = s4_valid & s4_leader_header & s4_lookup;
+    wire [61:0] s3_pixel_word = (pixel_leader_join & (s4_gen_pixel == s3_gen_pixel)) ? pixel_write_word : pixel_slots[62*s3_gen_pixel +: 62];
+    wire [27:0] s3_header_word = (header_leader_join & (s4_gen_header == s3_gen_header)) ? sh_ppn : header_slots[28*s3_gen_header +: 28];
+    wire [61:0] l3_pixel_word = (pixel_leader_join & (s4_gen_pixel == l3_gen_pixel)) ? pixel_write_word : pixel_slots[62*l3_gen_pixel +: 62];
+    wire [27:0] l3_header_word = (header_leader_join & (s4_gen_header == l3_gen_header)) ? sh_ppn : header_slots[28*l3_gen_header +: 28];
+
+    always @(posedge clk) begin
+        s4_hold_word <= s3_need_pixel ? {s3_header_word, 34'd0} : s3_pixel_word;
+        s4_header_hold <= s3_header_word;
+        l4_hold <= (l3_peer == PEER_PIXEL) ? l3_pixel_word : {l3_header_word, 34'd0};
+    end
 
     // ------------------------------------------------------------------------
     // Hold registers
@@ -741,25 +783,36 @@ module tlb_port #(
         end
     end
 
+    // The header offset is shifted here rather than beside the adds of the
+    // next cycle, which feed the crossbar's conflict registers.
+    wire [35:0] la_start_page = d_page + {32'd0, desc_distance};
+
     always @(posedge clk) begin
         if (la_start) begin
             la_a_sid <= d_select;
-            la_a_page <= d_page + {32'd0, desc_distance};
-            la_a_ratio <= desc_ratio;
+            la_a_page <= la_start_page;
+            la_a_header_offset <= la_start_page >> desc_ratio;
             la_a_pixel_base <= desc_pixel_base;
             la_a_header_base <= desc_header_base;
         end
     end
 
     wire [35:0] la_b_pixel_vpn = la_a_pixel_base + la_a_page;
-    wire [35:0] la_b_header_vpn = la_a_header_base + (la_a_page >> la_a_ratio);
+    wire [35:0] la_b_header_vpn = la_a_header_base + la_a_header_offset;
     wire [2:0]  la_b_pixel_slice = la_b_pixel_vpn[2:0] ^ la_b_pixel_vpn[5:3];
     wire [2:0]  la_b_header_slice = la_b_header_vpn[2:0] ^ la_b_header_vpn[5:3];
     wire [7:0]  la_b_pixel_onehot = 8'd1 << la_b_pixel_slice;
     wire [7:0]  la_b_header_onehot = 8'd1 << la_b_header_slice;
-    wire [14:0] la_b_low_diff = (la_a_page[14:0] ^ header_page_now[14:0]) & header_mask_now;
-    wire la_b_follow_pixel = pixel_valid_now & (la_a_sid == pixel_sid_now) & (la_a_page == pixel_page_now);
-    wire la_b_follow_header = header_valid_now & (la_a_sid == header_sid_now) & (la_a_page[35:15] == header_page_now[35:15]) & ~(|la_b_low_diff);
+
+    // The page is compared with the stored tags and with a leader's pending
+    // tag at once, and the pending update only picks between them, to keep
+    // its fan-out off the compare. A pending header tag is unmasked.
+    wire [14:0] la_b_low_diff = (la_a_page[14:0] ^ header_tag_page[14:0]) & header_tag_mask;
+    wire la_b_pixel_tag = pixel_tag_valid & (la_a_sid == pixel_tag_sid) & (la_a_page == pixel_tag_page);
+    wire la_b_header_tag = header_tag_valid & (la_a_sid == header_tag_sid) & (la_a_page[35:15] == header_tag_page[35:15]) & ~(|la_b_low_diff);
+    wire la_b_lead_match = (la_a_sid == d_select) & (la_a_page == d_value[47:12]);
+    wire la_b_follow_pixel = ~clear_late & (pixel_lead_late ? la_b_lead_match : la_b_pixel_tag);
+    wire la_b_follow_header = ~clear_late & (header_lead_late ? la_b_lead_match : la_b_header_tag);
     wire la_load = la_a_valid & ~(la_b_follow_pixel & la_b_follow_header);
     wire [7:0] la_b_pixel_mask = la_b_follow_pixel ? 8'd0 : la_b_pixel_onehot;
     wire [7:0] la_b_header_mask = la_b_follow_header ? 8'd0 : la_b_header_onehot;
@@ -871,10 +924,21 @@ module tlb_port #(
     // Response places and request ready
     // ------------------------------------------------------------------------
 
-    wire out_load;
+    wire out_load_ready;
+    wire out_load_held;
+    wire [1:0] release_next;
 
     // Releases are counted a cycle late, which keeps the late join result
     // off the ready path and only ever undercounts free places.
+    tlb_late_select #(
+        .WIDTH (2)
+    ) u_release_select (
+        .select     (rsp_ready),
+        .when_set   ({1'b0, join_miss} + {1'b0, out_load_ready}),
+        .when_clear ({1'b0, join_miss} + {1'b0, out_load_held}),
+        .out        (release_next)
+    );
+
     wire [3:0] busy_base = busy - {2'd0, release_count} + {3'd0, replay_in} + {3'd0, cp_take};
     wire [3:0] busy_next = busy_base + {3'd0, accept};
 
@@ -886,7 +950,7 @@ module tlb_port #(
             release_count <= 2'd0;
         end else begin
             busy <= busy_next;
-            release_count <= {1'b0, join_miss} + {1'b0, out_load};
+            release_count <= release_next;
         end
     end
 
@@ -896,20 +960,55 @@ module tlb_port #(
     wire top_next = (rotation_next == PORT);
     wire top_after = (rotation_after == PORT);
     wire cn_needs = d_move ? d_needs : (dem_valid & ~c_leave & c_needs);
-    wire dn_valid = accept | replay_in | (d_valid & ~d_move);
-    wire dn_needs = accept ? new_needs : (replay_in | (d_valid & ~d_move & d_needs));
-    wire wait_ok = dn_valid ? ((~cn_needs | top_next) & (~dn_needs | top_after)) : (~cn_needs | top_next | top_after);
-    wire place_ok = accept ? (busy_base <= 4'd6) : (busy_base <= 4'd7);
+    wire cn_ok = ~cn_needs | top_next;
+    wire d_stays = d_valid & ~d_move;
+    wire dn_valid = replay_in | d_stays;
+    wire dn_needs = replay_in | (d_stays & d_needs);
+    wire wait_idle = dn_valid ? (cn_ok & (~dn_needs | top_after)) : (cn_ok | top_after);
 
     // Each completion offered costs one request cycle, which leaves the
     // output one cycle without a pipeline response for it.
     wire completion_waiting = cp_offer;
+    wire ready_common = ~fill_stall & (replay_next == 16'd0) & ~completion_waiting;
+
+    // An accepted request always lands in a free decode register. The next
+    // ready is formed for both outcomes of the hold-tag compare, which then
+    // only picks one at the end, because the request pins arrive late.
+    wire ready_idle = ready_common & (busy_base <= 4'd7) & wait_idle;
+    wire ready_free = ready_common & (busy_base <= 4'd6) & cn_ok;
+    wire ready_need = ready_free & top_after;
+
+    // A lookup accepted while the tags clear neither follows nor becomes a
+    // leader, so it needs a slot even when both tags match. The stored
+    // flags leave the clear out and are dropped in the next cycle.
+    wire ready_held = hold_clear ? ready_need : ready_free;
+
+    reg ready_other;
+
+    always @* begin
+        case (req_opcode)
+            2'd1:    ready_other = ready_free;
+            2'd3:    ready_other = req_select[3] ? ready_free : ready_need;
+            default: ready_other = ready_need;
+        endcase
+    end
+
+    wire ready_if_held = accept ? (req_lookup ? ready_held : ready_other) : ready_idle;
+    wire ready_if_not = accept ? (req_lookup ? ready_need : ready_other) : ready_idle;
+    wire ready_next;
+
+    tlb_late_select u_ready_select (
+        .select     (pair_held),
+        .when_set   (ready_if_held),
+        .when_clear (ready_if_not),
+        .out        (ready_next)
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
             req_ready <= 1'b0;
         end else begin
-            req_ready <= ~fill_stall & (replay_next == 16'd0) & ~completion_waiting & place_ok & wait_ok;
+            req_ready <= ready_next;
         end
     end
 
@@ -929,7 +1028,8 @@ module tlb_port #(
         .rsp_valid       (rsp_valid),
         .rsp_ready       (rsp_ready),
         .rsp_data        (rsp_data),
-        .out_load        (out_load)
+        .out_load_ready  (out_load_ready),
+        .out_load_held   (out_load_held)
     );
 
 endmodule

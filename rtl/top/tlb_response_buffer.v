@@ -21,7 +21,9 @@ module tlb_response_buffer (
     input  wire        rsp_ready,
     output wire [95:0] rsp_data,
 
-    output wire        out_load
+    // output register loads, for rsp_ready high and low
+    output wire        out_load_ready,
+    output wire        out_load_held
 );
 
     reg  [7:0]   entry_valid;
@@ -94,21 +96,21 @@ module tlb_response_buffer (
     // ------------------------------------------------------------------------
 
     // The output data is chosen from registers and the join result alone,
-    // and the output register loads whenever it is free. Its clock gate is
-    // the only load of rsp_ready on the data side.
-    wire out_free = ~rsp_valid | rsp_ready;
+    // and the output register loads whenever it is free. The next state is
+    // formed for rsp_ready high and low, and rsp_ready picks one at the end,
+    // because it arrives late from the pins.
     wire any_pipe = |pipe_ready;
-    wire take_pipe = out_free & any_pipe;
-    wire take_join = out_free & ~any_pipe & join_valid;
-    wire take_completion = out_free & ~any_pipe & ~join_valid & (|completion_ready);
+    wire any_completion = |completion_ready;
+    wire have_data = any_pipe | join_valid | any_completion;
+    wire take_queued = any_pipe | (~join_valid & any_completion);
     wire [7:0] pop_choice = any_pipe ? oldest_pipe : oldest_completion;
-    wire [7:0] pop = (take_pipe | take_completion) ? pop_choice : 8'd0;
-    wire join_store = join_valid & ~take_join;
+    wire [7:0] pop = take_queued ? pop_choice : 8'd0;
     wire [7:0] join_place = join_present ? join_slot : 8'd0;
     wire [7:0] cp_write = cp_store ? cp_slot : 8'd0;
     wire [7:0] written = join_place | cp_write;
 
-    assign out_load = take_pipe | take_join | take_completion;
+    assign out_load_ready = have_data;
+    assign out_load_held = ~rsp_valid & have_data;
 
     always @* begin
         pop_data = 96'd0;
@@ -118,28 +120,29 @@ module tlb_response_buffer (
     end
 
     wire [95:0] out_data = (any_pipe | ~join_valid) ? pop_data : join_response;
-    wire        out_clk;
     reg  [95:0] out_word;
+    wire [95:0] out_next;
+    wire        valid_next;
+
+    tlb_late_select #(
+        .WIDTH (97)
+    ) u_out_select (
+        .select     (rsp_ready),
+        .when_set   ({have_data, out_data}),
+        .when_clear ({rsp_valid | have_data, rsp_valid ? out_word : out_data}),
+        .out        ({valid_next, out_next})
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
             rsp_valid <= 1'b0;
-        end else if (out_load) begin
-            rsp_valid <= 1'b1;
-        end else if (rsp_ready) begin
-            rsp_valid <= 1'b0;
+        end else begin
+            rsp_valid <= valid_next;
         end
     end
 
-    clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (out_free),
-        .test_enable (test_mode),
-        .gated_clk   (out_clk)
-    );
-
-    always @(posedge out_clk) begin
-        out_word <= out_data;
+    always @(posedge clk) begin
+        out_word <= out_next;
     end
 
     assign rsp_data = out_word;
@@ -150,12 +153,26 @@ module tlb_response_buffer (
 
     // A join place is treated as written even when the pair is not stored
     // there. The place stays free, and its age and class are set again by
-    // its next write.
+    // its next write. A free output register takes the oldest entry, or the
+    // join result when no entry is queued.
+    wire [7:0] entry_kept = entry_valid | (join_valid ? join_slot : 8'd0) | cp_write;
+    wire [7:0] entry_taken = (entry_valid & ~pop) | ((join_valid & any_pipe) ? join_slot : 8'd0) | cp_write;
+    wire [7:0] entry_next;
+
+    tlb_late_select #(
+        .WIDTH (8)
+    ) u_entry_select (
+        .select     (rsp_ready),
+        .when_set   (entry_taken),
+        .when_clear (rsp_valid ? entry_kept : entry_taken),
+        .out        (entry_next)
+    );
+
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 8'd0;
         end else begin
-            entry_valid <= (entry_valid & ~pop) | (join_store ? join_slot : 8'd0) | cp_write;
+            entry_valid <= entry_next;
         end
     end
 
