@@ -7,6 +7,10 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# Spare flops back on leaves of working flops
+source scripts/spare_cells.tcl
+spare_clock_leaves clk_core
+
 estimate_parasitics -placement
 repair_timing_helper
 global_connect

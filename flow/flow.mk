@@ -49,7 +49,7 @@ FLOOR_INPUTS  = flow/common.mk:Floorplan flow/$(1)/config.mk:Floorplan \
 PLACE_INPUTS  = flow/common.mk:Placement flow/$(1)/config.mk:Placement \
     flow/$(1)/pins.tcl flow/$(1)/place.tcl flow/repair.tcl flow/common.tcl \
     scripts/scan_stitch.tcl scripts/spare_cells.tcl
-CTS_INPUTS    = flow/common.mk:CTS flow/$(1)/config.mk:CTS flow/cts.tcl $(wildcard flow/$(1)/clock.tcl)
+CTS_INPUTS    = flow/common.mk:CTS flow/$(1)/config.mk:CTS flow/cts.tcl scripts/spare_cells.tcl $(wildcard flow/$(1)/clock.tcl)
 GRT_INPUTS    = flow/$(1)/config.mk:Routing
 FINAL_INPUTS  = flow/$(1)/config.mk:Finishing flow/final_timing.tcl
 

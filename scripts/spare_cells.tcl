@@ -69,19 +69,39 @@ proc spare_cells {share clock_net flavour {keep_outs {}}} {
     set cluster_area [expr {$cluster_area + [dbu_um [$tie getWidth]] * [dbu_um [$tie getHeight]]}]
     set needed [expr {int(ceil($share * $cell_area / $cluster_area))}]
 
-    # grid of candidate sites, finer until enough lie outside the boxes
+    # grid of candidate sites, finer until enough lie outside the boxes. A
+    # grid cell whose centre is covered takes the free point nearest to it,
+    # so that narrow gaps between macros get spares too.
     lassign [core_box] xmin ymin xmax ymax
     set width  [expr {$xmax - $xmin}]
     set height [expr {$ymax - $ymin}]
     for {set columns 2} {$columns < 200} {incr columns} {
         set rows [expr {max(2, int(round($columns * $height / $width)))}]
+        set cell_width  [expr {$width / $columns}]
+        set cell_height [expr {$height / $rows}]
         set sites {}
         for {set row 0} {$row < $rows} {incr row} {
             for {set column 0} {$column < $columns} {incr column} {
-                set x [expr {$xmin + ($column + 0.5) * $width / $columns}]
-                set y [expr {$ymin + ($row + 0.5) * $height / $rows}]
-                if {![inside_any $x $y $boxes]} {
-                    lappend sites [list $x $y]
+                set centre_x [expr {$xmin + ($column + 0.5) * $cell_width}]
+                set centre_y [expr {$ymin + ($row + 0.5) * $cell_height}]
+                set site ""
+                set site_distance 0
+                for {set i 0} {$i < 7} {incr i} {
+                    for {set j 0} {$j < 7} {incr j} {
+                        set x [expr {$xmin + ($column + ($i + 0.5) / 7.0) * $cell_width}]
+                        set y [expr {$ymin + ($row + ($j + 0.5) / 7.0) * $cell_height}]
+                        if {[inside_any $x $y $boxes]} {
+                            continue
+                        }
+                        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                        if {$site eq "" || $distance < $site_distance} {
+                            set site [list $x $y]
+                            set site_distance $distance
+                        }
+                    }
+                }
+                if {$site ne ""} {
+                    lappend sites $site
                 }
             }
         }
@@ -135,4 +155,110 @@ proc spare_cells {share clock_net flavour {keep_outs {}}} {
     }
     utl::info FLW 31 [format "spare_cells: %d clusters, %.1f um2 on %.1f um2 of cells (%.2f %%)" \
         $index $added_area $cell_area [expr {100.0 * $added_area / $cell_area}]]
+}
+
+# A clock net that reaches the root through buffers alone, with no gate
+proc spare_ungated_leaf {net root} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getName] eq $root} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# The tree builder gives clusters of spare flops leaves of their own. Each
+# such flop moves to the nearest ungated leaf that also clocks working
+# flops, so that an ECO needs no new clock wiring, and leaf buffers left
+# without a load are removed. Run after the tree, before timing repair.
+proc spare_clock_leaves {root} {
+    set block [ord::get_db_block]
+
+    # ungated leaves with working flops, at their drivers' places
+    set leaves {}
+    set orphans {}
+    foreach net [$block getNets] {
+        set working 0
+        set spares {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[string match spare_* [$inst getName]]} {
+                lappend spares $iterm
+            } else {
+                set working 1
+            }
+        }
+        if {$working} {
+            if {[spare_ungated_leaf $net $root]} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lassign [[$iterm getInst] getLocation] x y
+                        lappend leaves [list $net $x $y]
+                    }
+                }
+            }
+        } else {
+            lappend orphans {*}$spares
+        }
+    }
+    if {[llength $leaves] == 0} {
+        utl::error FLW 32 "spare_clock_leaves: no ungated leaf of $root"
+    }
+
+    set moved 0
+    foreach iterm $orphans {
+        set old [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+
+        # buffers that drove only spares go, up the tree while unloaded
+        set net $old
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [lindex [$net getITerms] 0]
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                break
+            }
+            set upstream [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set net $upstream
+        }
+    }
+    utl::info FLW 33 "spare_clock_leaves: $moved spare flops moved to working leaves of $root"
 }

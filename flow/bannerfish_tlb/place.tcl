@@ -13,7 +13,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     lappend keep_outs [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
 }
 
-spare_cells 0.022 clk_core L $keep_outs
+# Above 2 %, since the tree and its hold buffers add about a tenth to the
+# cell area after the spares are placed
+spare_cells 0.026 clk_core L $keep_outs
 scan_stitch {{clk_core 2} {clk_walk 1}}
 
 global_connect
