@@ -20,7 +20,9 @@ SLICE_BUILD  := $(BUILD_DIR)/tlb_slice$(if $(filter-out 8,$(PAIR_ENTRIES)),_pe$(
 TOP_BUILD    := $(BUILD_DIR)/bannerfish_tlb
 
 STAGE        := flow/stage.sh
-ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# One job: ORFS's goals of a stage (canonicalize, then synthesis) must run in
+# order, and a parallel make above would otherwise run them side by side.
+ORFS         := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile
 OPENROAD     := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # ORFS arguments for block $(1) in folder $(2)
