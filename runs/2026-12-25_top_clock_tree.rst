@@ -82,3 +82,19 @@ at a constant, so that figure does not stand at sign-off.
 
 Not yet done: global and detailed routing of the top, and a tree on the
 top RTL that the placement record's changes produce.
+
+3 Top RTL of 99d34c7 on the routed slice views
+==============================================
+
+The top RTL of commit 99d34c7 was placed (8 threads, flow of 7d4ef8a) on the
+routed slice's views and given the same tree. Placement ended at -222.7
+ps (TNS -462.5 ns, 110,977 own cells with 17,579 flops), worse than the
+-194.0 ps that the same RTL reached at 2 threads on the slices' post-CTS
+views: the worst paths all lie in port 0, whose request, decode and
+response registers were placed far from its pins. The routed views give
+a smaller insertion (270.1 ps), and the tree put the slices' flops at
+517 to 589 ps against a register latency of 548.1 ps. After the flow's
+repair (5,017 hold buffers) the worst clk_core setup path is port 0's
+client request into req_ready at -358.4 ps, followed by its response data
+register at -350.9 ps, and hold is within 0.5 ps. No spare flop needed a
+new leaf at the top.

@@ -50,6 +50,8 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 14:00  bannerfish_tlb  place      13:25 state   -194.0  -262      -       -         -    110,286  -          late rsp_ready; 2 threads
 14:10  tlb_slice       final      eb01aad       -14.2   -73.9     -4.6    -         0    38,419   58.5 %     R2 after repair; slice route record
 14:25  bannerfish_tlb  place      13:25 state   -442.1  -737      -       -         -    112,341  -          density 0.75 experiment
+15:35  bannerfish_tlb  place      99d34c7       -222.7  -462.5    -       -         -    110,977  -          flow of 7d4ef8a, 8 threads, routed slice views
+15:55  bannerfish_tlb  cts        99d34c7       -358.4  -         -0.5    -         -    -        -          slices on taps, routed views; 5,017 hold buffers
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

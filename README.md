@@ -10,74 +10,84 @@ own clock. The design is built in ASAP7 at 1.125 GHz as the top level
 `bannerfish_tlb`, which holds eight copies of the hardened partition
 `tlb_slice`, each with three SRAMs.
 
-![tlb_slice placed](runs/tlb_slice_placed.png)
+![tlb_slice routed](runs/tlb_slice_routed.png)
 
-The slice as placed at PAIR_ENTRIES = 8 (SRAMs along the south edge, pins
-at the east end of the north edge, spare cells in orange).
+The slice as routed at PAIR_ENTRIES = 8 (SRAMs hatched at the south edge,
+pins at the east end of the north edge, spare cells in orange).
 
 ## Targets and results
 
-The figures come from the runs named in runs/runs.rst and the commits given.
+The figures come from the runs named in runs/runs.rst, at the commits given.
 The SRAM views are typical-only, so every figure that involves them is an
-estimate.
+estimate. The design is not signed off.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | `signoff run --only bench`, 09:55; `make estimate` | 4862628; a26bc9f |
-| Hit-pair latency | at most 8 cycles | 5 | `signoff run --only bench`, 09:55 | 4862628 |
-| Slice setup at SS, placement | within about -44 ps | +0.4 ps, TNS 0 | 09:10 | 739d648 (slice RTL eb01aad) |
-| Slice after its clock tree, SS | setup and hold met | setup +0.6 ps, hold -11.1 ps | 09:10 | 739d648 |
-| Top setup at SS, placement | within about -44 ps | -225.1 ps, TNS -429 ns | 10:11 | 739d648 (RTL 4862628) |
-| Slice utilisation | 54 % | 54.3 % | 09:10 | 739d648 |
+| Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | `signoff run --only bench`, 15:04; `make estimate` | 99d34c7; a26bc9f |
+| Hit-pair latency | at most 8 cycles | 5 | `signoff run --only bench`, 15:04 | 99d34c7 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30, control 15 of 20; top 26 of 30, control 16 of 20 | `signoff run --only mutants`, 15:04 to 15:24 | 99d34c7 |
+| Coverage | 90 % of lines and branches | 99.4 % of lines, 99.0 % of branches (slice level) | slice sign-off, 14:10 | 5758717 |
+| Slice setup at SS, routed | met | -15.2 ps (comp SRAM read to rs_comp) | slice sign-off, 14:10 | 5758717 |
+| Slice hold at FF, routed | met | -4.5 ps (lk_pixel to the pixel SRAM) | slice sign-off, 14:10 | 5758717 |
+| Slice DRC, LVS | clean | 0 router violations; drc and lvs checks pass | slice sign-off, 14:10 | 5758717 |
+| Slice static IR drop | 0.5 % | VSS 1.53 %, VDD 1.32 % | slice sign-off, 14:10 | 5758717 |
+| Slice utilisation | 54 % | 54.5 % placed, 58.5 % routed | 12:27, 14:10 | 5758717 |
+| Top setup at SS, placement | within about -44 ps | -222.7 ps, TNS -462.5 ns (-194.0 ps at 2 threads on the slices' post-CTS views) | 15:35; 14:00 | 99d34c7 |
+| Top after its clock tree, SS | setup and hold met | setup -358.4 ps (port 0's request into req_ready), hold -0.5 ps; slices' flops 517 to 589 ps against 548 ps | 15:55 | 99d34c7 |
 | Top outline | 2:1, channels at most 12 um | 555.12 x 277.56 um, channels 10.8 um | 10:11 | 739d648 |
-| Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; the check finds it empty | 10:11 | 739d648 |
-| SLVT | at most 32 % of cells | slice 13.9 % | 08:17 | eb01aad |
-| Spare cells | at least 2 % of cell area | slice 2.20 %, top 2.14 % | 08:17; 07:46 | eb01aad; 1c167f7 |
-| Slice size | about 26,000 cells | 30,565 at PAIR_ENTRIES 8 | 09:10 | eb01aad |
-| Top own logic | about 19,000 cells | 99,630 | 08:59 | 4862628 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 70 % (21 of 30), control 80 % (16 of 20) | `signoff run --only mutants`, 10:31 | 4862628 |
-| Static IR drop | 0.5 % slice, 2.5 % top | not yet measured | | |
-| Routing, DRC, LVS, fast-corner hold | clean | not yet run | | |
+| Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; the checks find no cell and no shape in it | 15:55 | 99d34c7 |
+| SLVT | at most 32 % of cells | slice 13.8 %, top 8.4 % | own target check, 15:55 | 99d34c7 |
+| Spare cells | at least 2 % of cell area, spread evenly | slice 1.90 % routed (before the spare changes of 7d4ef8a; 2.40 % placed after them); top 2.30 % after its tree, with 22 cells farther than one pitch from a cluster | own target check, 15:55 | 5758717; 7d4ef8a |
+| Slice size | about 26,000 cells | 30,562 at synthesis | slice sign-off, 14:10 | 5758717 |
+| Top own logic | about 19,000 cells; size check at most 57,000 | 110,977 placed, 17,579 flops | 15:35 | 99d34c7 |
+| Top routing, GDS, IR, DRC, LVS | clean | not yet run | | |
 
 ## Closed and open
 
 Closed: the specification and interface specification, the review table,
 the reference model and its throughput estimate, the two Murphi protocol
 models, the full-size RTL of both levels, the self-checking testbench (12
-runs, all passing, with the models' counterexamples as swept cases), the
-setting of PAIR_ENTRIES from the first synthesis, the slice placed on its
-floorplan at SS within its setup target, and `signoff run --early` at both
-levels.
+runs, all passing) with mutation scores above both bars at both levels, the
+setting of PAIR_ENTRIES from the first synthesis, the slice routed to GDS
+with its hand-off views for three corners, its first full sign-off run, the
+top's clock tree with the slices balanced to their insertion delay, the
+project's own sign-off checks and `make signoff`, and `signoff run --early`
+at both levels.
 
 Open:
 
-- The top's setup at placement, far outside the target (paths and next
-  changes in runs/2026-12-25_top_placement.rst).
-- The cell counts of both levels against the plan; the top's own logic is
-  above the size check's ceiling of 57,000 cells.
-- The mutation score over all modules (70 % against 85 %); the control
-  logic passes, and the slice level has not been scored on the current
-  bench.
-- The bench takes about 10 minutes to compile at -O1 (595 s for the
-  bench check at 09:55) because Verilator inlines its tasks, and the
-  mutation check adds its own build and about 25 minutes of runs, so CI
-  takes far longer than its 20-minute aim.
-- The slices' scan chains are not yet connected to the top's scan ports.
+- The top's setup at placement (-222.7 ps against about -44 ps) and after
+  its clock tree (-358.4 ps). The paths and their causes are in
+  runs/2026-12-25_top_placement.rst and runs/2026-12-25_top_clock_tree.rst.
+- The top's routing, GDS, hand-off views and full sign-off run; global
+  routing of the top on the RTL of 4862628 did not converge in 40 minutes
+  and was stopped.
+- The slice's sign-off misses (setup, hold, slew, port buffers, IR drop, the
+  signoff.csv record), each in signoff/pending with its cause and next fix.
+  The slice was routed before the spare-cell changes, so its spare figures
+  and chains do not yet follow them.
+- The top's own logic is far above the size check's ceiling. The storage
+  that the specification asks for comes to about 17,000 flops, so the
+  ceiling cannot be met without a change to the specification.
+- Flat timing across the hierarchy, the scan shift simulation of the
+  routed netlists and the own target checks of the final databases wait
+  for the routed top. On the placed databases the four-state run and both
+  scan shifts pass, flat timing fails (setup -77.5 ps at SS, hold -6.9 ps
+  at FF), and the slice's spare spread failed before the spare changes.
+- The top's spare cells are 2.30 % after its tree, but 22 walk-link flops
+  placed outside the spine lie up to 80 um from a spare cluster.
 - The fill-place reservation limits the walks in flight to 16, which the
   model shows costs throughput at walk latencies above about 48 core cycles.
-- Everything from the top's clock tree on: routing, GDS, hand-off views, the
-  full `signoff run`, the project's own sign-off scripts, coverage and RTL
-  freeze.
+- Coverage is not yet in CI, and RTL freeze is not declared.
 
-The open sign-off items stand in signoff/pending with their figures. The
-design is not signed off.
+The open sign-off items stand in signoff/pending with their figures.
 
 ## Use
 
 The sign-off command `signoff` (installed on the build machine) is a tool that
 the project needs, with OpenROAD and OpenROAD-flow-scripts, Yosys, Verilator,
-KLayout and the ASAP7 platform. `make model` also needs Rumur (Debian package
-`rumur`).
+Icarus Verilog, KLayout and the ASAP7 platform. `make model` also needs Rumur
+(Debian package `rumur`).
 
 The test command, which `.ci/run` calls, is:
 
@@ -87,19 +97,25 @@ It lints the RTL, runs `signoff run --only lock,design,bench,mutants` at both
 levels, takes the slice through global placement with the constraint,
 placement and supply checks and the floorplan and scan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
-netlist. Other targets: `make slice-place`, `make top-place`, `make model`,
-`make estimate`.
+netlist (with the placed slice's views). From a clean clone of commit
+bd468eb with an empty HOME it passed in 19 minutes on this machine.
+`make signoff` rebuilds both levels
+to GDS and runs the command and the project's own checks; it takes hours.
+Other targets: `make slice-final`, `make top-place`, `make top-cts`,
+`make own-cases`, `make model`, `make estimate`.
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface specification, design review |
 | rtl/ | RTL (lib: wrappers; models: SRAM models; slice; top) |
 | tb/ | top-level testbench |
+| tests/ | own check benches and bad-input cases |
 | model/ | reference model, throughput estimate, Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | flow library and per-block scripts |
-| scripts/ | scan, spare-cell, check and picture scripts |
+| flow/ | flow library, per-block scripts and the sign-off make file |
+| scripts/ | scan, spare-cell, check, picture and own sign-off scripts |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | runs/ | runs table, run records and pictures |
 
-The figures above come from commit 739d648 and earlier, as the table names.
+The figures above come from the commits that the table names, up to 99d34c7
+for the RTL and bench and 7d4ef8a for the flow.
