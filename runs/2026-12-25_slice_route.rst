@@ -2,9 +2,9 @@
 .. 2026-12-25_slice_route.rst : slice routed, GDS and first full sign-off
 .. ============================================================================
 
-=========================================================
+==========================================================
 Run record: slice routed to GDS and its first sign-off run
-=========================================================
+==========================================================
 
 The slice (PAIR_ENTRIES 8, slice RTL of eb01aad) was taken from placement to
 a filled GDS with the slice flow committed with this record: two corners from the
@@ -14,20 +14,20 @@ tree, detailed routing, a timing repair on the extracted routing with the
 touched nets routed again, and the finishing steps. The runs are given in the
 following table (SS setup and FF hold in ps, 8 threads unless noted).
 
-====  =====  =========  ======  ======  =====  ========  =============  ======  =====  =======
-Run   End    Stage      WNS     TNS     Hold   Overflow  DRC            Cells   Util   Time
-====  =====  =========  ======  ======  =====  ========  =============  ======  =====  =======
-R1    11:55  place      0.0     0       -      -         -              32,760  54.4   462 s
-R1    12:00  cts        -9.4    -       -4.3   -         -              37,518  -      302 s
-R1    12:03  grt        -18.2   -108.9  -5.2   0         -              37,638  58.0   473 s
-R2    12:27  place      0.0     0       -      -         -              32,940  54.5   416 s
-R2    12:31  cts        -0.5    -       -8.9   -         -              38,191  -      251 s
-R2    12:46  grt        +0.1    0       -3.2   0         -              38,344  58.5   463 s
-R2    13:32  route      -       -       -      -         13,832 to 0   -       -      2,803 s
-R2    13:35  final      -28.9   -594.6  -7.6   -         -              -       -      193 s
-R2    14:06  repair     -       -       -      -         0              -       -      1,632 s
-R2    14:10  final      -14.2   -73.9   -4.6   -         0              38,419  58.5   227 s
-====  =====  =========  ======  ======  =====  ========  =============  ======  =====  =======
+===  =====  ======  =====  ======  ====  ========  ===========  ======  ====  =======
+Run  End    Stage   WNS    TNS     Hold  Overflow  DRC          Cells   Util  Time
+===  =====  ======  =====  ======  ====  ========  ===========  ======  ====  =======
+R1   11:55  place   0.0    0       -     -         -            32,760  54.4  462 s
+R1   12:00  cts     -9.4   -       -4.3  -         -            37,518  -     302 s
+R1   12:03  grt     -18.2  -108.9  -5.2  0         -            37,638  58.0  473 s
+R2   12:27  place   0.0    0       -     -         -            32,940  54.5  416 s
+R2   12:31  cts     -0.5   -       -8.9  -         -            38,191  -     251 s
+R2   12:46  grt     +0.1   0       -3.2  0         -            38,344  58.5  463 s
+R2   13:32  route   -      -       -     -         13,832 to 0  -       -     2,803 s
+R2   13:35  final   -28.9  -594.6  -7.6  -         -            -       -     193 s
+R2   14:06  repair  -      -       -     -         0            -       -     1,632 s
+R2   14:10  final   -14.2  -73.9   -4.6  -         0            38,419  58.5  227 s
+===  =====  ======  =====  ======  ====  ========  ===========  ======  ====  =======
 
 R1's clock tree missed the clock gates' enable checks by 12 to 18 ps,
 because placement had timed the gates with an ideal clock that the tree then

@@ -2,9 +2,9 @@
 .. 2026-12-25_top_clock_tree.rst : first clock trees of the top
 .. ============================================================================
 
-=======================================
+========================================
 Run record: first clock trees of the top
-=======================================
+========================================
 
 The top of commit 060a09b (RTL of 4862628, the 8-entry slices' post-CTS
 timing views) was placed again and given two clock trees, at the SS corner

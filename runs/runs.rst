@@ -52,6 +52,7 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 14:25  bannerfish_tlb  place      13:25 state   -442.1  -737      -       -         -    112,341  -          density 0.75 experiment
 15:35  bannerfish_tlb  place      99d34c7       -222.7  -462.5    -       -         -    110,977  -          flow of 7d4ef8a, 8 threads, routed slice views
 15:55  bannerfish_tlb  cts        99d34c7       -358.4  -         -0.5    -         -    -        -          slices on taps, routed views; 5,017 hold buffers
+15:58  bannerfish_tlb  grt        99d34c7       -       -         -       598,464   -    -        -          probe, one pass; top global route record
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -61,3 +62,4 @@ The records of the runs that decided something are:
 * 2026-12-25_top_placement.rst (the top's long paths)
 * 2026-12-25_top_clock_tree.rst (the top's first clock trees)
 * 2026-12-25_slice_route.rst (the slice routed, its views and first sign-off)
+* 2026-12-25_top_global_route.rst (the top's horizontal congestion)

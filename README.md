@@ -40,6 +40,7 @@ estimate. The design is not signed off.
 | Spare cells | at least 2 % of cell area, spread evenly | slice 1.90 % routed (before the spare changes of 7d4ef8a; 2.40 % placed after them); top 2.30 % after its tree, with 22 cells farther than one pitch from a cluster | own target check, 15:55 | 5758717; 7d4ef8a |
 | Slice size | about 26,000 cells | 30,562 at synthesis | slice sign-off, 14:10 | 5758717 |
 | Top own logic | about 19,000 cells; size check at most 57,000 | 110,977 placed, 17,579 flops | 15:35 | 99d34c7 |
+| Top global route | no overflow | 598,464 tracks of overflow in one pass (horizontal, in the spine) | 15:58 | 99d34c7 |
 | Top routing, GDS, IR, DRC, LVS | clean | not yet run | | |
 
 ## Closed and open
@@ -59,9 +60,12 @@ Open:
 - The top's setup at placement (-222.7 ps against about -44 ps) and after
   its clock tree (-358.4 ps). The paths and their causes are in
   runs/2026-12-25_top_placement.rst and runs/2026-12-25_top_clock_tree.rst.
-- The top's routing, GDS, hand-off views and full sign-off run; global
-  routing of the top on the RTL of 4862628 did not converge in 40 minutes
-  and was stopped.
+- The top cannot be routed on its current floorplan: one pass of global
+  routing after its tree left 598,464 tracks of overflow, nearly all
+  horizontal in the spine (M2 79 %, M4 71 % used against M7 4 %), because
+  every east-west wire must pass the spine (runs/2026-12-25_top_global_route.rst).
+  The spine must be sized from that demand, or the top's logic reduced.
+  The top's routing, GDS, hand-off views and full sign-off run wait on it.
 - The slice's sign-off misses (setup, hold, slew, port buffers, IR drop, the
   signoff.csv record), each in signoff/pending with its cause and next fix.
   The slice was routed before the spare-cell changes, so its spare figures
