@@ -94,3 +94,17 @@ Not run on this database: bench, gatesim and mutants at this level, and
 the spare-cell placement changes that the own target check asked for
 (spares below 2 % after routing at 1.90 %, none in the gap between the SRAMs,
 and 12 spare flops on clock leaves of their own), which came after it.
+
+2 Rerun with the spare-cell changes
+===================================
+
+R3 took the slice through global routing with the flow of 7d4ef8a (spare
+sites in the gaps between macros, spare flops moved onto working leaves
+after the tree). The own target check passes on its global-routed
+database: spares 2.17 % of standard-cell area, every logic cell within
+7.9 um of a cluster (pitch 9.9 um), 12 spare flops moved off their own
+leaves. Global routing has no overflow, but setup is -22.3 ps (TNS -55.1
+ps) against R2's +0.1 ps, and hold is -13.0 ps from lk_valid to the pixel
+SRAM, the same input-to-SRAM hold window as R2's sign-off miss, which the
+flow's repair cannot close while the lk_* minimum input delay is zero. R3
+was not routed further.

@@ -53,6 +53,9 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 15:35  bannerfish_tlb  place      99d34c7       -222.7  -462.5    -       -         -    110,977  -          flow of 7d4ef8a, 8 threads, routed slice views
 15:55  bannerfish_tlb  cts        99d34c7       -358.4  -         -0.5    -         -    -        -          slices on taps, routed views; 5,017 hold buffers
 15:58  bannerfish_tlb  grt        99d34c7       -       -         -       598,464   -    -        -          probe, one pass; top global route record
+16:07  tlb_slice       place      eb01aad       +0.3    0.0       -       -         -    -        -          R3: flow of 7d4ef8a, new spare sites
+16:10  tlb_slice       cts        eb01aad       -10.0   -         -10.1   -         -    -        -          R3: 12 spare flops moved to working leaves
+16:15  tlb_slice       grt        eb01aad       -22.3   -0.055    -13.0   0         -    -        59 %       R3: spares 2.17 %, spread passes; hold at lk_valid to the pixel SRAM
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

@@ -37,7 +37,7 @@ estimate. The design is not signed off.
 | Top outline | 2:1, channels at most 12 um | 555.12 x 277.56 um, channels 10.8 um | 10:11 | 739d648 |
 | Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; the checks find no cell and no shape in it | 15:55 | 99d34c7 |
 | SLVT | at most 32 % of cells | slice 13.8 %, top 8.4 % | own target check, 15:55 | 99d34c7 |
-| Spare cells | at least 2 % of cell area, spread evenly | slice 1.90 % routed (before the spare changes of 7d4ef8a; 2.40 % placed after them); top 2.30 % after its tree, with 22 cells farther than one pitch from a cluster | own target check, 15:55 | 5758717; 7d4ef8a |
+| Spare cells | at least 2 % of cell area, spread evenly | slice 1.90 % routed before the spare changes, 2.17 % and spread met at global route after them (R3); top 2.30 % after its tree, with 22 cells farther than one pitch from a cluster | own target check, 14:10, 16:15, 15:55 | 5758717; 7d4ef8a |
 | Slice size | about 26,000 cells | 30,562 at synthesis | slice sign-off, 14:10 | 5758717 |
 | Top own logic | about 19,000 cells; size check at most 57,000 | 110,977 placed, 17,579 flops | 15:35 | 99d34c7 |
 | Top global route | no overflow | 598,464 tracks of overflow in one pass (horizontal, in the spine) | 15:58 | 99d34c7 |
@@ -68,8 +68,9 @@ Open:
   The top's routing, GDS, hand-off views and full sign-off run wait on it.
 - The slice's sign-off misses (setup, hold, slew, port buffers, IR drop, the
   signoff.csv record), each in signoff/pending with its cause and next fix.
-  The slice was routed before the spare-cell changes, so its spare figures
-  and chains do not yet follow them.
+  The slice was routed before the spare-cell changes; a rerun with them
+  (R3) meets the spare targets at global route but reads -22.3 ps of setup
+  and -13.0 ps of hold there, and was not routed further.
 - The top's own logic is far above the size check's ceiling. The storage
   that the specification asks for comes to about 17,000 flops, so the
   ceiling cannot be met without a change to the specification.
