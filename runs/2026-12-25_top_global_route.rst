@@ -38,3 +38,37 @@ from the horizontal wire demand (about twice as tall, which makes the 2:1
 die about 650 x 325 um), less top logic (the storage that the
 specification asks for is most of it), or both. Detailed routing was not
 started.
+
+1 A taller spine
+================
+
+The same top (RTL of 99d34c7, flow of 7d4ef8a) was placed again on a 2:1
+die of 660.96 x 330.48 um, whose spine is 100.98 um high instead of 48.06,
+with DIE_AREA and CORE_AREA given on make's command line. One pass of
+global routing on each globally placed database (before repair, no
+clock tree) is compared in the following table.
+
+============  ==================  ==================
+Figure        555.12 x 277.56 um  660.96 x 330.48 um
+============  ==================  ==================
+M2 usage      74.7 %              19.1 %
+M4 usage      68.8 %              21.9 %
+M6 usage      59.8 %              22.6 %
+total usage   47.1 %              17.2 %
+overflow      544,183             59,998
+wire length   2,034,417 um        1,801,622 um
+============  ==================  ==================
+
+The grid's cells differ in size between the two dies, so the overflow
+counts compare only roughly, but the usage of the horizontal layers falls
+to a fifth of their capacity and the wire is shorter. The overflow that is
+left is mostly on M3 and M4. The taller die does not change the slices,
+the 12 um channels or the keep-out rule; it is the next floorplan to take
+through the clock tree and a full global route.
+
+After repair the taller die's placement ends at -392.4 ps with TNS -295.5
+ns, against -222.7 ps and -462.5 ns on the 555.12 um die: the TNS falls by
+a third, but port 1's request pins now feed its req_ready, follow and
+leader registers from farther away (-392.4 to -350.3 ps), and the reset
+of u_slice7 reads -205.6 ps. Placing each port's pin registers near its
+pins is the change that this floorplan needs next.

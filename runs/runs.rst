@@ -56,6 +56,9 @@ Time   Block           Stage      RTL           WNS     TNS       Hold    Overfl
 16:07  tlb_slice       place      eb01aad       +0.3    0.0       -       -         -    -        -          R3: flow of 7d4ef8a, new spare sites
 16:10  tlb_slice       cts        eb01aad       -10.0   -         -10.1   -         -    -        -          R3: 12 spare flops moved to working leaves
 16:15  tlb_slice       grt        eb01aad       -22.3   -0.055    -13.0   0         -    -        59 %       R3: spares 2.17 %, spread passes; hold at lk_valid to the pixel SRAM
+16:30  bannerfish_tlb  grt        99d34c7       -       -         -       544,183   -    -        -          probe at global placement, 555.12 um die
+16:30  bannerfish_tlb  grt        99d34c7       -       -         -       59,998    -    -        -          probe at global placement, 660.96 um die
+16:41  bannerfish_tlb  place      99d34c7       -392.4  -295.5    -       -         -    -        -          660.96 x 330.48 um die; top global route record
 =====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
 
 The records of the runs that decided something are:

@@ -64,8 +64,12 @@ Open:
   routing after its tree left 598,464 tracks of overflow, nearly all
   horizontal in the spine (M2 79 %, M4 71 % used against M7 4 %), because
   every east-west wire must pass the spine (runs/2026-12-25_top_global_route.rst).
-  The spine must be sized from that demand, or the top's logic reduced.
-  The top's routing, GDS, hand-off views and full sign-off run wait on it.
+  The spine must be sized from that demand, or the top's logic reduced. A
+  660.96 x 330.48 um die with a 101 um spine cut the horizontal usage at
+  global placement from about 70 % to about 20 % (59,998 of overflow left)
+  and the TNS at placement by a third, with port 1's pin paths at -392.4
+  ps. The top's routing, GDS, hand-off views and full sign-off run wait on
+  the new floorplan.
 - The slice's sign-off misses (setup, hold, slew, port buffers, IR drop, the
   signoff.csv record), each in signoff/pending with its cause and next fix.
   The slice was routed before the spare-cell changes; a rerun with them
