@@ -25,16 +25,16 @@ The findings of the first review are given in the following table.
 Id    Failing case                    Severity  Fix                               Covered by
 ====  ==============================  ========  ================================  ===================================
 R1    Two ports on one slice made a   high      Five-cycle hit pipeline; the top  ``+test=one_slice``; the workload's
-      hit wait 3 cycles, and a pixel            priority port is never refused;   ``hit_pair_latency_max``
-      fill 2 more, for 9 to 12                  the wait rule of specification
+      hit wait 3 cycles, and a pixel            priority port is never refused;   ``hit_pair_latency_max``;
+      fill 2 more, for 9 to 12                  the wait rule of specification    case_followers_under_load
       cycles                                    2.5 bounds every accepted pair
 R2    A client not ready for 20       high      Eight response places a port,     ``+test=backpressure``
       cycles with 5 hits in flight              reserved at acceptance
       lost responses or stalled
       every slice
-R3    16 lookups to one missed page   high      Tag-mask merge, replay of demand  ``+test=slow_walks``; the
-      filled one slice's tracker                misses without an entry, drop of  pair_protocol model
-      and stopped every port                    lookahead, lookahead cap of half
+R3    16 lookups to one missed page   high      Tag-mask merge, replay of demand  ``+test=slow_walks``,
+      filled one slice's tracker                misses without an entry, drop of  lookahead_cap_in_a_row; the
+      and stopped every port                    lookahead, lookahead cap of half  pair_protocol model
 R4    The B0 credit reservation had   high      Class bit on walks and miss       the B0 walk-credit ECO run and its
       no demand or lookahead signal             entries from A0; separate         equivalence proof (not built yet)
                                                 LOOKAHEAD_RESERVE term

@@ -67,6 +67,7 @@ module bannerfish_tlb_tb;
     logic [3:0]  field;
     logic [47:0] value;
     logic [7:0]  flags;
+    logic        no_slot;
     logic [63:0] word;
   } request_t;
 
@@ -365,6 +366,7 @@ module bannerfish_tlb_tb;
   logic [7:0]  tag_hfloor  [PORTS][TAGS];
   logic [15:0] tag_regions [PORTS][TAGS];
   logic [7:0]  tag_epochs  [PORTS][TAGS][REGIONS];
+  int          tag_latency [PORTS][TAGS];
 
   bit          hold_rsp    [PORTS];
   logic [95:0] hold_data   [PORTS];
@@ -597,6 +599,12 @@ module bannerfish_tlb_tb;
     r.select = 4'(sel);
     r.flags = flags;
     r.word = word;
+    return r;
+  endfunction
+
+  // a lookup that must match both hold registers of its port
+  function automatic request_t follower(request_t r);
+    r.no_slot = 1'b1;
     return r;
   endfunction
 
@@ -902,6 +910,9 @@ module bannerfish_tlb_tb;
       fail($sformatf("%s: expected a miss, but no walk was sent", describe(p, t)));
     if (r.flags[F_DEADLINE] && latency > deadline_cycles)
       fail($sformatf("%s: miss took %0d cycles, limit %0d", describe(p, t), latency, deadline_cycles));
+    if (r.no_slot && latency != PIPE_CYCLES)
+      fail($sformatf("%s: pair that needs no slot returned after %0d cycles, expected %0d",
+                     describe(p, t), latency, PIPE_CYCLES));
   endfunction
 
   function automatic void check_status(int p, int t, logic [95:0] data);
@@ -951,6 +962,7 @@ module bannerfish_tlb_tb;
     r = tag_request[p][t];
     if (latency < 1)
       fail($sformatf("%s: response in its accepting cycle", describe(p, t)));
+    tag_latency[p][t] = latency;
     case (r.op)
       OP_LOOKUP: check_lookup(p, t, data, latency);
       OP_STATUS: check_status(p, t, data);
@@ -2942,6 +2954,329 @@ module bannerfish_tlb_tb;
              slice, keys.size(), walks_outstanding_max, fill_run_max, case_pairs, case_latency_max);
   endtask
 
+  // Pairs that match both hold registers of their port need no slot, so
+  // each returns in exactly PIPE_CYCLES while the other three ports stream
+  // pairs that need the same slice.
+  task automatic case_followers_under_load(int slice);
+    logic [47:0] page;
+    case_reset_figures();
+
+    // every list page loaded again, so that the streams only hit
+    for (int q = 0; q < PORTS; q++)
+      foreach (page_list[q][i]) push(q, lookup(q, page_list[q][i], 8'd0));
+    wait_quiet(5000, "followers under load warm-up");
+    settle_walks(5000);
+    cycles(SETTLE_CYCLES);
+
+    for (int p = 0; p < PORTS; p++) begin
+      case_label = $sformatf("followers of port %0d under load on slice %0d", p, slice);
+      for (int q = 0; q < PORTS; q++) begin
+        gen_mode[q] = (q == p) ? GEN_OFF : GEN_LIST;
+        gen_desc[q] = q;
+        gen_prob[q] = 256;
+      end
+      cycles(20);
+      for (int round = 0; round < 3; round++) begin
+        page = page_list[p][rand_below(16)];
+        push(p, lookup(p, page, 8'd0));
+        wait_port(p, 2000, "followers under load");
+        for (int j = 0; j < 12; j++)
+          push(p, follower(lookup(p, {page[47:12], 4'(j), 8'h40}, 8'(1 << F_CASE))));
+        wait_port(p, 2000, "followers under load");
+      end
+      generators_off();
+      wait_quiet(3000, "followers under load");
+    end
+    case_label = "";
+    $display("CASE followers_under_load slice %0d pairs %0d worst_latency %0d", slice, case_pairs, case_latency_max);
+  endtask
+
+  // A header walk faults, and its fill is on the bus in the lookup cycle of
+  // port 0's pair on that header page, which then hits with the fault. Pairs
+  // of ports 1 to 3 accepted in the same cycle miss their pixel halves in
+  // other slices and take their header halves from the hold registers, so
+  // they complete later and must carry no fault. The release of the fill is
+  // swept until port 0's pair returns in PIPE_CYCLES, for every header slice
+  // and every other home slice.
+  task automatic case_header_fault_on_bus();
+    logic [47:0] offset;
+    logic [35:0] header;
+    logic [47:0] other [PORTS];
+    logic [35:0] block;
+    int          homes [$];
+    int          step;
+    int          start;
+    int          tag0;
+    bit          together;
+    int          found;
+    int          tries;
+    real         anchor;
+    configure(0, 12, pixel_base(12, 27'(rand64())), header_base(12, 27'(rand64())), 1, 0, 1'b1);
+    configure(1, 13, pixel_base(13, 27'(rand64()) & 27'h3FF_FF00), header_base(13, 27'(rand64())), 12, 0, 1'b1);
+    wait_quiet(2000, "header fault setup");
+    for (int q = 1; q < PORTS; q++) push(q, lookup(13, 48'h0, 8'd0));
+    wait_quiet(2000, "header fault warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    for (int q = 1; q < PORTS; q++) push(q, lookup(13, 48'h0, 8'd0));
+    wait_quiet(2000, "header fault warm-up");
+
+    found = 0;
+    tries = 0;
+    start = -16;
+    for (int h = 0; h < SLICES; h++) begin
+      offset = 48'd0;
+      for (int k = 0; k < 256; k++) begin
+        offset = {24'd0, 12'(16 * h + k), 12'd0};
+        if (slice_of(header_vpn_of(12, offset)) == h) break;
+      end
+      header = header_vpn_of(12, offset);
+      fault_from[page_key(1'b1, header)] = epoch[region_of(header)];
+      push(0, lookup(12, offset, 8'd0));
+      wait_quiet(3000, "header fault warm-up");
+      settle_walks(3000);
+      cycles(SETTLE_CYCLES);
+
+      homes.delete();
+      for (int s = 0; s < SLICES; s++) if (s != h) homes.push_back(s);
+      for (int round = 0; round < 3; round++) begin
+        step = start;
+        do begin
+          case_label = $sformatf("header fault on the bus in slice %0d, round %0d, release at %0.1f cycles",
+                                 h, round, real'(step) * 0.5);
+          // a new block of eight pixel pages holds one page of every slice
+          block = (desc_pixel[13] + 36'(64 + 8 * tries)) & ~36'h7;
+          for (int q = 1; q < PORTS; q++) begin
+            other[q] = 48'd0;
+            if (3 * round + q - 1 < homes.size())
+              other[q] = page_offset(13, aim_slice(block, homes[3 * round + q - 1]));
+          end
+          hold_page(1'b1, header);
+          push(0, lookup(12, offset + 48'h40, 8'd0));
+          wait_walk(1'b1, header, 500, "header fault on the bus");
+          cycles(16);
+          @(posedge clk_core);
+          anchor = $realtime + 14.0 * core_period;
+          fork
+            release_at(1'b1, header, anchor + real'(step) * 0.5 * core_period);
+            begin
+              wait_until(anchor - core_period + 0.2);
+              push(0, lookup(12, offset + 48'h80, 8'd0));
+              for (int q = 1; q < PORTS; q++)
+                if (other[q] != 48'd0) push(q, lookup(13, other[q], 8'd0));
+            end
+          join
+          wait_sent(0, 200, "header fault on the bus");
+          tag0 = int'(cur_tag[0]);
+          together = 1'b1;
+          for (int q = 1; q < PORTS; q++) begin
+            wait_sent(q, 200, "header fault on the bus");
+            if (other[q] != 48'd0 && tag_cycle[q][int'(cur_tag[q])] != tag_cycle[0][tag0]) together = 1'b0;
+          end
+          wait_quiet(3000, "header fault on the bus");
+          tries++;
+          step++;
+        end while (!(together && tag_latency[0][tag0] == PIPE_CYCLES) && step < start + 24);
+        if (together && tag_latency[0][tag0] == PIPE_CYCLES) begin
+          found++;
+          start = step - 4;
+        end
+        if (3 * round + 3 >= homes.size()) break;
+      end
+    end
+    case_label = "";
+    $display("CASE header_fault_on_bus rounds %0d tries %0d", found, tries);
+    if (found == 0) fail("header fault on the bus: no fill met its lookup in cycle 3");
+  endtask
+
+  // Three lookahead and three demand pairs take six entries of each slice,
+  // all waiting on held pixel walks. Two ports then launch lookahead pairs
+  // into one slice in the same cycle, so they reach it in consecutive
+  // cycles. The first takes the seventh entry and reaches the cap, and the
+  // second must be dropped although an entry is still free.
+  task automatic lookahead_cap_in_a_row();
+    logic [47:0] base;
+    logic [47:0] offset;
+    logic [47:0] launch [PORTS];
+    logic [35:0] held [$];
+    int          page;
+    int          group_slices [2];
+    int          count;
+    configure(0, 9, desc_pixel[9], desc_header[9], 12, 3, 1'b1);
+    configure(0, 10, desc_pixel[10], desc_header[10], 12, 0, 1'b1);
+    wait_quiet(2000, "lookahead cap in a row setup");
+    base = 48'h100_0000;
+    push(1, lookup(9, base, 8'd0));
+    push(1, lookup(10, base, 8'd0));
+    wait_quiet(2000, "lookahead cap in a row warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    page = 16;
+    for (int group = 0; group < 4; group++) begin
+      group_slices = '{2 * group, 2 * group + 1};
+      case_label = $sformatf("lookahead cap in a row in slices %0d and %0d", 2 * group, 2 * group + 1);
+      held.delete();
+
+      // three lookahead entries, then three demand entries
+      count = 0;
+      for (int k = 0; k < 3; k++)
+        foreach (group_slices[j]) begin
+          do begin
+            offset = base + {24'd0, 12'(page), 12'd0};
+            page = page + 2;
+          if (page >= 4000) begin
+            fail("lookahead cap in a row: no more pages");
+            $finish;
+          end
+          end while ((slice_of(pixel_vpn_of(9, offset)) >> 1) == group ||
+                     slice_of(pixel_vpn_of(9, offset + 48'h3000)) != group_slices[j]);
+          held.push_back(pixel_vpn_of(9, offset + 48'h3000));
+          hold_page(1'b0, held[$]);
+          push(count % PORTS, lookup(9, offset, 8'd0));
+          wait_sent(count % PORTS, 2000, "lookahead cap in a row");
+          cycles(10);
+          count++;
+        end
+      for (int k = 0; k < 3; k++)
+        foreach (group_slices[j]) begin
+          do begin
+            offset = base + {24'd0, 12'(page), 12'd0};
+            page = page + 2;
+          if (page >= 4000) begin
+            fail("lookahead cap in a row: no more pages");
+            $finish;
+          end
+          end while (slice_of(pixel_vpn_of(10, offset)) != group_slices[j]);
+          held.push_back(pixel_vpn_of(10, offset));
+          hold_page(1'b0, held[$]);
+          push(count % PORTS, lookup(10, offset, 8'd0));
+          wait_sent(count % PORTS, 2000, "lookahead cap in a row");
+          cycles(8);
+          count++;
+        end
+      cycles(60);
+      foreach (group_slices[j]) push(j, status(group_slices[j], 8'(1 << F_ENTRIES), 64'(2 * 6)));
+      for (int q = 0; q < PORTS; q++) wait_sent(q, 2000, "lookahead cap in a row status");
+      cycles(20);
+
+      // Every port's hold registers on the warm page, then four launches.
+      // Ports 0 and 1 aim at the first slice and ports 2 and 3 at the second,
+      // and the two launches of one slice use different slices themselves.
+      for (int q = 0; q < PORTS; q++) push(q, lookup(9, base, 8'd0));
+      for (int q = 0; q < PORTS; q++) wait_sent(q, 2000, "lookahead cap in a row hold");
+      cycles(30);
+      for (int q = 0; q < PORTS; q++) begin
+        do begin
+          launch[q] = base + {24'd0, 12'(page), 12'd0};
+          page = page + 2;
+          if (page >= 4000) begin
+            fail("lookahead cap in a row: no more pages");
+            $finish;
+          end
+        end while ((slice_of(pixel_vpn_of(9, launch[q])) >> 1) == group ||
+                   (q % 2 == 1 && slice_of(pixel_vpn_of(9, launch[q])) == slice_of(pixel_vpn_of(9, launch[q - 1]))) ||
+                   slice_of(pixel_vpn_of(9, launch[q] + 48'h3000)) != group_slices[q / 2]);
+        held.push_back(pixel_vpn_of(9, launch[q] + 48'h3000));
+        hold_page(1'b0, held[$]);
+      end
+      for (int q = 0; q < PORTS; q++) push(q, lookup(9, launch[q], 8'd0));
+      for (int q = 0; q < PORTS; q++) wait_sent(q, 2000, "lookahead cap in a row launch");
+      cycles(60);
+      foreach (group_slices[j]) push(j, status(group_slices[j], 8'(1 << F_ENTRIES), 64'(2 * 7)));
+      for (int q = 0; q < PORTS; q++) wait_sent(q, 2000, "lookahead cap in a row status");
+      cycles(20);
+
+      foreach (held[i]) release_page(1'b0, held[i]);
+      wait_quiet(3000, "lookahead cap in a row");
+      settle_walks(5000);
+    end
+    case_label = "";
+  endtask
+
+  // V and V+1 are pixel leaders accepted in consecutive cycles, so the
+  // lookahead pair that V launches for V+1 follows V+1's generation, whose
+  // data stays absent because V+1 misses. Both follow the header tag of L,
+  // whose header misses and whose join in V+1's accepting cycle clears that
+  // tag, so the lookahead pair looks up header page H. It must be dropped,
+  // so no pair-tracking entry is homed in H's slice, where no other pair of
+  // the case has its home. Six leaders that hit come first, so that older
+  // generations hold data. The acceptance of V is aligned to each cycle of
+  // the priority rotation until V+1 follows it directly.
+  task automatic lookahead_after_missing_leader();
+    logic [47:0] first;
+    logic [47:0] header_page;
+    logic [35:0] header;
+    int          page;
+    int          phase;
+    int          leader_tag;
+    int          next_tag;
+    int          formed;
+    int          tries;
+    bit          apart;
+    logic [47:0] pages [4];
+    pages = '{48'h0, 48'h1000, 48'h2000, 48'h8000};
+    configure(0, 14, pixel_base(14, 27'(rand64()) & 27'h3FF_FF00), header_base(14, 27'(rand64())), 12, 1, 1'b1);
+    wait_quiet(2000, "missing leader setup");
+    for (int k = 0; k < 8; k++) push(0, lookup(14, {24'd0, 12'(k), 12'd0}, 8'd0));
+    wait_quiet(2000, "missing leader warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    formed = 0;
+    tries = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      phase = -1;
+      for (int i = 0; i < 8; i++) begin
+        case_label = $sformatf("lookahead after a missing leader, port %0d, try %0d", p, i);
+        header_page = {12'd0, 12'(1 + 8 * p + i), 24'd0};
+        header = header_vpn_of(14, header_page);
+        page = 16;
+        do begin
+          first = header_page + {24'd0, 12'(page), 12'd0};
+          page++;
+          apart = 1'b1;
+          foreach (pages[k])
+            if (slice_of(pixel_vpn_of(14, first + pages[k])) == slice_of(header)) apart = 1'b0;
+        end while (!apart);
+        for (int k = 0; k < 6; k++) push(p, lookup(14, {24'd0, 12'(k), 12'd0}, 8'd0));
+        wait_port(p, 2000, "missing leader warm-up");
+        cycles(8);
+        hold_page(1'b1, header);
+
+        // L in cycle c-3, V in c, V+1 in c+1
+        @(posedge clk_core);
+        #0.2;
+        while ((core_cycle + 1) % 4 != ((phase >= 0) ? phase : i % 4)) begin
+          @(posedge clk_core);
+          #0.2;
+        end
+        push(p, lookup(14, first + 48'h8000, 8'd0));
+        repeat (3) @(posedge clk_core);
+        #0.2;
+        push(p, lookup(14, first, 8'd0));
+        push(p, lookup(14, first + 48'h1000, 8'd0));
+        wait_sent(p, 200, "missing leader");
+        next_tag = int'(cur_tag[p]);
+        leader_tag = -1;
+        for (int t = 0; t < TAGS; t++)
+          if (tag_busy[p][t] && tag_request[p][t].value == first) leader_tag = t;
+        tries++;
+        if (leader_tag >= 0 && tag_cycle[p][next_tag] == tag_cycle[p][leader_tag] + 1) begin
+          formed++;
+          if (phase < 0) phase = int'((tag_cycle[p][leader_tag] - 3) % 4);
+        end
+        cycles(40);
+        push((p + 1) % PORTS, status(slice_of(header), 8'(1 << F_ENTRIES), 64'd0));
+        wait_sent((p + 1) % PORTS, 200, "missing leader status");
+        cycles(20);
+        release_page(1'b1, header);
+        wait_quiet(3000, "missing leader");
+      end
+    end
+    case_label = "";
+    $display("CASE lookahead_after_missing_leader tries %0d formed %0d", tries, formed);
+    if (formed == 0) fail("lookahead after a missing leader: V+1 was never accepted right after V");
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -3022,10 +3357,16 @@ module bannerfish_tlb_tb;
     case_back_to_back_hits(slice);
     check_idle("one_slice back-to-back hits");
 
+    case_followers_under_load(slice);
+    check_idle("one_slice followers under load");
+
     generators_off();
     mmu_latency(6, 16);
     fault_completions(11);
     check_idle("one_slice fault completions");
+
+    case_header_fault_on_bus();
+    check_idle("one_slice header fault on the bus");
   endtask
 
   task automatic test_backpressure();
@@ -3089,6 +3430,7 @@ module bannerfish_tlb_tb;
     merge_every_entry();
     lookahead_cap();
     lookahead_after_demand(10);
+    lookahead_cap_in_a_row();
     check_idle("slow_walks merges");
   endtask
 
@@ -3442,6 +3784,9 @@ module bannerfish_tlb_tb;
 
     case_fills_and_replays_under_hits(slice);
     check_idle("fill_stall replays");
+
+    lookahead_after_missing_leader();
+    check_idle("fill_stall lookahead after a missing leader");
   endtask
 
   task automatic test_fast_walks();
@@ -3677,6 +4022,7 @@ module bannerfish_tlb_tb;
       for (int t = 0; t < TAGS; t++) begin
         free_tags[p].push_back((t * 7 + p) % TAGS);
         tag_busy[p][t] = 1'b0;
+        tag_latency[p][t] = 0;
       end
       cur_busy[p] = 1'b0;
       cur_tag[p] = '0;
