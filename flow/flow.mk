@@ -150,7 +150,8 @@ slice-ci: slice-place
 # bannerfish_tlb
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-picture-final \
+    top-check top-ci
 
 # The slice views that the top's synthesis, floorplan and placement read.
 # With TOP_EARLY = 1 they are the placed slice's, so that the top is placed
@@ -191,9 +192,15 @@ top-grt: top-cts
 	$(STAGE) $(TOP_BUILD) grt cts "$(call GRT_INPUTS,bannerfish_tlb)" "$(TOP_REPAIR)" \
 	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) $(TOP_REPAIR) do-grt
 
+# The top's detailed routing needs about 32 GB and ten hours of processor
+# time: it runs alone on the machine with 14 threads. The count is part of
+# the stage's key, since the router's result depends on it.
+TOP_ROUTE_THREADS := 14
+
 top-route: top-grt
-	$(STAGE) $(TOP_BUILD) route grt "" "" \
-	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) $(TOP_BUILD) route grt "" "threads $(TOP_ROUTE_THREADS)" \
+	    $(ORFS) $(call orfs_args,bannerfish_tlb,$(TOP_BUILD)) NUM_CORES=$(TOP_ROUTE_THREADS) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(STAGE) $(TOP_BUILD) final route "$(call FINAL_INPUTS,bannerfish_tlb) $(SLICE_BUILD)/results/6_final.gds" "" \
@@ -204,6 +211,13 @@ top-picture: top-place
 	    $(OPENROAD) scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP_BUILD)/reports/place_boxes.txt \
 	    -rd png=$(TOP_BUILD)/reports/bannerfish_tlb_placed.png
+
+# Picture of the routed top
+top-picture-final: top-final
+	ODB=$(TOP_BUILD)/results/6_final.odb BOXES=$(TOP_BUILD)/reports/final_boxes.txt \
+	    $(OPENROAD) scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP_BUILD)/reports/final_boxes.txt \
+	    -rd png=$(TOP_BUILD)/reports/bannerfish_tlb_routed.png
 
 TOP_CHECK = BLOCK=bannerfish_tlb ODB=$(TOP_BUILD)/results/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
