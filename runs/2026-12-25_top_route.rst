@@ -38,13 +38,13 @@ on M7 as the floorplan plans. They are released before timing repair,
 because repair_timing stops on a dont_touch net (ODB-0372 and ODB-0373,
 seen in two attempts).
 
-==========================  ===============  ==================
-Figure at placement         16:41            17:47 (resize.tcl)
-==========================  ===============  ==================
-WNS                         -392.4           -216.2
-TNS                         -295.5           -337.9
-worst path                  port 1 req_ready port 2 req_ready
-==========================  ===============  ==================
+==========================  ================  ==================
+Figure at placement         16:41             17:47 (resize.tcl)
+==========================  ================  ==================
+WNS                         -392.4            -216.2
+TNS                         -295.5            -337.9
+worst path                  port 1 req_ready  port 2 req_ready
+==========================  ================  ==================
 
 The worst paths are now each port's request compare into its req_ready
 and leader registers (-216.2 to -203.8 ps), the reset from the top's

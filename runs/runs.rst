@@ -7,71 +7,74 @@ Bannerfish-TLB runs
 ====================
 
 Every flow run that reached a stage is listed in the following table, in
-order. Times are UTC on 2026-12-25. WNS and TNS are setup figures at the SS
+order. Times are UTC on 2026-12-25, or on 2026-12-26 where the note says
+26 Dec. WNS and TNS are setup figures at the SS
 corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
 Hold, overflow and DRC are given once a run reaches the stage that reports
 them. Figures that involve the SRAMs rest on their typical-only views with a
 10 % derate, so they are estimates. The RTL column names the commit, or the
 working state of that time where the RTL was not yet committed.
 
-=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
-Time   Block           Stage      RTL           WNS     TNS       Hold    Overflow  DRC  Cells    Util       Record or note
-=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
-05:12  tlb_slice       synth      05:10 state   -       -         -       -         -    39,485   -          PAIR_ENTRIES 16; first synthesis
-05:16  tlb_slice       synth      05:10 state   -       -         -       -         -    32,209   -          PAIR_ENTRIES 8; first synthesis
-05:16  tlb_slice       synth      05:10 state   -       -         -       -         -    46,897   -          PAIR_ENTRIES 24; first synthesis
-05:21  tlb_slice       place      05:10 state   -293    -721      -       -         -    -        56 %       PAIR_ENTRIES 16, no setup repair
-05:43  tlb_slice       place      05:40 state   -192.6  -368.8    -       -         -    46,186   55.6 %     PAIR_ENTRIES 16; slice placement
-05:46  bannerfish_tlb  synth      05:40 state   -       -         -       -         -    86,596   -          own logic; first synthesis
-06:17  tlb_slice       place      06:14 state   +0.1    0.0       -       -         -    38,339   54.7 %     PAIR_ENTRIES 16; slice placement
-06:36  tlb_slice       cts        06:30 state   -27.7   -         -0.1    -         -    -        58 %       PAIR_ENTRIES 16; untuned tree
-07:46  tlb_slice       place      eb01aad       -0.3    -0.3      -       -         -    38,203   55.4 %     PAIR_ENTRIES 16
-07:46  tlb_slice       cts        eb01aad       -44.6   -         -0.4    -         -    -        -          PAIR_ENTRIES 16; 913 hold buffers
-07:46  bannerfish_tlb  place      1c167f7       -435.4  -1,924    -       -         -    ~100k    -          top placement
-08:17  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8; slice placement
-08:59  bannerfish_tlb  place      4862628       -308.3  -741.0    -       -         -    99,630   -          16-entry slices; top placement
-09:10  tlb_slice       place      eb01aad       +0.4    0.0       -       -         -    30,565   54.3 %     PAIR_ENTRIES 8 from the committed flow
-09:10  tlb_slice       cts        eb01aad       +0.6    -         -11.1   -         -    -        -          PAIR_ENTRIES 8; 691 hold buffers
-09:23  bannerfish_tlb  place      1c167f7       -       -         -       -         -    -        -          8-entry slices centred in the 586 um die; GPL-0305
-10:11  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          8-entry slices, 555.12 um die; top placement
-11:55  tlb_slice       place      eb01aad       0.0     0.0       -       -         -    32,760   54.4 %     R1: SS and FF from the floorplan
-12:00  tlb_slice       cts        eb01aad       -9.4    -         -4.3    -         -    37,518   -          R1: clock-gate enables miss
-12:03  tlb_slice       grt        eb01aad       -18.2   -108.9    -5.2    0         -    37,638   58.0 %     R1, 4 threads; routing stopped for R2
-12:12  bannerfish_tlb  place      11:38 state   -283.1  -550      -       -         -    109,213  -          one-hot select, late ready; 4 threads
-12:20  bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -    99,630   -          flow of 060a09b at 4 threads; repeats 10:11
-12:27  tlb_slice       place      eb01aad       0.0     0.0       -       -         -    32,940   54.5 %     R2: gates clocked 140 ps early
-12:31  tlb_slice       cts        eb01aad       -0.5    -         -8.9    -         -    38,191   -          R2, 4 threads
-12:34  bannerfish_tlb  cts        4862628       -522.5  -         -2.4    -         -    -        -          stock tree; slices on the macro tree
-12:46  tlb_slice       grt        eb01aad       +0.1    0.0       -3.2    0         -    38,344   58.5 %     R2, 4 threads
-12:55  bannerfish_tlb  place      12:28 state   -218.8  -264      -       -         -    108,587  -          split lookahead compare; 4 threads
-13:02  bannerfish_tlb  cts        4862628       -369.8  -         -2.4    -         -    -        -          slices hung on taps; top clock tree record
-13:24  bannerfish_tlb  place      12:56 state   -197.7  -324      -       -         -    108,317  -          tlb_late_select; 4 threads
-13:35  tlb_slice       route      eb01aad       -28.9   -594.6    -7.6    -         0    -        -          R2: 13,832 violations to 0
-14:00  bannerfish_tlb  place      13:25 state   -194.0  -262      -       -         -    110,286  -          late rsp_ready; 2 threads
-14:10  tlb_slice       final      eb01aad       -14.2   -73.9     -4.6    -         0    38,419   58.5 %     R2 after repair; slice route record
-14:25  bannerfish_tlb  place      13:25 state   -442.1  -737      -       -         -    112,341  -          density 0.75 experiment
-15:35  bannerfish_tlb  place      99d34c7       -222.7  -462.5    -       -         -    110,977  -          flow of 7d4ef8a, 8 threads, routed slice views
-15:55  bannerfish_tlb  cts        99d34c7       -358.4  -         -0.5    -         -    -        -          slices on taps, routed views; 5,017 hold buffers
-15:58  bannerfish_tlb  grt        99d34c7       -       -         -       598,464   -    -        -          probe, one pass; top global route record
-16:07  tlb_slice       place      eb01aad       +0.3    0.0       -       -         -    -        -          R3: flow of 7d4ef8a, new spare sites
-16:10  tlb_slice       cts        eb01aad       -10.0   -         -10.1   -         -    -        -          R3: 12 spare flops moved to working leaves
-16:15  tlb_slice       grt        eb01aad       -22.3   -0.055    -13.0   0         -    -        59 %       R3: spares 2.17 %, spread passes; hold at lk_valid to the pixel SRAM
-16:30  bannerfish_tlb  grt        99d34c7       -       -         -       544,183   -    -        -          probe at global placement, 555.12 um die
-16:30  bannerfish_tlb  grt        99d34c7       -       -         -       59,998    -    -        -          probe at global placement, 660.96 um die
-16:41  bannerfish_tlb  place      99d34c7       -392.4  -295.5    -       -         -    -        -          660.96 x 330.48 um die; top global route record
-17:47  bannerfish_tlb  place      99d34c7       -216.2  -337.9    -       -         -    124,005  -          flow of f3b26b9: pin wires unbuffered; top route record
-18:31  bannerfish_tlb  cts        99d34c7       -369.3  -         -0.9    -         -    -        -          TNS_END_PERCENT 10; 2,473 hold buffers; top route record
-~19:15 bannerfish_tlb  grt        99d34c7       -998    -         -238    0         -    -        -          0 overflow in 42 min; repair unfinished, machine stopped
-19:57  tlb_slice       place      3949927       +0.3    0.0       -       -         -    -        54.6 %     rebuilt from an empty folder; first full pass record
-20:00  tlb_slice       cts        3949927       -10.0   -         -10.1   -         -    -        -          first full pass record
-20:05  tlb_slice       grt        3949927       -22.3   -         -       0         -    -        -          repeats 16:15
-20:50  tlb_slice       route      3949927       -       -         -       -         0    -        -          14,002 violations to 0 in 44 min
-21:24  tlb_slice       final      3949927       -19.7   -0.53     -13.6   -         0    36,677   59 %       route repair stopped on RSZ-0074; first full pass record
-20:46  bannerfish_tlb  place      3949927       -295.5  -102.5    -       -         -    -        -          placed slice views (TOP_EARLY); not comparable
-22:01  bannerfish_tlb  cts        3949927       -642.3  -221.6    -0.8    -         -    -        -          slices on measured taps; 2,675 hold buffers
-22:48  bannerfish_tlb  grt        3949927       -277.2  -719.1    -       0         -    -        -          repair did not move the worst endpoint
-22:49  bannerfish_tlb  route      3949927       -       -         -       -         14,218  -        -          2 of the router's passes in 2 h; stopped, no GDS
-=====  ==============  =========  ============  ======  ========  ======  ========  ===  =======  =========  ======================================
+======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
+Time    Block           Stage      RTL           WNS     TNS       Hold    Overflow  DRC     Cells    Util       Record or note
+======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
+05:12   tlb_slice       synth      05:10 state   -       -         -       -         -       39,485   -          PAIR_ENTRIES 16; first synthesis
+05:16   tlb_slice       synth      05:10 state   -       -         -       -         -       32,209   -          PAIR_ENTRIES 8; first synthesis
+05:16   tlb_slice       synth      05:10 state   -       -         -       -         -       46,897   -          PAIR_ENTRIES 24; first synthesis
+05:21   tlb_slice       place      05:10 state   -293    -721      -       -         -       -        56 %       PAIR_ENTRIES 16, no setup repair
+05:43   tlb_slice       place      05:40 state   -192.6  -368.8    -       -         -       46,186   55.6 %     PAIR_ENTRIES 16; slice placement
+05:46   bannerfish_tlb  synth      05:40 state   -       -         -       -         -       86,596   -          own logic; first synthesis
+06:17   tlb_slice       place      06:14 state   +0.1    0.0       -       -         -       38,339   54.7 %     PAIR_ENTRIES 16; slice placement
+06:36   tlb_slice       cts        06:30 state   -27.7   -         -0.1    -         -       -        58 %       PAIR_ENTRIES 16; untuned tree
+07:46   tlb_slice       place      eb01aad       -0.3    -0.3      -       -         -       38,203   55.4 %     PAIR_ENTRIES 16
+07:46   tlb_slice       cts        eb01aad       -44.6   -         -0.4    -         -       -        -          PAIR_ENTRIES 16; 913 hold buffers
+07:46   bannerfish_tlb  place      1c167f7       -435.4  -1,924    -       -         -       ~100k    -          top placement
+08:17   tlb_slice       place      eb01aad       +0.4    0.0       -       -         -       30,565   54.3 %     PAIR_ENTRIES 8; slice placement
+08:59   bannerfish_tlb  place      4862628       -308.3  -741.0    -       -         -       99,630   -          16-entry slices; top placement
+09:10   tlb_slice       place      eb01aad       +0.4    0.0       -       -         -       30,565   54.3 %     PAIR_ENTRIES 8 from the committed flow
+09:10   tlb_slice       cts        eb01aad       +0.6    -         -11.1   -         -       -        -          PAIR_ENTRIES 8; 691 hold buffers
+09:23   bannerfish_tlb  place      1c167f7       -       -         -       -         -       -        -          8-entry slices centred in the 586 um die; GPL-0305
+10:11   bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -       99,630   -          8-entry slices, 555.12 um die; top placement
+11:55   tlb_slice       place      eb01aad       0.0     0.0       -       -         -       32,760   54.4 %     R1: SS and FF from the floorplan
+12:00   tlb_slice       cts        eb01aad       -9.4    -         -4.3    -         -       37,518   -          R1: clock-gate enables miss
+12:03   tlb_slice       grt        eb01aad       -18.2   -108.9    -5.2    0         -       37,638   58.0 %     R1, 4 threads; routing stopped for R2
+12:12   bannerfish_tlb  place      11:38 state   -283.1  -550      -       -         -       109,213  -          one-hot select, late ready; 4 threads
+12:20   bannerfish_tlb  place      4862628       -225.1  -429.1    -       -         -       99,630   -          flow of 060a09b at 4 threads; repeats 10:11
+12:27   tlb_slice       place      eb01aad       0.0     0.0       -       -         -       32,940   54.5 %     R2: gates clocked 140 ps early
+12:31   tlb_slice       cts        eb01aad       -0.5    -         -8.9    -         -       38,191   -          R2, 4 threads
+12:34   bannerfish_tlb  cts        4862628       -522.5  -         -2.4    -         -       -        -          stock tree; slices on the macro tree
+12:46   tlb_slice       grt        eb01aad       +0.1    0.0       -3.2    0         -       38,344   58.5 %     R2, 4 threads
+12:55   bannerfish_tlb  place      12:28 state   -218.8  -264      -       -         -       108,587  -          split lookahead compare; 4 threads
+13:02   bannerfish_tlb  cts        4862628       -369.8  -         -2.4    -         -       -        -          slices hung on taps; top clock tree record
+13:24   bannerfish_tlb  place      12:56 state   -197.7  -324      -       -         -       108,317  -          tlb_late_select; 4 threads
+13:35   tlb_slice       route      eb01aad       -28.9   -594.6    -7.6    -         0       -        -          R2: 13,832 violations to 0
+14:00   bannerfish_tlb  place      13:25 state   -194.0  -262      -       -         -       110,286  -          late rsp_ready; 2 threads
+14:10   tlb_slice       final      eb01aad       -14.2   -73.9     -4.6    -         0       38,419   58.5 %     R2 after repair; slice route record
+14:25   bannerfish_tlb  place      13:25 state   -442.1  -737      -       -         -       112,341  -          density 0.75 experiment
+15:35   bannerfish_tlb  place      99d34c7       -222.7  -462.5    -       -         -       110,977  -          flow of 7d4ef8a, 8 threads, routed slice views
+15:55   bannerfish_tlb  cts        99d34c7       -358.4  -         -0.5    -         -       -        -          slices on taps, routed views; 5,017 hold buffers
+15:58   bannerfish_tlb  grt        99d34c7       -       -         -       598,464   -       -        -          probe, one pass; top global route record
+16:07   tlb_slice       place      eb01aad       +0.3    0.0       -       -         -       -        -          R3: flow of 7d4ef8a, new spare sites
+16:10   tlb_slice       cts        eb01aad       -10.0   -         -10.1   -         -       -        -          R3: 12 spare flops moved to working leaves
+16:15   tlb_slice       grt        eb01aad       -22.3   -0.055    -13.0   0         -       -        59 %       R3: spares 2.17 %, spread passes; hold at lk_valid to the pixel SRAM
+16:30   bannerfish_tlb  grt        99d34c7       -       -         -       544,183   -       -        -          probe at global placement, 555.12 um die
+16:30   bannerfish_tlb  grt        99d34c7       -       -         -       59,998    -       -        -          probe at global placement, 660.96 um die
+16:41   bannerfish_tlb  place      99d34c7       -392.4  -295.5    -       -         -       -        -          660.96 x 330.48 um die; top global route record
+17:47   bannerfish_tlb  place      99d34c7       -216.2  -337.9    -       -         -       124,005  -          flow of f3b26b9: pin wires unbuffered; top route record
+18:31   bannerfish_tlb  cts        99d34c7       -369.3  -         -0.9    -         -       -        -          TNS_END_PERCENT 10; 2,473 hold buffers; top route record
+~19:15  bannerfish_tlb  grt        99d34c7       -998    -         -238    0         -       -        -          0 overflow in 42 min; repair unfinished, machine stopped
+19:57   tlb_slice       place      3949927       +0.3    0.0       -       -         -       -        54.6 %     rebuilt from an empty folder; first full pass record
+20:00   tlb_slice       cts        3949927       -10.0   -         -10.1   -         -       -        -          first full pass record
+20:05   tlb_slice       grt        3949927       -22.3   -         -       0         -       -        -          repeats 16:15
+20:50   tlb_slice       route      3949927       -       -         -       -         0       -        -          14,002 violations to 0 in 44 min
+21:24   tlb_slice       final      3949927       -19.7   -0.53     -13.6   -         0       36,677   59 %       route repair stopped on RSZ-0074; first full pass record
+20:46   bannerfish_tlb  place      3949927       -295.5  -102.5    -       -         -       -        -          placed slice views (TOP_EARLY); not comparable
+22:01   bannerfish_tlb  cts        3949927       -642.3  -221.6    -0.8    -         -       -        -          slices on measured taps; 2,675 hold buffers
+22:48   bannerfish_tlb  grt        3949927       -277.2  -719.1    -       0         -       -        -          repair did not move the worst endpoint
+22:49   bannerfish_tlb  route      3949927       -       -         -       -         14,218  -        -          2 of the router's passes in 2 h; stopped, no GDS
+05:46   bannerfish_tlb  route      3949927       -       -         -       -         0       -        -          26 Dec; 14 threads, 10 passes in 3 h 54 min; top to GDS record
+05:54   bannerfish_tlb  final      3949927       -281.9  -986.8    -20.5   -         0       112,363  -          26 Dec; flow's final report at SS; GDS of the top with 8 slices
+======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
 
@@ -83,6 +86,7 @@ The records of the runs that decided something are:
 * 2026-12-25_top_global_route.rst (the top's horizontal congestion)
 * 2026-12-25_top_route.rst (the top on the taller die, up to global routing)
 * 2026-12-25_first_full_pass.rst (both levels to GDS on the frozen RTL)
+* 2026-12-26_top_to_gds.rst (the top routed to GDS, and its first sign-off)
 
 RTL freeze
 ==========

@@ -34,6 +34,16 @@ gds    = "build/tlb_slice/results/6_final.gds"
 lib    = { slow = "build/tlb_slice/abstract/tlb_slice_ss.lib", typical = "build/tlb_slice/abstract/tlb_slice_tt.lib", fast = "build/tlb_slice/abstract/tlb_slice_ff.lib" }
 report = "build/signoff/tlb_slice/report.json"
 
+# Request bits that no request reads, by the interface specification's
+# request packet and descriptor tables: 61:60 are the zero field; a lookup
+# reads offset bits 47:12 only, and no descriptor field takes value bits
+# 11:9 (fields 0 and 1 ignore 11:0, field 2 uses 8:0).
+[[allow]]
+what   = "unread_input"
+names  = ["client*_req_data[9]", "client*_req_data[10]", "client*_req_data[11]",
+          "client*_req_data[60]", "client*_req_data[61]"]
+reason = "bits 61:60 are the zero field, and bits 11:9 are read by no lookup and by no descriptor field"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_walk_n"]
