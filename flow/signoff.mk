@@ -29,7 +29,7 @@ CASE_TOP_ODB     ?= $(TOP_PLACED_ODB)
 
 .PHONY: signoff known-outputs scan-shift-slice scan-shift-top targets-slice targets-top \
     flat-timing flat-timing-placed placed-netlists clock-path-slew own-cases case-broken-chain \
-    case-unreset-busy case-keepout case-slvt case-spares case-flat-period
+    case-unreset-busy case-keepout case-slvt case-spares case-flat-period case-flat-annotation
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -146,7 +146,8 @@ clock-path-slew:
 # Bad-input cases
 # ----------------------------------------------------------------------------
 
-own-cases: case-broken-chain case-unreset-busy case-keepout case-slvt case-spares case-flat-period
+own-cases: case-broken-chain case-unreset-busy case-keepout case-slvt case-spares case-flat-period \
+    case-flat-annotation
 
 case-broken-chain: placed-netlists
 	mkdir -p $(OWN_DIR)/cases
@@ -184,3 +185,11 @@ case-spares:
 case-flat-period: placed-netlists
 	@$(call expect_failure,flat_period,SDC=tests/cases/flat_short_period.sdc \
 	    $(call flat_command,func,SS,placed),FAIL: setup boundary)
+
+# Parasitics missing from 50 of the slice's nets, on the final netlists
+case-flat-annotation:
+	mkdir -p $(OWN_DIR)/cases
+	awk -f tests/cases/drop_spef_nets.awk $(SLICE_SPEF_DIR)/SS.spef > $(OWN_DIR)/cases/dropped.spef
+	@$(call expect_failure,flat_annotation,CORNER=SS MODE=func STAGE=final REPORT=$(OWN_DIR)/cases/flat \
+	    TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) TOP_SPEF=$(TOP_SPEF_DIR)/SS.spef \
+	    SLICE_SPEF=$(OWN_DIR)/cases/dropped.spef $(OWN_STA) scripts/flat_timing.tcl,drivers with a load have no parasitics)

@@ -20,6 +20,36 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
+# Loads of a driver pin or input port: -1 if the name does not resolve
+proc driver_loads {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            return -1
+        }
+        # A port's net carries the port's name
+        set net [get_nets -quiet $name]
+    }
+    if {[llength $net] == 0 || $net eq "NULL"} {
+        return 0
+    }
+    set loads 0
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "input"} {
+            incr loads
+        }
+    }
+    # A net that carries an output port's name drives that port
+    set port [get_ports -quiet [get_full_name $net]]
+    if {[llength $port] == 1 && [get_property $port direction] eq "output"} {
+        incr loads
+    }
+    return $loads
+}
+
 proc need_file {path} {
     if {![file readable $path] || [file size $path] == 0} {
         puts "FLAT TIMING FAIL: cannot read $path"
@@ -100,15 +130,34 @@ if {$stage eq "final"} {
         read_spef -path $slice $::env(SLICE_SPEF)
     }
 
-    # Names that the SPEF and the netlist spell differently leave nets bare
+    # Names that the SPEF and the netlist spell differently leave nets bare.
+    # A driver with no load (a clock tree's dummy load, a spare gate, an
+    # unread SRAM bit or input port) has no wire to extract, so only bare
+    # drivers with a load, or whose name does not resolve, fail.
     report_parasitic_annotation -report_unannotated > ${prefix}_annotation.txt
     set channel [open ${prefix}_annotation.txt]
     set text [read $channel]
     close $channel
     if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially} $text -> partial]} {
         fail "no parasitic annotation summary"
-    } elseif {$bare + $partial > 0} {
-        fail "$bare drivers have no parasitics and $partial have some"
+    } else {
+        set loaded {}
+        set unloaded 0
+        foreach line [split $text \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match "Found *" $name]} {
+                continue
+            }
+            if {[driver_loads $name] == 0} {
+                incr unloaded
+            } else {
+                lappend loaded $name
+            }
+        }
+        puts "note: $unloaded of $bare drivers without parasitics drive no load"
+        if {[llength $loaded] + $partial > 0} {
+            fail "[llength $loaded] drivers with a load have no parasitics (first: [lrange $loaded 0 4]) and $partial have some"
+        }
     }
 } else {
     puts "note: placed netlists without parasitics and with ideal clocks, so wires count as zero"

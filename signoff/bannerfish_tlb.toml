@@ -49,6 +49,39 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_walk_n"]
 reason = "asynchronous resets, released through reset_sync"
 
+# The walk link between clk_core and clk_walk (the interface specification's
+# walk link and the specification's clocking): Gray pointers and the credit
+# count, the link's hold and link-up flags, each into a two-flop
+# synchroniser; the released resets into the other domain's synchroniser;
+# the FIFO words, read under pointers that follow the synchronised ones.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_walk_link.credit_gray", "u_walk_link.fill_wptr_gray", "u_walk_link.req_rptr_gray",
+          "u_walk_link.req_wptr_gray"]
+reason = "Gray-coded FIFO pointers and credit count, each bit into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_walk_link.core_hold", "u_walk_link.walk_hold", "u_walk_link.walk_link_up"]
+reason = "level flags of the link reset handshake, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2", "u_walk_reset.stage2"]
+reason = "each domain's released reset, seen by the other domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_walk_link.g_req_word[*].word"]
+to     = ["u_walk_link.walk_req_data"]
+reason = "request FIFO words, read on clk_walk at a read pointer that trails the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_walk_link.g_fill_word[*].word"]
+to     = ["u_walk_link.fl_word"]
+reason = "fill FIFO words, read on clk_core at a read pointer that trails the synchronised write pointer"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
