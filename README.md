@@ -10,6 +10,11 @@ own clock. The design is built in ASAP7 at 1.125 GHz as the top level
 `bannerfish_tlb`, which holds eight copies of the hardened partition
 `tlb_slice`, each with three SRAMs.
 
+![bannerfish_tlb routed](runs/bannerfish_tlb_routed.png)
+
+The top as routed: eight slices (hatched) in two rows, the top's own logic
+in the spine between them around the keep-out, spare cells in orange.
+
 ![tlb_slice routed](runs/tlb_slice_routed.png)
 
 The slice as routed at PAIR_ENTRIES = 8 (SRAMs hatched at the south edge,
@@ -21,14 +26,16 @@ The figures come from the runs named in runs/runs.rst, at the commits given.
 The SRAM views are typical-only, so every figure that involves them is an
 estimate. The design is not signed off. The RTL is frozen at 3949927, and
 every layout figure below comes from the first full pass on that RTL
-(runs/2026-12-25_first_full_pass.rst).
+(runs/2026-12-25_first_full_pass.rst; the top's routing and sign-off in
+runs/2026-12-26_top_to_gds.rst). Times are UTC on 2026-12-25 unless
+marked 26 Dec.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | CI run, `signoff run --only bench`; `make estimate` | 5b8a154; a26bc9f |
 | Hit-pair latency | at most 8 cycles | 5 | CI run, `signoff run --only bench` | 5b8a154 |
-| Mutants | 85 % of all, 70 % in control | slice 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | CI run, `signoff run --only mutants` | 5b8a154 |
-| Coverage | 90 % of lines and branches | slice 99.4 % and 99.0 %; top 100 % and 99.4 % | CI run, `signoff run --only coverage` | 5b8a154 |
+| Mutants | 85 % of all, 70 % in control | slice 27 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | CI run, `signoff run --only mutants` | 1dda42c |
+| Coverage | 90 % of lines and branches | slice 99.4 % and 99.0 %; top 100 % and 99.8 % | CI run, `signoff run --only coverage` | 1dda42c |
 | Slice setup at SS, routed | met | -20.5 ps (inv_valid to the pixel valid bits), output setup -15.0 ps | slice sign-off, 21:32 | c1634af |
 | Slice hold at FF, routed | met | -12.8 ps (lk_valid to the pixel SRAM) | slice sign-off, 21:32 | c1634af |
 | Slice DRC, LVS | clean | 0 router violations; drc and lvs pass | slice sign-off, 21:32 | c1634af |
@@ -38,11 +45,17 @@ every layout figure below comes from the first full pass on that RTL
 | Top setup at SS, placement | within about -44 ps | -216.2 ps on the routed slice views (17:47, 99d34c7); -295.5 ps on the placed slice views (20:46) | 17:47; 20:46 | f3b26b9; e1a3f7e |
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps | 22:01 | e1a3f7e |
 | Top global route | no overflow | 0 overflow, setup -277.2 ps | 22:48 | e1a3f7e |
-| Top routing, GDS, IR, DRC, LVS | clean | not reached: detailed routing left 66,358 violations after its first pass (48 min) and 14,218 after its second (72 min), and was stopped; no GDS or sign-off run | 22:49 to 01:00 | e1a3f7e |
+| Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
+| Top DRC | clean | running in the top's sign-off run at this commit | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top setup and hold, routed | met | setup -281.9 ps at SS (u_slice0 to port 2's response data, 8,333 endpoints), output setup -133.4 ps; hold -29.7 ps at FF (3,766 endpoints, mostly scan-in pins) | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top slew | at most 0.32 ns | 408 pins over at SS, worst 0.490 ns | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top static IR drop | 2.5 % | VDD 8.37 %, VSS 8.60 % (64 bump points a rail on a 40 um grid) | top sign-off 26 Dec 05:54 | 1dda42c |
+| Flat timing across the boundary | met | func setup -419.4 ps at SS (into u_slice3), hold -29.7 ps at FF; across the boundary at FF -17.4 ps | own flat timing, 26 Dec | fd21289 |
+| Scan shift | every chain | slice 4 chains of 1,487 flops; top 3 chains, 65,143 flops with the slices' | own scan shift, 21:32; 26 Dec 06:34 | c1634af; 1dda42c |
 | Top outline | 2:1, channels at most 12 um | 660.96 x 330.48 um, channels 10.82 um | own floorplan check, 20:46 | e1a3f7e |
 | Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; no cell in it | own floorplan check, 20:46 | e1a3f7e |
-| SLVT | at most 32 % of cells | slice 12.7 %; top 11.7 % at global route | own target check, 21:24; 22:48 | c1634af; e1a3f7e |
-| Spare cells | at least 2 % of cell area, spread evenly | slice 2.17 %, every logic cell within 7.9 um of a cluster; top 2.27 %, with 10 walk-link flops up to 116.6 um from a cluster | own target check, 21:24; 22:48 | c1634af; e1a3f7e |
+| SLVT | at most 32 % of cells | slice 12.7 %; top 11.7 % routed | own target check, 21:24; 26 Dec 05:55 | c1634af; 1dda42c |
+| Spare cells | at least 2 % of cell area, spread evenly | slice 2.17 %, every logic cell within 7.9 um of a cluster; top 2.27 %, with 10 walk-link flops up to 116.6 um from a cluster | own target check, 21:24; 26 Dec 05:55 | c1634af; 1dda42c |
 | Slice size | about 26,000 cells | 30,565 at synthesis, 36,677 routed | slice synthesis, 19:49; own target check, 21:24 | c1634af |
 | Top own logic | about 19,000 cells; size check at most 57,000 | 96,048 at synthesis; 112,363 cells at global route | top synthesis, 20:03; own target check, 22:48 | e1a3f7e |
 
@@ -55,9 +68,12 @@ models, the full-size RTL of both levels and its freeze at 3949927, the
 self-checking testbench (12 runs, all passing) with mutation scores and
 coverage above their bars at both levels, all of it in CI, the setting of
 PAIR_ENTRIES from the first synthesis, the slice routed to GDS with its
-hand-off views for three corners and a complete sign-off run, the project's
-own sign-off checks and `make signoff`, and `signoff run --early` at both
-levels.
+hand-off views for three corners and a complete sign-off run, the top
+routed to GDS with its eight slices and a complete sign-off run, the scan
+shift through every chain of both levels' routed netlists, flat timing on
+both levels' final netlists and SPEF, the project's own sign-off checks and
+`make signoff`, and `signoff run --early` at both levels. Neither level is
+signed off.
 
 Open:
 
@@ -70,12 +86,21 @@ Open:
   scan_out[1], scan_en, walk_fill_data), and the output port buffers see
   up to 654 ps of slew, because their wires cross the slices unbuffered
   (runs/2026-12-25_first_full_pass.rst).
-- The top's detailed routing, GDS, hand-off and its complete sign-off
-  run, with flat timing and the scan shift on the routed netlists. At 8
-  threads a routing pass takes 50 to 70 minutes, so the next run gives the
-  router the whole machine and fewer M2 crossings
-  (runs/2026-12-25_first_full_pass.rst). Flat timing on the placed
-  netlists reads -105.4 ps of setup at SS and -6.9 ps of hold at FF.
+- The top's sign-off misses (runs/2026-12-26_top_to_gds.rst): setup
+  -281.9 ps and hold -29.7 ps, with no timing repair or hold ECO after
+  routing yet; slew on 408 pins; IR drop of 8.4 to 8.6 % against 2.5 %,
+  not yet examined; its database carries the placed slice's abstract
+  (TOP_EARLY), whose obstructions start 0.13 um above the routed slice's,
+  so the macro view check fails (lvs traced no short). The first complete
+  run also failed structure and crossings on entries missing from the
+  configuration (20 unread request bits, the walk link's crossings); both
+  pass since in runs of those checks alone, not yet in a complete run.
+- The top's own logic was placed in the middle 400 um of the 661 um
+  spine, which made the walk link's area the router's last hot spot
+  (about 4 hours of detailed routing in all).
+- Flat timing on the final netlists: setup -419.4 ps at SS into u_slice3,
+  hold -29.7 ps at FF, -17.4 ps across the boundary; shift setup -590.3 ps
+  at SS into u_slice4.
 - The slice's sign-off misses (setup, hold, slew, port buffers, IR drop),
   each in signoff/pending with its figure; its figures are recorded in
   runs/signoff.csv. Its routed timing repair stops on RSZ-0074, so the
@@ -88,8 +113,10 @@ Open:
   ceiling cannot be met without a change to the specification.
 - Four slice mutants survive (two change only a walk offer that the
   arbiter never takes, one only walk timing, which the specification does
-  not fix, and one needs a sequence that no run reaches), and four top
-  mutants of its own draw were not examined.
+  not fix, and one needs a sequence that no run reaches), and two top
+  mutants (a second walk offer that the arbiter never takes, and a fill in
+  the cycle the walk link goes down, an order that the interface
+  specification leaves open).
 - The fill-place reservation limits the walks in flight to 16, which the
   model shows costs throughput at walk latencies above about 48 core cycles.
 
@@ -111,7 +138,8 @@ at both levels, takes the slice through global placement with the constraint,
 placement and supply checks and the floorplan and scan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
 netlist (with the placed slice's views). From a clean clone of commit
-5b8a154 with an empty HOME it passed in 23 minutes on this machine.
+1dda42c with an empty HOME it passed in 28 minutes on this machine, beside
+the end of a routing run.
 `make signoff` rebuilds both levels
 to GDS and runs the command and the project's own checks; it takes hours.
 Other targets: `make slice-final`, `make top-place`, `make top-cts`,
@@ -133,4 +161,5 @@ slice's views, so that they can run while the slice is routed.
 | runs/ | runs table, run records and pictures |
 
 The figures above come from the commits that the table names: the RTL of
-3949927 (the freeze), the bench of 5b8a154 and the flow of e1a3f7e.
+3949927 (the freeze), the bench of 3d29333 (CI on 1dda42c) and the flow of
+e1a3f7e, with the top's routing and finishing on 1dda42c.
