@@ -97,7 +97,12 @@ parasitics   pass
 slack        fail     see below
 corners      pass
 ir           fail     VDD 8.37 %, VSS 8.60 % against 2.5 %
-(others)     running  routing, drc, clocks, sdc, constrained, exceptions
+exceptions   pass
+clocks       fail     port skew 66.9 ps on spare_315_flop (44.4 ps); clock slew 344.9 ps at TT on 147 spare-flop pins (60 ps)
+constrained  pass     19 of 19 items
+sdc          pass     23 of 23 items
+drc          pass     456 of 2,278 windows; 252,082 markers in 18 rules that stock blocks break too, not judged
+routing      running  at this commit
 ===========  =======  =========================================================
 
 The slack misses::
@@ -158,7 +163,8 @@ flat timing func SS             fail     setup -419.4 ps into u_slice3, hold -20
 flat timing func TT             fail     setup -198.5 ps into u_slice0, hold -25.1 ps
 flat timing func FF             fail     setup -82.6 ps, hold -29.7 ps, boundary -17.4 ps
 flat timing shift SS            fail     setup -590.3 ps into u_slice4, hold -5.1 ps
-flat timing shift TT and FF     running
+flat timing shift TT            fail     setup -273.2 ps into u_slice6, hold -16.9 ps
+flat timing shift FF            fail     setup -68.1 ps into u_slice6, hold -34.4 ps
 ==============================  =======  ==============================================
 
 Flat timing first failed every corner on 14,798 drivers without
