@@ -71,7 +71,18 @@ outer slices.
 ==========
 
 ``signoff run signoff/bannerfish_tlb.toml -j 12`` ran on the final
-database from 05:54. Its groups, in the order they ended:
+database from 05:54 to 07:18 (5,048 s; drc took most of it, then the
+routing check). It ended::
+
+  SIGNOFF FAIL bannerfish_tlb (not signed off): 20 passed; failed: structure,
+  crossings, macros, ir, slack, clocks, electrical, record; open: size, levels
+
+The pending rows for ir, slack, clocks, electrical, macros and record were
+written while the run went on, so this run counts those groups as failed;
+structure and crossings were mended in the configuration (below). Its
+figures: synth_cells 97,040, cell area 16,636 um2, wire length 1,628,800 um,
+power 264.85 mW, setup slack -0.28187 ns, hold slack -0.029677 ns. Its
+groups, in the order they ended:
 
 ===========  =======  =========================================================
 Group        Result   Figure or item
@@ -102,7 +113,10 @@ clocks       fail     port skew 66.9 ps on spare_315_flop (44.4 ps); clock slew 
 constrained  pass     19 of 19 items
 sdc          pass     23 of 23 items
 drc          pass     456 of 2,278 windows; 252,082 markers in 18 rules that stock blocks break too, not judged
-routing      running  at this commit
+routing      pass     6 of 6 items
+levels       open     the slice's report says OPEN
+goals        pass
+record       error    runs/signoff.csv has no row for the top (no --record)
 ===========  =======  =========================================================
 
 The slack misses::

@@ -46,7 +46,8 @@ marked 26 Dec.
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps | 22:01 | e1a3f7e |
 | Top global route | no overflow | 0 overflow, setup -277.2 ps | 22:48 | e1a3f7e |
 | Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
-| Top DRC | clean | drc passes (456 of 2,278 windows, drawn by the command); the routing check was still running at this commit | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top DRC | clean | drc passes (456 of 2,278 windows, drawn by the command); routing passes | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass; structure and crossings (configuration entries, mended since), macros, ir, slack, clocks, electrical, record fail; size and levels open | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top setup and hold, routed | met | setup -281.9 ps at SS (u_slice0 to port 2's response data, 8,333 endpoints), output setup -133.4 ps; hold -29.7 ps at FF (3,766 endpoints, mostly scan-in pins) | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top slew | at most 0.32 ns | 408 pins over at SS, worst 0.490 ns | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top static IR drop | 2.5 % | VDD 8.37 %, VSS 8.60 % (64 bump points a rail on a 40 um grid) | top sign-off 26 Dec 05:54 | 1dda42c |
@@ -94,7 +95,9 @@ Open:
   so the macro view check fails (lvs traced no short). The first complete
   run also failed structure and crossings on entries missing from the
   configuration (20 unread request bits, the walk link's crossings); both
-  pass since in runs of those checks alone, not yet in a complete run.
+  pass since in runs of those checks alone, not yet in a complete run. The
+  top's figures are not yet in runs/signoff.csv: that run was made without
+  --record.
 - The top's own logic was placed in the middle 400 um of the 661 um
   spine, which made the walk link's area the router's last hot spot
   (about 4 hours of detailed routing in all).
