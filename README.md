@@ -104,6 +104,11 @@ Open:
 - Flat timing on the final netlists: setup -419.4 ps at SS into u_slice3,
   hold -29.7 ps at FF, -17.4 ps across the boundary; shift setup -590.3 ps
   at SS into u_slice4.
+- The slice's SRAM clock pins hang on the tree builder's own macro
+  branch, not on the register tree that the plan asks for: they are
+  clocked 63 ps ahead of the registers at SS and 28 ps behind at FF
+  (runs/2026-12-25_slice_route.rst). The change is prepared in the flow's
+  trial, not in the repository.
 - The slice's sign-off misses (setup, hold, slew, port buffers, IR drop),
   each in signoff/pending with its figure; its figures are recorded in
   runs/signoff.csv. Its routed timing repair stops on RSZ-0074, so the
