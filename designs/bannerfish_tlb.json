@@ -17,6 +17,7 @@
     "rtl/slice/sram_pixel.v",
     "rtl/slice/tlb_slice.v",
     "rtl/top/bannerfish_tlb.v",
+    "rtl/top/tlb_add.v",
     "rtl/top/tlb_crossbar.v",
     "rtl/top/tlb_descriptor_table.v",
     "rtl/top/tlb_join.v",

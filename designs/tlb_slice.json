@@ -37,6 +37,7 @@
       "rtl/lib/reset_sync.v",
       "rtl/lib/sync_2ff.v",
       "rtl/top/bannerfish_tlb.v",
+      "rtl/top/tlb_add.v",
       "rtl/top/tlb_crossbar.v",
       "rtl/top/tlb_descriptor_table.v",
       "rtl/top/tlb_join.v",

@@ -300,10 +300,28 @@ module tlb_port #(
     // ------------------------------------------------------------------------
 
     wire [35:0] d_page = d_value[47:12];
-    wire [35:0] decode_pixel_vpn = desc_pixel_base + d_page;
-    wire [35:0] decode_header_vpn = desc_header_base + (d_page >> desc_ratio);
-    wire [2:0]  decode_pixel_slice = decode_pixel_vpn[2:0] ^ decode_pixel_vpn[5:3];
-    wire [2:0]  decode_header_slice = decode_header_vpn[2:0] ^ decode_header_vpn[5:3];
+    wire [35:0] d_page_shifted = d_page >> desc_ratio;
+    wire [35:0] decode_pixel_vpn;
+    wire [35:0] decode_header_vpn;
+
+    tlb_add u_pixel_add (
+        .a   (desc_pixel_base),
+        .b   (d_page),
+        .sum (decode_pixel_vpn)
+    );
+
+    tlb_add u_header_add (
+        .a   (desc_header_base),
+        .b   (d_page_shifted),
+        .sum (decode_header_vpn)
+    );
+
+    // The slice hash needs only the low six bits of each page, so they are
+    // added again here, off the kept adders' carry path.
+    wire [5:0]  decode_pixel_low = desc_pixel_base[5:0] + d_page[5:0];
+    wire [5:0]  decode_header_low = desc_header_base[5:0] + d_page_shifted[5:0];
+    wire [2:0]  decode_pixel_slice = decode_pixel_low[2:0] ^ decode_pixel_low[5:3];
+    wire [2:0]  decode_header_slice = decode_header_low[2:0] ^ decode_header_low[5:3];
     wire [7:0]  decode_pixel_onehot = 8'd1 << decode_pixel_slice;
     wire [7:0]  decode_header_onehot = 8'd1 << decode_header_slice;
     wire [7:0]  decode_status_onehot = 8'd1 << d_select[2:0];
@@ -797,10 +815,24 @@ module tlb_port #(
         end
     end
 
-    wire [35:0] la_b_pixel_vpn = la_a_pixel_base + la_a_page;
-    wire [35:0] la_b_header_vpn = la_a_header_base + la_a_header_offset;
-    wire [2:0]  la_b_pixel_slice = la_b_pixel_vpn[2:0] ^ la_b_pixel_vpn[5:3];
-    wire [2:0]  la_b_header_slice = la_b_header_vpn[2:0] ^ la_b_header_vpn[5:3];
+    wire [35:0] la_b_pixel_vpn;
+    wire [35:0] la_b_header_vpn;
+
+    tlb_add u_la_pixel_add (
+        .a   (la_a_pixel_base),
+        .b   (la_a_page),
+        .sum (la_b_pixel_vpn)
+    );
+
+    tlb_add u_la_header_add (
+        .a   (la_a_header_base),
+        .b   (la_a_header_offset),
+        .sum (la_b_header_vpn)
+    );
+    wire [5:0]  la_b_pixel_low = la_a_pixel_base[5:0] + la_a_page[5:0];
+    wire [5:0]  la_b_header_low = la_a_header_base[5:0] + la_a_header_offset[5:0];
+    wire [2:0]  la_b_pixel_slice = la_b_pixel_low[2:0] ^ la_b_pixel_low[5:3];
+    wire [2:0]  la_b_header_slice = la_b_header_low[2:0] ^ la_b_header_low[5:3];
     wire [7:0]  la_b_pixel_onehot = 8'd1 << la_b_pixel_slice;
     wire [7:0]  la_b_header_onehot = 8'd1 << la_b_header_slice;
 
