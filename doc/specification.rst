@@ -536,8 +536,11 @@ toward the slice's logic.
 =======
 
 The supply is VDD and VSS at 0.7 V typical. The top's grid is on M8 and M9,
-fed at the SoC's bump sites, assumed on a 40 um grid. Each slice has straps
-up to M6 with its supply pins on M6, and the top reaches them through M7.
+fed at the SoC's bump sites, assumed on a 40 um grid. Its M8 and M9 straps
+are placed so that every bump row and column falls in the gap between a VSS
+and a VDD strap, beside an M8 to M9 via array of its own net. Each slice has
+straps up to M6 with its supply pins on M6, and the top reaches them through
+M7.
 The static IR drop of 3 % is shared as 2.5 % at the top and 0.5 % in a
 slice, with 3 mW counted for each SRAM.
 

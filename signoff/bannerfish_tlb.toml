@@ -119,134 +119,134 @@ load_ff = 5
 # Written by scripts/bump_sources.tcl from 2_floorplan.odb: bumps on a 40 um grid
 [power]
 sources.VDD = [
-    ["M9", 26.280, 25.240],
-    ["M9", 106.280, 25.240],
-    ["M9", 186.280, 25.240],
-    ["M9", 266.280, 25.240],
-    ["M9", 346.280, 25.240],
-    ["M9", 426.280, 25.240],
-    ["M9", 506.280, 25.240],
-    ["M9", 586.280, 25.240],
-    ["M9", 66.280, 65.240],
-    ["M9", 146.280, 65.240],
-    ["M9", 226.280, 65.240],
-    ["M9", 306.280, 65.240],
-    ["M9", 386.280, 65.240],
-    ["M9", 466.280, 65.240],
-    ["M9", 546.280, 65.240],
-    ["M9", 626.280, 65.240],
-    ["M9", 26.280, 105.240],
-    ["M9", 106.280, 105.240],
-    ["M9", 186.280, 105.240],
-    ["M9", 266.280, 105.240],
-    ["M9", 346.280, 105.240],
-    ["M9", 426.280, 105.240],
-    ["M9", 506.280, 105.240],
-    ["M9", 586.280, 105.240],
-    ["M9", 66.280, 145.240],
-    ["M9", 146.280, 145.240],
-    ["M9", 226.280, 145.240],
-    ["M9", 306.280, 145.240],
-    ["M9", 386.280, 145.240],
-    ["M9", 466.280, 145.240],
-    ["M9", 546.280, 145.240],
-    ["M9", 626.280, 145.240],
-    ["M9", 26.280, 185.240],
-    ["M9", 106.280, 185.240],
-    ["M9", 186.280, 185.240],
-    ["M9", 266.280, 185.240],
-    ["M9", 346.280, 185.240],
-    ["M9", 426.280, 185.240],
-    ["M9", 506.280, 185.240],
-    ["M9", 586.280, 185.240],
-    ["M9", 66.280, 225.240],
-    ["M9", 146.280, 225.240],
-    ["M9", 226.280, 225.240],
-    ["M9", 306.280, 225.240],
-    ["M9", 386.280, 225.240],
-    ["M9", 466.280, 225.240],
-    ["M9", 546.280, 225.240],
-    ["M9", 626.280, 225.240],
-    ["M9", 26.280, 265.240],
-    ["M9", 106.280, 265.240],
-    ["M9", 186.280, 265.240],
-    ["M9", 266.280, 265.240],
-    ["M9", 346.280, 265.240],
-    ["M9", 426.280, 265.240],
-    ["M9", 506.280, 265.240],
-    ["M9", 586.280, 265.240],
-    ["M9", 66.280, 305.240],
-    ["M9", 146.280, 305.240],
-    ["M9", 226.280, 305.240],
-    ["M9", 306.280, 305.240],
-    ["M9", 386.280, 305.240],
-    ["M9", 466.280, 305.240],
-    ["M9", 546.280, 305.240],
-    ["M9", 626.280, 305.240],
+    ["M9", 32.980, 25.240],
+    ["M9", 112.980, 25.240],
+    ["M9", 192.980, 25.240],
+    ["M9", 272.980, 25.240],
+    ["M9", 352.980, 25.240],
+    ["M9", 432.980, 25.240],
+    ["M9", 512.980, 25.240],
+    ["M9", 592.980, 25.240],
+    ["M9", 72.980, 65.240],
+    ["M9", 152.980, 65.240],
+    ["M9", 232.980, 65.240],
+    ["M9", 312.980, 65.240],
+    ["M9", 392.980, 65.240],
+    ["M9", 472.980, 65.240],
+    ["M9", 552.980, 65.240],
+    ["M9", 632.980, 65.240],
+    ["M9", 32.980, 105.240],
+    ["M9", 112.980, 105.240],
+    ["M9", 192.980, 105.240],
+    ["M9", 272.980, 105.240],
+    ["M9", 352.980, 105.240],
+    ["M9", 432.980, 105.240],
+    ["M9", 512.980, 105.240],
+    ["M9", 592.980, 105.240],
+    ["M9", 72.980, 145.240],
+    ["M9", 152.980, 145.240],
+    ["M9", 232.980, 145.240],
+    ["M9", 312.980, 145.240],
+    ["M9", 392.980, 145.240],
+    ["M9", 472.980, 145.240],
+    ["M9", 552.980, 145.240],
+    ["M9", 632.980, 145.240],
+    ["M9", 32.980, 185.240],
+    ["M9", 112.980, 185.240],
+    ["M9", 192.980, 185.240],
+    ["M9", 272.980, 185.240],
+    ["M9", 352.980, 185.240],
+    ["M9", 432.980, 185.240],
+    ["M9", 512.980, 185.240],
+    ["M9", 592.980, 185.240],
+    ["M9", 72.980, 225.240],
+    ["M9", 152.980, 225.240],
+    ["M9", 232.980, 225.240],
+    ["M9", 312.980, 225.240],
+    ["M9", 392.980, 225.240],
+    ["M9", 472.980, 225.240],
+    ["M9", 552.980, 225.240],
+    ["M9", 632.980, 225.240],
+    ["M9", 32.980, 265.240],
+    ["M9", 112.980, 265.240],
+    ["M9", 192.980, 265.240],
+    ["M9", 272.980, 265.240],
+    ["M9", 352.980, 265.240],
+    ["M9", 432.980, 265.240],
+    ["M9", 512.980, 265.240],
+    ["M9", 592.980, 265.240],
+    ["M9", 72.980, 305.240],
+    ["M9", 152.980, 305.240],
+    ["M9", 232.980, 305.240],
+    ["M9", 312.980, 305.240],
+    ["M9", 392.980, 305.240],
+    ["M9", 472.980, 305.240],
+    ["M9", 552.980, 305.240],
+    ["M9", 632.980, 305.240],
 ]
 sources.VSS = [
-    ["M9", 63.080, 25.240],
-    ["M9", 143.080, 25.240],
-    ["M9", 223.080, 25.240],
-    ["M9", 303.080, 25.240],
-    ["M9", 383.080, 25.240],
-    ["M9", 463.080, 25.240],
-    ["M9", 543.080, 25.240],
-    ["M9", 623.080, 25.240],
-    ["M9", 23.080, 65.240],
-    ["M9", 103.080, 65.240],
-    ["M9", 183.080, 65.240],
-    ["M9", 263.080, 65.240],
-    ["M9", 343.080, 65.240],
-    ["M9", 423.080, 65.240],
-    ["M9", 503.080, 65.240],
-    ["M9", 583.080, 65.240],
-    ["M9", 63.080, 105.240],
-    ["M9", 143.080, 105.240],
-    ["M9", 223.080, 105.240],
-    ["M9", 303.080, 105.240],
-    ["M9", 383.080, 105.240],
-    ["M9", 463.080, 105.240],
-    ["M9", 543.080, 105.240],
-    ["M9", 623.080, 105.240],
-    ["M9", 23.080, 145.240],
-    ["M9", 103.080, 145.240],
-    ["M9", 183.080, 145.240],
-    ["M9", 263.080, 145.240],
-    ["M9", 343.080, 145.240],
-    ["M9", 423.080, 145.240],
-    ["M9", 503.080, 145.240],
-    ["M9", 583.080, 145.240],
-    ["M9", 63.080, 185.240],
-    ["M9", 143.080, 185.240],
-    ["M9", 223.080, 185.240],
-    ["M9", 303.080, 185.240],
-    ["M9", 383.080, 185.240],
-    ["M9", 463.080, 185.240],
-    ["M9", 543.080, 185.240],
-    ["M9", 623.080, 185.240],
-    ["M9", 23.080, 225.240],
-    ["M9", 103.080, 225.240],
-    ["M9", 183.080, 225.240],
-    ["M9", 263.080, 225.240],
-    ["M9", 343.080, 225.240],
-    ["M9", 423.080, 225.240],
-    ["M9", 503.080, 225.240],
-    ["M9", 583.080, 225.240],
-    ["M9", 63.080, 265.240],
-    ["M9", 143.080, 265.240],
-    ["M9", 223.080, 265.240],
-    ["M9", 303.080, 265.240],
-    ["M9", 383.080, 265.240],
-    ["M9", 463.080, 265.240],
-    ["M9", 543.080, 265.240],
-    ["M9", 623.080, 265.240],
-    ["M9", 23.080, 305.240],
-    ["M9", 103.080, 305.240],
-    ["M9", 183.080, 305.240],
-    ["M9", 263.080, 305.240],
-    ["M9", 343.080, 305.240],
-    ["M9", 423.080, 305.240],
-    ["M9", 503.080, 305.240],
-    ["M9", 583.080, 305.240],
+    ["M9", 67.980, 25.240],
+    ["M9", 147.980, 25.240],
+    ["M9", 227.980, 25.240],
+    ["M9", 307.980, 25.240],
+    ["M9", 387.980, 25.240],
+    ["M9", 467.980, 25.240],
+    ["M9", 547.980, 25.240],
+    ["M9", 627.980, 25.240],
+    ["M9", 27.980, 65.240],
+    ["M9", 107.980, 65.240],
+    ["M9", 187.980, 65.240],
+    ["M9", 267.980, 65.240],
+    ["M9", 347.980, 65.240],
+    ["M9", 427.980, 65.240],
+    ["M9", 507.980, 65.240],
+    ["M9", 587.980, 65.240],
+    ["M9", 67.980, 105.240],
+    ["M9", 147.980, 105.240],
+    ["M9", 227.980, 105.240],
+    ["M9", 307.980, 105.240],
+    ["M9", 387.980, 105.240],
+    ["M9", 467.980, 105.240],
+    ["M9", 547.980, 105.240],
+    ["M9", 627.980, 105.240],
+    ["M9", 27.980, 145.240],
+    ["M9", 107.980, 145.240],
+    ["M9", 187.980, 145.240],
+    ["M9", 267.980, 145.240],
+    ["M9", 347.980, 145.240],
+    ["M9", 427.980, 145.240],
+    ["M9", 507.980, 145.240],
+    ["M9", 587.980, 145.240],
+    ["M9", 67.980, 185.240],
+    ["M9", 147.980, 185.240],
+    ["M9", 227.980, 185.240],
+    ["M9", 307.980, 185.240],
+    ["M9", 387.980, 185.240],
+    ["M9", 467.980, 185.240],
+    ["M9", 547.980, 185.240],
+    ["M9", 627.980, 185.240],
+    ["M9", 27.980, 225.240],
+    ["M9", 107.980, 225.240],
+    ["M9", 187.980, 225.240],
+    ["M9", 267.980, 225.240],
+    ["M9", 347.980, 225.240],
+    ["M9", 427.980, 225.240],
+    ["M9", 507.980, 225.240],
+    ["M9", 587.980, 225.240],
+    ["M9", 67.980, 265.240],
+    ["M9", 147.980, 265.240],
+    ["M9", 227.980, 265.240],
+    ["M9", 307.980, 265.240],
+    ["M9", 387.980, 265.240],
+    ["M9", 467.980, 265.240],
+    ["M9", 547.980, 265.240],
+    ["M9", 627.980, 265.240],
+    ["M9", 27.980, 305.240],
+    ["M9", 107.980, 305.240],
+    ["M9", 187.980, 305.240],
+    ["M9", 267.980, 305.240],
+    ["M9", 347.980, 305.240],
+    ["M9", 427.980, 305.240],
+    ["M9", 507.980, 305.240],
+    ["M9", 587.980, 305.240],
 ]
