@@ -45,6 +45,13 @@ export MACRO_ROWS_HALO_X   = 0.5
 export MACRO_ROWS_HALO_Y   = 0.5
 export PDN_TCL             = flow/bannerfish_tlb/pdn.tcl
 
+# Every stage from here on times SS and FF, with the slice's view of each
+# corner, so that hold is repaired at FF: with SS alone the routed top of
+# 26 Dec 05:54 missed hold by 29.7 ps at FF on 3,766 endpoints.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/tlb_slice_ss.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/tlb_slice_ff.lib
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -65,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = flow/repair.tcl
 export FLOW_SDC            = constraints/bannerfish_tlb/flow.sdc
 export PRE_CTS_TCL         = flow/bannerfish_tlb/clock.tcl
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN   = 10
 export POST_CTS_TCL        = flow/bannerfish_tlb/slice_clock.tcl
 
 # ----------------------------------------------------------------------------
