@@ -5,6 +5,7 @@
 source flow/common.tcl
 source scripts/spare_cells.tcl
 source scripts/scan_stitch.tcl
+source flow/bannerfish_tlb/spare_gaps.tcl
 
 # Spares stand in the spine, outside the keep-out and the soft bands
 set keep_outs {}
@@ -16,6 +17,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Above 2 %, since the tree and its hold buffers add about a tenth to the
 # cell area after the spares are placed
 spare_cells 0.026 clk_core L $keep_outs
+spare_fill_gaps clk_core L 0.9
 scan_stitch {{clk_core 2} {clk_walk 1}}
 
 global_connect
