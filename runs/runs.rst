@@ -74,6 +74,11 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 22:49   bannerfish_tlb  route      3949927       -       -         -       -         14,218  -        -          2 of the router's passes in 2 h; stopped, no GDS
 05:46   bannerfish_tlb  route      3949927       -       -         -       -         0       -        -          26 Dec; 14 threads, 10 passes in 3 h 54 min; top to GDS record
 05:54   bannerfish_tlb  final      3949927       -281.9  -986.8    -20.5   -         0       112,363  -          26 Dec; flow's final report at SS; GDS of the top with 8 slices
+08:36   bannerfish_tlb  place      3949927       -146.3  -276.9    -       -         -       108,245  -          26 Dec; routed slice views; placement record of 26 Dec
+08:52   bannerfish_tlb  place      3949927       -150.1  -276.7    -       -         -       108,238  -          26 Dec; strong pin-wire drivers, from 08:36's global placement
+09:00   bannerfish_tlb  cts        3949927       -       -         -       -         -       -        -          26 Dec; slice taps chosen by slack; stopped, not adopted
+09:41   bannerfish_tlb  place      7da0820       -164.9  -182.6    -       -         -       108,467  -          26 Dec; kept page adds, strong drivers, new grid
+10:28   bannerfish_tlb  place      7da0820       -168.7  -213.8    -       -         -       108,209  -          26 Dec; committed flow of 43c5ecf (SS and FF, spare gaps)
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -87,6 +92,7 @@ The records of the runs that decided something are:
 * 2026-12-25_top_route.rst (the top on the taller die, up to global routing)
 * 2026-12-25_first_full_pass.rst (both levels to GDS on the frozen RTL)
 * 2026-12-26_top_to_gds.rst (the top routed to GDS, and its first sign-off)
+* 2026-12-26_top_placement_routed_views.rst (the top placed on the routed slice's views)
 
 RTL freeze
 ==========

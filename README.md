@@ -24,11 +24,14 @@ pins at the east end of the north edge, spare cells in orange).
 
 The figures come from the runs named in runs/runs.rst, at the commits given.
 The SRAM views are typical-only, so every figure that involves them is an
-estimate. The design is not signed off. The RTL is frozen at 3949927, and
-every layout figure below comes from the first full pass on that RTL
-(runs/2026-12-25_first_full_pass.rst; the top's routing and sign-off in
-runs/2026-12-26_top_to_gds.rst). Times are UTC on 2026-12-25 unless
-marked 26 Dec.
+estimate. The design is not signed off. The RTL was frozen at 3949927, and
+the routed and sign-off figures below come from the first full pass on that
+RTL (runs/2026-12-25_first_full_pass.rst; the top's routing and sign-off in
+runs/2026-12-26_top_to_gds.rst). One RTL change has been made since, with
+its reason from a placement report: the port's page adds are kept whole
+through synthesis (7da0820). The top's placements of 26 Dec, on the routed
+slice's views, are in runs/2026-12-26_top_placement_routed_views.rst. Times
+are UTC on 2026-12-25 unless marked 26 Dec.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -42,7 +45,7 @@ marked 26 Dec.
 | Slice static IR drop | 0.5 % | VDD 1.32 %, VSS 1.82 % | slice sign-off, 21:32 | c1634af |
 | Slice slew, port buffers | met | 14 SE pins at 0.3245 ns against 0.32; 3 scan ports unbuffered | slice sign-off, 21:32 | c1634af |
 | Slice utilisation | 54 % | 54.6 % placed, 59 % routed | 19:57, 21:24 | c1634af |
-| Top setup at SS, placement | within about -44 ps | -216.2 ps on the routed slice views (17:47, 99d34c7); -295.5 ps on the placed slice views (20:46) | 17:47; 20:46 | f3b26b9; e1a3f7e |
+| Top setup at SS, placement | within about -44 ps | missed: -146.3 ps on the frozen RTL with the routed slice views (26 Dec 08:36); -168.7 ps, TNS -213.8 ns (from -276.9 ns), on the committed flow with the kept page adds (26 Dec 10:28); earlier -216.2 ps (17:47) and -295.5 ps on the placed slice views (20:46) | 26 Dec 08:36; 26 Dec 10:28 | 60a53b6; 43c5ecf |
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps | 22:01 | e1a3f7e |
 | Top global route | no overflow | 0 overflow, setup -277.2 ps | 22:48 | e1a3f7e |
 | Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
@@ -50,15 +53,15 @@ marked 26 Dec.
 | Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass; structure and crossings (configuration entries, mended since), macros, ir, slack, clocks, electrical, record fail; size and levels open | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top setup and hold, routed | met | setup -281.9 ps at SS (u_slice0 to port 2's response data, 8,333 endpoints), output setup -133.4 ps; hold -29.7 ps at FF (3,766 endpoints, mostly scan-in pins) | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top slew | at most 0.32 ns | 408 pins over at SS, worst 0.490 ns | top sign-off 26 Dec 05:54 | 1dda42c |
-| Top static IR drop | 2.5 % | VDD 8.37 %, VSS 8.60 % (64 bump points a rail on a 40 um grid) | top sign-off 26 Dec 05:54 | 1dda42c |
+| Top static IR drop | 2.5 % | VDD 8.37 %, VSS 8.60 % (64 bump points a rail on a 40 um grid) on the routed top; the grid was then rebuilt (M8 and M9 widened and aligned to the bumps, M7 doubled), design estimate 1.54 % and 1.53 % with OpenROAD's own analysis, not yet routed or signed off | top sign-off 26 Dec 05:54; grid 26 Dec | 1dda42c; 8c0d477 |
 | Flat timing across the boundary | met | func setup -419.4 ps at SS (into u_slice3), hold -29.7 ps at FF; across the boundary at FF -17.4 ps | own flat timing, 26 Dec | fd21289 |
 | Scan shift | every chain | slice 4 chains of 1,487 flops; top 3 chains, 65,143 flops with the slices' | own scan shift, 21:32; 26 Dec 06:34 | c1634af; 1dda42c |
 | Top outline | 2:1, channels at most 12 um | 660.96 x 330.48 um, channels 10.82 um | own floorplan check, 20:46 | e1a3f7e |
 | Keep-out | 25 x 25 um at 40 % of the width, no cells, no M1 to M5 | placement and M1 to M5 blockage; no cell in it | own floorplan check, 20:46 | e1a3f7e |
-| SLVT | at most 32 % of cells | slice 12.7 %; top 11.7 % routed | own target check, 21:24; 26 Dec 05:55 | c1634af; 1dda42c |
-| Spare cells | at least 2 % of cell area, spread evenly | slice 2.17 %, every logic cell within 7.9 um of a cluster; top 2.27 %, with 10 walk-link flops up to 116.6 um from a cluster | own target check, 21:24; 26 Dec 05:55 | c1634af; 1dda42c |
+| SLVT | at most 32 % of cells | slice 12.7 %; top 11.7 % routed, 10.5 % placed (26 Dec 10:28) | own target check, 21:24; 26 Dec 05:55; 26 Dec 10:28 | c1634af; 1dda42c; 43c5ecf |
+| Spare cells | at least 2 % of cell area, spread evenly | slice 2.17 %, every logic cell within 7.9 um of a cluster; top 2.27 % routed, with 10 walk-link flops up to 116.6 um from a cluster; top placed with clusters beside far logic 2.55 %, every logic cell within 15.6 um | own target check, 21:24; 26 Dec 05:55; 26 Dec 10:28 | c1634af; 1dda42c; 43c5ecf |
 | Slice size | about 26,000 cells | 30,565 at synthesis, 36,677 routed | slice synthesis, 19:49; own target check, 21:24 | c1634af |
-| Top own logic | about 19,000 cells; size check at most 57,000 | 96,048 at synthesis; 112,363 cells at global route | top synthesis, 20:03; own target check, 22:48 | e1a3f7e |
+| Top own logic | about 19,000 cells; size check at most 57,000 | 96,048 at synthesis; 112,363 cells at global route; 93,234 at synthesis with the kept page adds (26 Dec) | top synthesis, 20:03; own target check, 22:48; top synthesis 26 Dec 09:51 | e1a3f7e; 43c5ecf |
 
 ## Closed and open
 
@@ -78,21 +81,34 @@ signed off.
 
 Open:
 
-- The top's setup at placement (-216.2 ps on the routed slice views
-  against about -44 ps): each port's request compare into its req_ready,
-  the reset to the far slices and port 0's response outputs
-  (runs/2026-12-25_top_route.rst).
+- The top's setup at placement, the first milestone's target (about
+  -44 ps): -168.7 ps on the committed flow, -146.3 ps on the frozen RTL
+  (runs/2026-12-26_top_placement_routed_views.rst). The descriptor-read
+  and response-output families are closed; three remain at -145 to -169
+  ps: the request pins into the hold-tag compare (315 ps of wire to the
+  compare), the slices' results through the join into the response buffer
+  and req_ready (cycle 4), and the crossbar's greedy grant into the slices'
+  pins (cycle 2). The paths out of the slices and into them sum to about
+  -283 ps, so no clock arrival of the slices meets both. Each needs its
+  logic between registers shortened in the RTL, which was not done.
 - The top after its tree and global routing: the worst paths are port
   paths of the scan and walk interfaces (a spare flop ends chain 1 far from
   scan_out[1], scan_en, walk_fill_data), and the output port buffers see
   up to 654 ps of slew, because their wires cross the slices unbuffered
   (runs/2026-12-25_first_full_pass.rst).
-- The top's sign-off misses (runs/2026-12-26_top_to_gds.rst): setup
-  -281.9 ps and hold -29.7 ps, with no timing repair or hold ECO after
-  routing yet; slew on 408 pins; port skew and clock slew at spare flops; IR drop of 8.4 to 8.6 % against 2.5 %,
-  not yet examined; its database carries the placed slice's abstract
-  (TOP_EARLY), whose obstructions start 0.13 um above the routed slice's,
-  so the macro view check fails (lvs traced no short). The first complete
+- The top's sign-off misses (runs/2026-12-26_top_to_gds.rst), all on the
+  routed top of the frozen RTL: setup -281.9 ps and hold -29.7 ps, with no
+  timing repair or hold ECO after routing; slew on 408 pins; port skew and
+  clock slew at spare flops; IR drop of 8.4 to 8.6 % against 2.5 %; its
+  database carries the placed slice's abstract (TOP_EARLY), whose
+  obstructions start 0.13 um above the routed slice's, so the macro view
+  check fails (lvs traced no short). Changes made since for the next routed
+  top, none yet routed or signed off: the grid (8c0d477; the drop came from
+  VSS bumps 17 um from their via arrays, M8 and M9 at 8 % of each layer,
+  and the outermost spine rows' VDD rails without via stacks; design
+  estimate 1.54 % and 1.53 %), hold repair at FF from the tree on
+  (95b05f6), the routed slice's views from synthesis on, and spare clusters
+  beside far logic (43c5ecf). The first complete
   run also failed structure and crossings on entries missing from the
   configuration (20 unread request bits, the walk link's crossings); both
   pass since in runs of those checks alone, not yet in a complete run. The
@@ -170,4 +186,6 @@ slice's views, so that they can run while the slice is routed.
 
 The figures above come from the commits that the table names: the RTL of
 3949927 (the freeze), the bench of 3d29333 (CI on 1dda42c) and the flow of
-e1a3f7e, with the top's routing and finishing on 1dda42c.
+e1a3f7e, with the top's routing and finishing on 1dda42c; the top's
+placements of 26 Dec come from 60a53b6 (frozen RTL) and 43c5ecf (RTL of
+7da0820).
