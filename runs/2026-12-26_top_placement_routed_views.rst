@@ -42,14 +42,14 @@ crossbar grant to the slices' pins      -137.3    49          11 levels of greed
 WNS -146.3 ps, TNS -276.9 ns, 4,518 failing endpoints, 108,245 cells,
 59 % utilisation of the core.
 
-With ideal clocks the slice's outputs are timed from its clock pin, 270.9
-ps of insertion included, and its inputs against its internal flops, so the
-figure assumes the slices' flops 270.9 ps after the top's registers. Given
-the top's registers 270.9 ps of ideal latency and the slices' clock pins
-none (the tree balanced to the slices' flops), the same database reads
--408.2 ps, at the crossbar's paths into the slices. The worst path out of a
-slice and the worst path into one sum to about -283 ps, whatever the skew,
-so no choice of the slices' clock arrival meets both.
+With ideal clocks the timer takes the slice's internal clock tree (the
+clock-tree path of its view, 231.4 to 310.3 ps at SS) off its arcs, so the
+slices' flops and the top's registers share one edge: the balanced tree
+that the clock stage aims at. Each family is therefore real at that point.
+A later clock at a slice moves slack from the paths into it to the paths out
+of it and back, one for one, and the worst path out of a slice and the
+worst path into one sum to about -283 ps, so no choice of the slices' clock
+arrival meets both.
 
 2 Drivers of the pin wires
 ==========================
@@ -129,6 +129,35 @@ the spine's south edge (314.8, 137.2) and one at its north edge (314.8,
 port 0 (254.7, 129.3): 315 ps of wire, against 230 ps of compare and
 select. The request bit also feeds the decode register and the descriptor
 write data, and the wire's buffering serves those loads first.
+
+The path, from report_checks on that database::
+
+  Fanout    Cap   Slew  Delay   Time   Description
+                   0.0    0.0    0.0   clock clk_core (rise edge)
+                        400.0  400.0 v input external delay
+       1   15.0   91.1   54.4  454.4 v client0_req_data[28] (in)
+       1   16.6   23.2   55.7  510.1 v wire46857/Y (BUFx12f_ASAP7_75t_R)
+       1   14.7   20.5   68.0  578.1 v wire46856/Y (BUFx12f_ASAP7_75t_R)
+       3   26.6   22.3   62.8  640.9 v wire30279/Y (BUFx12f_ASAP7_75t_R)
+       1    0.6   19.5  127.9  768.8 v _159486_/Y (XOR2x2_ASAP7_75t_R)
+       1    0.8   17.2   35.1  803.9 v _159488_/Y (OR4x1_ASAP7_75t_SL)
+       1    3.2   35.5   47.1  850.9 v _159489_/Y (OR4x1_ASAP7_75t_SL)
+       1    5.9   68.4   36.6  887.6 ^ _159508_/Y (NOR3x1_ASAP7_75t_SL)
+       2    4.1   15.3   27.3  914.9 ^ place32703/Y (BUFx6f_ASAP7_75t_SL)
+       2    4.0   26.9   28.7  943.6 ^ _159509_/Y (AND2x2_ASAP7_75t_SL)
+       1    0.6   10.4   22.1  965.7 ^ g_port[0].u_port.u_ready_select/_3_/Y (AND2x2_ASAP7_75t_SL)
+       1    0.8   10.5   15.1  980.8 ^ g_port[0].u_port.u_ready_select/_4_/Y (AO21x2_ASAP7_75t_SL)
+       1    0.7   15.1   17.4  998.2 ^ _158106_/Y (AND2x2_ASAP7_75t_SL)
+                  15.1    0.0  998.3 ^ g_port[0].u_port.req_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                               998.3   data arrival time
+                   0.0  888.8  888.8   clock clk_core (rise edge)
+                        -27.0  861.8   clock uncertainty
+                               861.8 ^ g_port[0].u_port.req_ready$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+                        -28.5  833.3   library setup time
+                               833.3   data required time
+                               833.3   data required time
+                              -998.3   data arrival time
+                              -164.9   slack (VIOLATED)
 
 6 The committed flow
 ====================
