@@ -176,8 +176,28 @@ um of a cluster at a pitch of 16.4 um). The picture is
 runs/bannerfish_tlb_placed.png: the top's logic fills the middle 340 um of
 the spine, and the spares stand on their grid along its whole length.
 
-The tree and global routing of this build were running when this record
-was written.
+The tree stage (10:18 to 11:12) hung the slices' clock pins at 305.9 to
+371.3 ps against a register latency of 584.6 ps less the slice's insertion
+(313.8 ps), so their flops at 576.8 to 642.2 ps. After the stage's repair
+at SS and FF (10,622 hold buffers, +0.6 % area): setup -258.9 ps at SS and
+hold -73.7 ps at FF, at a scan-in pin of the join's pr_ppn register (the
+repair ends with RSZ-0064, hold not repaired within its 10 ps margin). A
+timing session on this database, with the platform's clock wire RC rather
+than the tree's M5 (so its clock figures read later than the flow's),
+puts the worst path from u_slice3's rs_header_state through the join into
+port 0's response data at -301.1 ps; u_slice3's clock comes from the tree's
+first buffer over 236 um of unbuffered wire to the buffer at its pin (266.9
+ps), and its output arrives 684.5 ps after its clock pin (the view's arc,
+the clock-tree path included).
+
+Global routing (from 11:13) left 57 tracks of overflow on 50 tiles after
+its 30 extra iterations, 43 of them horizontal, around the keep-out (x 260
+to 280 um, y 150 to 180 um) and east of the hub (x 360 to 380 um, where the
+walk link sits); the router then dropped the non-default rule of the clock
+root net and began a second round of 30 iterations, which was still running
+when this record was written (12:35). The first full pass had cleared all
+overflow in its 30 iterations on the old grid, with M7 straps at half the
+density.
 
 7 Where the top stands
 ======================

@@ -91,10 +91,16 @@ Open:
   pins (cycle 2). The paths out of the slices and into them sum to about
   -283 ps, so no clock arrival of the slices meets both. Each needs its
   logic between registers shortened in the RTL, which was not done.
-- The top after its tree and global routing: the worst paths are port
-  paths of the scan and walk interfaces (a spare flop ends chain 1 far from
-  scan_out[1], scan_en, walk_fill_data), and the output port buffers see
-  up to 654 ps of slew, because their wires cross the slices unbuffered
+- The top after its tree and global routing. On the committed flow
+  (43c5ecf, 26 Dec): after the tree, setup -258.9 ps at SS and hold
+  -73.7 ps at FF after 10,622 hold buffers; the slices hang on taps over
+  up to 236 um of unbuffered clock wire. Global routing left 57 tracks of
+  overflow after its 30 extra iterations, around the keep-out and the walk
+  link, and was in a second round at the time of this commit; the cause is
+  not yet read, and the new grid's denser M7 is one suspect
+  (runs/2026-12-26_top_placement_routed_views.rst). On the first full
+  pass the worst paths were port paths of the scan and walk interfaces,
+  and the output port buffers saw up to 654 ps of slew
   (runs/2026-12-25_first_full_pass.rst).
 - The top's sign-off misses (runs/2026-12-26_top_to_gds.rst), all on the
   routed top of the frozen RTL: setup -281.9 ps and hold -29.7 ps, with no
