@@ -190,14 +190,16 @@ first buffer over 236 um of unbuffered wire to the buffer at its pin (266.9
 ps), and its output arrives 684.5 ps after its clock pin (the view's arc,
 the clock-tree path included).
 
-Global routing (from 11:13) left 57 tracks of overflow on 50 tiles after
-its 30 extra iterations, 43 of them horizontal, around the keep-out (x 260
-to 280 um, y 150 to 180 um) and east of the hub (x 360 to 380 um, where the
-walk link sits); the router then dropped the non-default rule of the clock
-root net and began a second round of 30 iterations, which was still running
-when this record was written (12:35). The first full pass had cleared all
-overflow in its 30 iterations on the old grid, with M7 straps at half the
-density.
+Global routing (from 11:13) reported 57 tracks of overflow on 50 tiles
+after 20 of its 30 extra iterations and 31 on 31 tiles after 25, mostly
+horizontal, around the keep-out (x 260 to 280 um, y 150 to 180 um) and east
+of the hub (x 360 to 380 um, where the walk link sits). At the end of the
+30 the router dropped the non-default rule of the clock root net and began
+a second round of 30 iterations, which reported 3,872 tracks on 3,872
+tiles after its fifth (12:26) and was still running when this record was
+written (12:30). The
+first full pass had cleared all overflow in its 30 iterations on the old
+grid, with M7 straps at half the density.
 
 7 Where the top stands
 ======================

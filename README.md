@@ -94,9 +94,10 @@ Open:
 - The top after its tree and global routing. On the committed flow
   (43c5ecf, 26 Dec): after the tree, setup -258.9 ps at SS and hold
   -73.7 ps at FF after 10,622 hold buffers; the slices hang on taps over
-  up to 236 um of unbuffered clock wire. Global routing left 57 tracks of
-  overflow after its 30 extra iterations, around the keep-out and the walk
-  link, and was in a second round at the time of this commit; the cause is
+  up to 236 um of unbuffered clock wire. Global routing still had 31
+  tracks of overflow after 25 of its 30 extra iterations, around the
+  keep-out and the walk link, and was in a second round at the time of
+  this commit (3,872 tracks after its fifth iteration); the cause is
   not yet read, and the new grid's denser M7 is one suspect
   (runs/2026-12-26_top_placement_routed_views.rst). On the first full
   pass the worst paths were port paths of the scan and walk interfaces,
