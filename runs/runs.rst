@@ -103,6 +103,8 @@ The RTL is frozen at commit 3949927. The runs of the first full pass
 were built on it. From that commit on, a change to rtl/ needs a reason
 from a report, a review finding or a failing test, named in its commit
 message. The testbench, the constraints and the flow stay open to change.
+Changes since: 7da0820 (the port's page adds kept whole through synthesis,
+for the descriptor-read family of the placement of 26 Dec 08:36).
 
 Sign-off figures
 ================
