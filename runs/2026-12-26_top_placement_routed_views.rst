@@ -196,8 +196,12 @@ horizontal, around the keep-out (x 260 to 280 um, y 150 to 180 um) and east
 of the hub (x 360 to 380 um, where the walk link sits). At the end of the
 30 the router dropped the non-default rule of the clock root net and began
 a second round of 30 iterations, which reported 3,872 tracks on 3,872
-tiles after its fifth (12:26) and was still running when this record was
-written (12:30). The
+tiles after its fifth (12:26), 13 after its fifteenth and 2 after its
+twentieth, and ended with no overflow (M2 to M7 at 20.7, 20.4, 22.4, 13.9,
+21.9 and 4.2 %, 1,934,904 um of wire). The repair after global routing
+started at -1,095.2 ps (u_slice5/fl_vpn, a fill word from the walk link,
+which the crossing bounds by 888.8 ps) on 10,038 endpoints and was at
+-289.4 ps, TNS -700.2 ns, when this record was written (13:25). The
 first full pass had cleared all overflow in its 30 iterations on the old
 grid, with M7 straps at half the density.
 

@@ -80,7 +80,8 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 09:41   bannerfish_tlb  place      7da0820       -164.9  -182.6    -       -         -       108,467  -          26 Dec; kept page adds, strong drivers, new grid
 10:28   bannerfish_tlb  place      7da0820       -168.7  -213.8    -       -         -       108,209  -          26 Dec; committed flow of 43c5ecf (SS and FF, spare gaps)
 11:12   bannerfish_tlb  cts        7da0820       -258.9  -         -73.7   -         -       -        -          26 Dec; 10,622 hold buffers at FF; hold not met within margin
-12:26   bannerfish_tlb  grt        7da0820       -       -         -       3,872     -       -        -          26 Dec; 31 after 25 extra iterations; second round of 30 running
+13:00   bannerfish_tlb  grt        7da0820       -1095   -1,040    -       0         -       -        -          26 Dec; 0 after a second round of extra iterations; before repair
+13:25   bannerfish_tlb  grt        7da0820       -289.4  -700.2    -       0         -       -        -          26 Dec; repair after global routing, still running
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:

@@ -47,7 +47,7 @@ are UTC on 2026-12-25 unless marked 26 Dec.
 | Slice utilisation | 54 % | 54.6 % placed, 59 % routed | 19:57, 21:24 | c1634af |
 | Top setup at SS, placement | within about -44 ps | missed: -146.3 ps on the frozen RTL with the routed slice views (26 Dec 08:36); -168.7 ps, TNS -213.8 ns (from -276.9 ns), on the committed flow with the kept page adds (26 Dec 10:28); earlier -216.2 ps (17:47) and -295.5 ps on the placed slice views (20:46) | 26 Dec 08:36; 26 Dec 10:28 | 60a53b6; 43c5ecf |
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps; committed flow with SS and FF: setup -258.9 ps, hold -73.7 ps at FF after 10,622 hold buffers | 22:01; 26 Dec 11:12 | e1a3f7e; 43c5ecf |
-| Top global route | no overflow | 0 overflow, setup -277.2 ps; committed flow: 31 tracks over after 25 of 30 extra iterations, a second round running at the time of this commit | 22:48; 26 Dec 12:26 | e1a3f7e; 43c5ecf |
+| Top global route | no overflow | 0 overflow, setup -277.2 ps; committed flow: 0 overflow after a second round of extra iterations, setup -1,095.2 ps before repair and -289.4 ps during it (still running at the time of this commit) | 22:48; 26 Dec 13:25 | e1a3f7e; 43c5ecf |
 | Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
 | Top DRC | clean | drc passes (456 of 2,278 windows, drawn by the command); routing passes | top sign-off 26 Dec 05:54 | 1dda42c |
 | Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass; structure and crossings (configuration entries, mended since), macros, ir, slack, clocks, electrical, record fail; size and levels open | top sign-off 26 Dec 05:54 | 1dda42c |
@@ -96,9 +96,11 @@ Open:
   -73.7 ps at FF after 10,622 hold buffers; the slices hang on taps over
   up to 236 um of unbuffered clock wire. Global routing still had 31
   tracks of overflow after 25 of its 30 extra iterations, around the
-  keep-out and the walk link, and was in a second round at the time of
-  this commit (3,872 tracks after its fifth iteration); the cause is
-  not yet read, and the new grid's denser M7 is one suspect
+  keep-out and the walk link, and cleared it in a second round; its
+  repair then started at -1,095.2 ps (a fill word from the walk link into
+  u_slice5, bounded by the crossing) and was at -289.4 ps, still running,
+  at the time of this commit. Why the first round did not converge is not
+  yet read; the new grid's denser M7 is one suspect
   (runs/2026-12-26_top_placement_routed_views.rst). On the first full
   pass the worst paths were port paths of the scan and walk interfaces,
   and the output port buffers saw up to 654 ps of slew
