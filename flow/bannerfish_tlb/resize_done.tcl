@@ -72,3 +72,38 @@ if {[llength $stale] > 0} {
 }
 utl::info FLW 64 "[llength $stale] repeaters taken off the client and walk inputs"
 repair_design
+
+# Output port buffers drive the pin wire
+# An output's port buffer stays a BUFx2 through timing repair, and at the
+# placement of 26 Dec 17:26 one stood in the spine 209 um from its pin on
+# the south edge: 218 ps with a slew of 479 ps into the pin, 76.5 ps short.
+# Each is made a BUFx12f of its own threshold flavour.
+set sized 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    if {![string match client* $name] && ![string match walk_* $name]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+        continue
+    }
+    set strong "BUFx12f_ASAP7_75t_$flavour"
+    if {$master ne $strong} {
+        $driver swapMaster [[ord::get_db] findMaster $strong]
+        incr sized
+    }
+}
+utl::info FLW 65 "$sized output port buffers made BUFx12f"

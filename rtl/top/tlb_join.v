@@ -178,7 +178,8 @@ module tlb_join (
 
     assign cp_take = cp_offer & cp_allow;
 
-    wire [31:0] cp_taken = {{8{cp_take[3]}}, {8{cp_take[2]}}, {8{cp_take[1]}}, {8{cp_take[0]}}} & cp_pick;
+    // A pick implies an offer, so the offer's OR stays off this path.
+    wire [31:0] cp_taken = {{8{cp_allow[3]}}, {8{cp_allow[2]}}, {8{cp_allow[1]}}, {8{cp_allow[0]}}} & cp_pick;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -219,19 +220,15 @@ module tlb_join (
         end
     end
 
-    // completion responses, faulted halves read as zero
+    // completion responses; the response buffer zeroes faulted halves
     reg        pick;
-    reg        pixel_fault;
-    reg        header_fault;
 
     always @* begin
         cp_response = 384'd0;
         for (p = 0; p < 4; p = p + 1) begin
             for (s = 0; s < 8; s = s + 1) begin
                 pick = cp_chosen[8*p+s];
-                pixel_fault = cp_pixel_fault[s];
-                header_fault = cp_header_fault[s];
-                cp_response[96*p +: 96] = cp_response[96*p +: 96] | ({96{pick}} & {cp_tag[4*s +: 4], pixel_fault, header_fault, pixel_fault ? 28'd0 : cp_pixel_ppn[28*s +: 28], header_fault ? 28'd0 : cp_header_ppn[28*s +: 28], pixel_fault ? 34'd0 : cp_comp[34*s +: 34]});
+                cp_response[96*p +: 96] = cp_response[96*p +: 96] | ({96{pick}} & {cp_tag[4*s +: 4], cp_pixel_fault[s], cp_header_fault[s], cp_pixel_ppn[28*s +: 28], cp_header_ppn[28*s +: 28], cp_comp[34*s +: 34]});
             end
         end
     end

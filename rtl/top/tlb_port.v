@@ -383,7 +383,8 @@ module tlb_port #(
     wire        replay_waiting = |replay_pending;
     // Replays also wait out a fill stall, because a replay that finds the
     // miss table full takes the slot that the stalled fill needs.
-    wire        replay_in = ~req_ready & ~fill_stall & replay_waiting & d_free & (busy <= 4'd7);
+    wire        replay_enter = ~req_ready & replay_waiting & d_free & (busy <= 4'd7);
+    wire        replay_in = replay_enter & ~fill_stall;
 
     reg  [15:0] replay_pick;
     reg  [3:0]  replay_tag;
@@ -563,7 +564,9 @@ module tlb_port #(
     // ------------------------------------------------------------------------
 
     // The selects are one-hot registers, so each slice result passes one
-    // AND-OR on its way to the response buffer. A faulted half reads as zero.
+    // AND-OR on its way to the response buffer. A faulted half keeps its
+    // data here and is read as zero at the client pins, which keeps the
+    // fault bits off the fan-out to the 62 data bits of each half.
     reg        sp_hit;
     reg        sp_fault;
     reg [27:0] sp_ppn;
@@ -572,8 +575,8 @@ module tlb_port #(
     reg        sh_hit;
     reg        sh_fault;
     reg [27:0] sh_ppn;
-    reg        pixel_good;
-    reg        header_good;
+    reg        sp_good;
+    reg        sh_good;
 
     always @* begin
         sp_hit = 1'b0;
@@ -584,17 +587,19 @@ module tlb_port #(
         sh_hit = 1'b0;
         sh_fault = 1'b0;
         sh_ppn = 28'd0;
+        sp_good = 1'b0;
+        sh_good = 1'b0;
         for (s = 0; s < 8; s = s + 1) begin
-            pixel_good = s4_pixel_sel[s] & ~rs_pixel_fault[s];
-            header_good = s4_header_sel[s] & ~rs_header_fault[s];
             sp_hit = sp_hit | (s4_pixel_sel[s] & (rs_pixel_state[2*s +: 2] == STATE_HIT));
             sp_fault = sp_fault | (s4_pixel_sel[s] & rs_pixel_fault[s]);
-            sp_ppn = sp_ppn | ({28{pixel_good}} & rs_pixel_ppn[28*s +: 28]);
-            sp_comp = sp_comp | ({34{pixel_good}} & rs_comp[34*s +: 34]);
+            sp_ppn = sp_ppn | ({28{s4_pixel_sel[s]}} & rs_pixel_ppn[28*s +: 28]);
+            sp_comp = sp_comp | ({34{s4_pixel_sel[s]}} & rs_comp[34*s +: 34]);
             sp_status = sp_status | ({28{s4_status_sel[s]}} & rs_pixel_ppn[28*s +: 28]);
             sh_hit = sh_hit | (s4_header_sel[s] & (rs_header_state[2*s +: 2] == STATE_HIT));
             sh_fault = sh_fault | (s4_header_sel[s] & rs_header_fault[s]);
-            sh_ppn = sh_ppn | ({28{header_good}} & rs_header_ppn[28*s +: 28]);
+            sh_ppn = sh_ppn | ({28{s4_header_sel[s]}} & rs_header_ppn[28*s +: 28]);
+            sp_good = sp_good | (s4_pixel_sel[s] & (rs_pixel_state[2*s +: 2] == STATE_HIT) & ~rs_pixel_fault[s]);
+            sh_good = sh_good | (s4_header_sel[s] & (rs_header_state[2*s +: 2] == STATE_HIT) & ~rs_header_fault[s]);
         end
     end
 
@@ -660,8 +665,9 @@ module tlb_port #(
     // only once the present bit is set for a fresh hit.
     wire pixel_write = s4_valid & s4_leader_pixel & s4_lookup & pixel_live_now[s4_gen_pixel];
     wire header_write = s4_valid & s4_leader_header & s4_lookup & header_live_now[s4_gen_header];
-    wire pixel_load = pixel_write & sp_hit & ~sp_fault;
-    wire header_load = header_write & sh_hit & ~sh_fault;
+    // a hit without a fault, taken per slice before the select
+    wire pixel_load = pixel_write & sp_good;
+    wire header_load = header_write & sh_good;
     wire pixel_drop = s4_valid & s4_leader_pixel & ~pixel_load & (pixel_gen_now == s4_gen_pixel);
     wire header_drop = s4_valid & s4_leader_header & ~header_load & (header_gen_now == s4_gen_header);
     wire [7:0] pixel_write_slot = pixel_write ? (8'd1 << s4_gen_pixel) : 8'd0;
@@ -973,8 +979,9 @@ module tlb_port #(
         .out        (release_next)
     );
 
-    wire [3:0] busy_base = busy - {2'd0, release_count} + {3'd0, replay_in} + {3'd0, cp_take};
-    wire [3:0] busy_next = busy_base + {3'd0, accept};
+    // the completion's place is added last, because cp_take arrives late
+    wire [3:0] busy_plain = busy - {2'd0, release_count} + {3'd0, replay_in} + {3'd0, accept};
+    wire [3:0] busy_next = cp_take ? (busy_plain + 4'd1) : busy_plain;
 
     assign cp_allow = (busy + {3'd0, req_ready | replay_waiting}) <= 4'd7;
 
@@ -996,24 +1003,28 @@ module tlb_port #(
     wire cn_needs = d_move ? d_needs : (dem_valid & ~c_leave & c_needs);
     wire cn_ok = ~cn_needs | top_next;
     wire d_stays = d_valid & ~d_move;
-    wire dn_valid = replay_in | d_stays;
-    wire dn_needs = replay_in | (d_stays & d_needs);
+    wire dn_valid = replay_enter | d_stays;
+    wire dn_needs = replay_enter | (d_stays & d_needs);
     wire wait_idle = dn_valid ? (cn_ok & (~dn_needs | top_after)) : (cn_ok | top_after);
 
     // Each completion offered costs one request cycle, which leaves the
-    // output one cycle without a pipeline response for it.
-    wire completion_waiting = cp_offer;
+    // output one cycle without a pipeline response for it. A completion
+    // offer or a fill stall clears ready in the last gate. Every other term
+    // is formed as if neither were present, since then no completion is
+    // taken and a waiting replay enters.
+    wire ready_block = cp_offer | fill_stall;
+    wire [3:0] busy_ready = busy - {2'd0, release_count} + {3'd0, replay_enter};
     // The same as replay_next being empty, formed from the slices' replay
     // valid and port alone, without the tag decode
-    wire replay_left = |(replay_pending & ~(replay_in ? replay_pick : 16'd0));
+    wire replay_left = |(replay_pending & ~(replay_enter ? replay_pick : 16'd0));
     wire replay_none = ~replay_left & ~replay_arrive & ~(|top_replay);
-    wire ready_common = ~fill_stall & replay_none & ~completion_waiting;
+    wire ready_common = replay_none;
 
     // An accepted request always lands in a free decode register. The next
     // ready is formed for both outcomes of the hold-tag compare, which then
     // only picks one at the end, because the request pins arrive late.
-    wire ready_idle = ready_common & (busy_base <= 4'd7) & wait_idle;
-    wire ready_free = ready_common & (busy_base <= 4'd6) & cn_ok;
+    wire ready_idle = ready_common & (busy_ready <= 4'd7) & wait_idle;
+    wire ready_free = ready_common & (busy_ready <= 4'd6) & cn_ok;
     wire ready_need = ready_free & top_after;
 
     // A lookup accepted while the tags clear neither follows nor becomes a
@@ -1044,6 +1055,7 @@ module tlb_port #(
         .late_b (header_match),
         .base   (ready_if_not),
         .term   (ready_if_held),
+        .block  (ready_block),
         .out    (ready_next)
     );
 

@@ -106,6 +106,7 @@ module tlb_response_buffer (
     wire any_completion = |completion_ready;
     wire take_queued = any_pipe | (~join_present & any_completion);
     wire have_data = take_queued | join_valid;
+    wire queued_next;
     wire [7:0] pop_choice = any_pipe ? oldest_pipe : oldest_completion;
     wire [7:0] pop = take_queued ? pop_choice : 8'd0;
     wire [7:0] join_place = join_present ? join_slot : 8'd0;
@@ -127,14 +128,17 @@ module tlb_response_buffer (
     wire [95:0] out_next;
     wire        valid_next;
 
+    // The join's hit result joins the valid bit in the last gate.
     tlb_late_select #(
         .WIDTH (97)
     ) u_out_select (
         .select     (rsp_ready),
-        .when_set   ({have_data, out_data}),
-        .when_clear ({rsp_valid | have_data, rsp_valid ? out_word : out_data}),
-        .out        ({valid_next, out_next})
+        .when_set   ({take_queued, out_data}),
+        .when_clear ({rsp_valid | take_queued, rsp_valid ? out_word : out_data}),
+        .out        ({queued_next, out_next})
     );
+
+    assign valid_next = queued_next | join_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -148,7 +152,16 @@ module tlb_response_buffer (
         out_word <= out_next;
     end
 
-    assign rsp_data = out_word;
+    // A faulted half is read as zero here, from the word's own fault bits,
+    // so that the slices' fault results need not reach every data bit in
+    // the join. The pixel fault also clears the compression state.
+    wire pixel_fault = out_word[91];
+    wire header_fault = out_word[90];
+
+    assign rsp_data = {out_word[95:90],
+                       out_word[89:62] & {28{~pixel_fault}},
+                       out_word[61:34] & {28{~header_fault}},
+                       out_word[33:0] & {34{~pixel_fault}}};
 
     // ------------------------------------------------------------------------
     // Place state and age
@@ -158,9 +171,13 @@ module tlb_response_buffer (
     // there. The place stays free, and its age and class are set again by
     // its next write. A free output register takes the oldest entry, or the
     // join result when no entry is queued.
-    wire [7:0] entry_kept = entry_valid | (join_valid ? join_slot : 8'd0) | cp_write;
-    wire [7:0] entry_taken = (entry_valid & ~pop) | ((join_valid & any_pipe) ? join_slot : 8'd0) | cp_write;
-    wire [7:0] entry_next;
+    // The places that the join's hit result sets are selected apart and
+    // enabled by that result in the last gate.
+    wire [7:0] entry_kept = entry_valid | cp_write;
+    wire [7:0] entry_taken = (entry_valid & ~pop) | cp_write;
+    wire [7:0] join_taken = any_pipe ? join_slot : 8'd0;
+    wire [7:0] entry_held;
+    wire [7:0] join_held;
 
     tlb_late_select #(
         .WIDTH (8)
@@ -168,8 +185,19 @@ module tlb_response_buffer (
         .select     (rsp_ready),
         .when_set   (entry_taken),
         .when_clear (rsp_valid ? entry_kept : entry_taken),
-        .out        (entry_next)
+        .out        (entry_held)
     );
+
+    tlb_late_select #(
+        .WIDTH (8)
+    ) u_join_select (
+        .select     (rsp_ready),
+        .when_set   (join_taken),
+        .when_clear (rsp_valid ? join_slot : join_taken),
+        .out        (join_held)
+    );
+
+    wire [7:0] entry_next = entry_held | ({8{join_valid}} & join_held);
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -29,21 +29,26 @@ module tlb_walk_arbiter #(
     localparam [4:0] FILL_PLACES = 5'd16;
     localparam [4:0] RESERVE     = LOOKAHEAD_RESERVE;
 
-    reg  [2:0] demand_next;
-    reg  [2:0] lookahead_next;
+    reg  [7:0] demand_last;
+    reg  [7:0] lookahead_last;
 
     integer s;
 
-    // rotating pick, lowest index at or above the pointer first
+    // rotating pick, lowest index above the last pick first
     function [7:0] rotate_pick;
         input [7:0] request;
-        input [2:0] start;
+        input [7:0] last;
+        reg   [7:0] above;
         reg   [7:0] upper;
         reg   [7:0] pick;
         reg         found;
         integer     k;
         begin
-            upper = request & (8'hff << start);
+            above = 8'd0;
+            for (k = 1; k < 8; k = k + 1) begin
+                above[k] = above[k-1] | last[k-1];
+            end
+            upper = request & above;
             pick = 8'd0;
             found = 1'b0;
             for (k = 0; k < 8; k = k + 1) begin
@@ -59,19 +64,6 @@ module tlb_walk_arbiter #(
                 end
             end
             rotate_pick = pick;
-        end
-    endfunction
-
-    function [2:0] encode;
-        input [7:0] onehot;
-        integer k;
-        begin
-            encode = 3'd0;
-            for (k = 0; k < 8; k = k + 1) begin
-                if (onehot[k]) begin
-                    encode = encode | k[2:0];
-                end
-            end
         end
     endfunction
 
@@ -105,8 +97,8 @@ module tlb_walk_arbiter #(
     wire choose_demand = choice_ok & demand_credit_ok & (|demand_offer);
     wire choose_lookahead = choice_ok & lookahead_credit_ok & ~(|demand_offer) & (|lookahead_offer);
 
-    wire [7:0] demand_pick = rotate_pick(demand_offer, demand_next);
-    wire [7:0] lookahead_pick = rotate_pick(lookahead_offer, lookahead_next);
+    wire [7:0] demand_pick = rotate_pick(demand_offer, demand_last);
+    wire [7:0] lookahead_pick = rotate_pick(lookahead_offer, lookahead_last);
     wire [7:0] choice = ({8{choose_demand}} & demand_pick) | ({8{choose_lookahead}} & lookahead_pick);
 
     always @(posedge clk) begin
@@ -127,7 +119,27 @@ module tlb_walk_arbiter #(
     // Grant
     // ------------------------------------------------------------------------
 
-    assign wr_grant = chosen & {8{link_ok}} & (~wr_lookahead | {8{lookahead_allowed}});
+    // The slice's class bit selects between two grants formed from
+    // registers, in a kept gate that the floorplan places at the slice's
+    // pins, because wr_lookahead leaves the slice and wr_grant returns to
+    // it in one cycle.
+    wire [7:0] grant_demand = chosen & {8{link_ok}};
+    wire [7:0] grant_lookahead = chosen & {8{link_ok & lookahead_allowed}};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_grant
+            tlb_late_select #(
+                .WIDTH (1)
+            ) u_select (
+                .select     (wr_lookahead[g]),
+                .when_set   (grant_lookahead[g]),
+                .when_clear (grant_demand[g]),
+                .out        (wr_grant[g])
+            );
+        end
+    endgenerate
     assign req_write = |(wr_grant & wr_valid);
 
     always @* begin
@@ -141,16 +153,18 @@ module tlb_walk_arbiter #(
     // Rotation and fill places
     // ------------------------------------------------------------------------
 
+    // The last picks are kept one-hot. Reset to slice 7 starts the
+    // rotation at slice 0.
     always @(posedge clk) begin
         if (!rst_n) begin
-            demand_next <= 3'd0;
-            lookahead_next <= 3'd0;
+            demand_last <= 8'h80;
+            lookahead_last <= 8'h80;
         end else begin
             if (choose_demand) begin
-                demand_next <= encode(demand_pick) + 3'd1;
+                demand_last <= demand_pick;
             end
             if (choose_lookahead) begin
-                lookahead_next <= encode(lookahead_pick) + 3'd1;
+                lookahead_last <= lookahead_pick;
             end
         end
     end
