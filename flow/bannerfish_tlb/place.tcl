@@ -27,7 +27,7 @@ spare_fill_gaps clk_core L 0.9
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_walk_arbiter\.g_grant\[(\d)\]\.u_select/} [$inst getName] -> index]} {
+    if {![regexp {^u_walk_arbiter\.g_grant\\?\[(\d)\\?\]\.u_select/} [$inst getName] -> index]} {
         continue
     }
     set slice [$block findInst u_slice$index]
