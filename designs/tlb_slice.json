@@ -41,9 +41,11 @@
       "rtl/top/tlb_crossbar.v",
       "rtl/top/tlb_descriptor_table.v",
       "rtl/top/tlb_grant.v",
+      "rtl/top/tlb_hold_match.v",
       "rtl/top/tlb_join.v",
       "rtl/top/tlb_late_or.v",
       "rtl/top/tlb_late_select.v",
+      "rtl/top/tlb_lookup_select.v",
       "rtl/top/tlb_port.v",
       "rtl/top/tlb_response_buffer.v",
       "rtl/top/tlb_walk_arbiter.v",

@@ -212,6 +212,11 @@ pair turns out to be a paired miss, so that the output's data select does
 not wait for the join's hit result. A waiting completion holds the port's
 request ready low (section 2.5), which opens the gap that it needs.
 
+Both write ports store a faulted half as the slice returns it. The response
+output reads the PPN of a faulted half as zero, and the compression state
+as zero when the pixel half faulted, from the fault bits of the word being
+sent, so that no slice's fault bit has to reach the data bits in the join.
+
 2.7 Lookahead
 -------------
 
@@ -538,6 +543,17 @@ orientation meets the top's grid. Inside a slice the three SRAMs stand at R0
 or MY side by side along the edge away from the spine, with their pin edges
 toward the slice's logic.
 
+Two groups of the top's logic carry paths that leave the spine's edge and
+return to it within one cycle, and stand at that edge rather than where the
+rest of their unit would pull them. Each port's hold-tag compare, with the
+registers that it sets in the accepting cycle (request ready and the follow
+and leader bits), stands where the client pins' wires enter the spine. Each
+slice's walk grant gate stands beside the slice's pin group. The flow moves
+these cells there after global placement, before the nets are buffered.
+The client port buffers stand at the foot of the south channel that the
+client pins face, so that the spine's drivers take the pin wires up the
+channel.
+
 8 Power
 =======
 
@@ -555,7 +571,9 @@ slice, with 3 mW counted for each SRAM.
 
 Scan replaces every flip-flop with an SDFH cell. Each slice has 4 chains,
 and the top has 2 chains on ``clk_core`` and 1 on ``clk_walk``. No chain
-ends on a synchroniser's first stage. Spare cells of at least 2 % of
+ends on a synchroniser's first stage. Each core chain of the top continues
+from the last slice of its row and takes the top's flops in columns from
+east to west, so that it ends near ``scan_out`` on the west edge. Spare cells of at least 2 % of
 standard-cell area stand on a regular grid in every slice and in the top:
 NAND2, NOR2, inverters, AO and OA gates, MUX2 and SDFH flops on existing
 clock leaves, stitched into the chains.

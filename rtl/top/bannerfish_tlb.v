@@ -233,7 +233,6 @@ module bannerfish_tlb #(
     // halves are cleared on different clocks, so it reads zero then.
     wire [4:0]  credits_seen = credit_count & {5{link_up}};
     wire [10:0] top_status = {fill_reserved, link_up, credits_seen};
-    wire        hold_clear_desc = |desc_write_accept;
     wire        fill_stall_any = |fill_stall;
 
     // ------------------------------------------------------------------------
@@ -256,7 +255,7 @@ module bannerfish_tlb #(
                 .rsp_data          (rsp_data[96*p +: 96]),
                 .rotation          (rotation),
                 .fill_stall        (fill_stall_any),
-                .hold_clear_desc   (hold_clear_desc),
+                .desc_accepts      (desc_write_accept),
                 .hold_clear_inv    (inv_valid),
                 .top_status        (top_status),
                 .desc_write_accept (desc_write_accept[p]),

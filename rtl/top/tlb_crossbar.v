@@ -34,17 +34,17 @@ module tlb_crossbar (
     output wire [3:0]   la_grant,
 
     // slice lookup pins
-    output reg  [7:0]   lk_valid,
-    output reg  [7:0]   lk_status,
-    output reg  [7:0]   lk_pixel,
-    output reg  [7:0]   lk_header,
-    output reg  [7:0]   lk_home,
-    output reg  [7:0]   lk_lookahead,
-    output reg  [15:0]  lk_port,
-    output reg  [31:0]  lk_tag,
-    output reg  [31:0]  lk_sid,
-    output reg  [287:0] lk_pixel_vpn,
-    output reg  [287:0] lk_header_vpn,
+    output wire [7:0]   lk_valid,
+    output wire [7:0]   lk_status,
+    output wire [7:0]   lk_pixel,
+    output wire [7:0]   lk_header,
+    output wire [7:0]   lk_home,
+    output wire [7:0]   lk_lookahead,
+    output wire [15:0]  lk_port,
+    output wire [31:0]  lk_tag,
+    output wire [31:0]  lk_sid,
+    output wire [287:0] lk_pixel_vpn,
+    output wire [287:0] lk_header_vpn,
 
     // invalidation bus, one cycle after the grant
     output reg          inv_valid,
@@ -54,7 +54,6 @@ module tlb_crossbar (
 
     // candidates 0 to 3 are demand, 4 to 7 lookahead, by port
     reg  [7:0]  candidate_valid;
-    reg  [71:0] candidate_need;
     reg  [71:0] need_next;
     reg  [63:0] conflict_next;
     reg  [63:0] conflict_pair;
@@ -63,14 +62,11 @@ module tlb_crossbar (
 
     integer a;
     integer b;
-    integer s;
     integer p;
 
     always @* begin
         candidate_valid = {la_valid, dem_valid};
         for (p = 0; p < 4; p = p + 1) begin
-            candidate_need[9*p +: 9] = dem_need[9*p +: 9];
-            candidate_need[9*(p+4) +: 9] = {1'b0, la_pixel_mask[8*p +: 8] | la_header_mask[8*p +: 8]};
             need_next[9*p +: 9] = dem_need_next[9*p +: 9];
             need_next[9*(p+4) +: 9] = {1'b0, la_need_next[8*p +: 8]};
         end
@@ -117,39 +113,57 @@ module tlb_crossbar (
     // Slice pins
     // ------------------------------------------------------------------------
 
-    reg select_demand;
-    reg select_lookahead;
+    // candidate fields in candidate order, demand then lookahead
+    wire [31:0]  sid = {la_sid, dem_sid};
+    wire [287:0] pixel_vpn = {la_pixel_vpn, dem_pixel_vpn};
+    wire [287:0] header_vpn = {la_header_vpn, dem_header_vpn};
 
-    always @* begin
-        lk_valid = 8'd0;
-        lk_status = 8'd0;
-        lk_pixel = 8'd0;
-        lk_header = 8'd0;
-        lk_home = 8'd0;
-        lk_lookahead = 8'd0;
-        lk_port = 16'd0;
-        lk_tag = 32'd0;
-        lk_sid = 32'd0;
-        lk_pixel_vpn = 288'd0;
-        lk_header_vpn = 288'd0;
-        for (s = 0; s < 8; s = s + 1) begin
-            for (p = 0; p < 4; p = p + 1) begin
-                select_demand = grant[p] & dem_need[9*p+s];
-                select_lookahead = grant[p+4] & candidate_need[9*(p+4)+s];
-                lk_valid[s] = lk_valid[s] | select_demand | select_lookahead;
-                lk_status[s] = lk_status[s] | (select_demand & dem_status[p]);
-                lk_pixel[s] = lk_pixel[s] | (select_demand & dem_pixel_mask[8*p+s]) | (select_lookahead & la_pixel_mask[8*p+s]);
-                lk_header[s] = lk_header[s] | (select_demand & dem_header_mask[8*p+s]) | (select_lookahead & la_header_mask[8*p+s]);
-                lk_home[s] = lk_home[s] | (select_demand & dem_home_mask[8*p+s]) | (select_lookahead & la_home_mask[8*p+s]);
-                lk_lookahead[s] = lk_lookahead[s] | select_lookahead;
-                lk_port[2*s +: 2] = lk_port[2*s +: 2] | ({2{select_demand | select_lookahead}} & p[1:0]);
-                lk_tag[4*s +: 4] = lk_tag[4*s +: 4] | ({4{select_demand}} & dem_tag[4*p +: 4]);
-                lk_sid[4*s +: 4] = lk_sid[4*s +: 4] | ({4{select_demand}} & dem_sid[4*p +: 4]) | ({4{select_lookahead}} & la_sid[4*p +: 4]);
-                lk_pixel_vpn[36*s +: 36] = lk_pixel_vpn[36*s +: 36] | ({36{select_demand}} & dem_pixel_vpn[36*p +: 36]) | ({36{select_lookahead}} & la_pixel_vpn[36*p +: 36]);
-                lk_header_vpn[36*s +: 36] = lk_header_vpn[36*s +: 36] | ({36{select_demand}} & dem_header_vpn[36*p +: 36]) | ({36{select_lookahead}} & la_header_vpn[36*p +: 36]);
+    genvar g;
+    genvar c;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_slice
+            wire [7:0] need;
+            wire [7:0] pixel;
+            wire [7:0] header;
+            wire [7:0] home;
+
+            for (c = 0; c < 4; c = c + 1) begin : g_candidate
+                assign need[c] = dem_need[9*c+g];
+                assign need[c+4] = la_pixel_mask[8*c+g] | la_header_mask[8*c+g];
+                assign pixel[c] = dem_pixel_mask[8*c+g];
+                assign pixel[c+4] = la_pixel_mask[8*c+g];
+                assign header[c] = dem_header_mask[8*c+g];
+                assign header[c+4] = la_header_mask[8*c+g];
+                assign home[c] = dem_home_mask[8*c+g];
+                assign home[c+4] = la_home_mask[8*c+g];
             end
+
+            tlb_lookup_select u_select (
+                .grant         (grant),
+                .need          (need),
+                .dem_status    (dem_status),
+                .pixel         (pixel),
+                .header        (header),
+                .home          (home),
+                .dem_tag       (dem_tag),
+                .sid           (sid),
+                .pixel_vpn     (pixel_vpn),
+                .header_vpn    (header_vpn),
+                .lk_valid      (lk_valid[g]),
+                .lk_status     (lk_status[g]),
+                .lk_pixel      (lk_pixel[g]),
+                .lk_header     (lk_header[g]),
+                .lk_home       (lk_home[g]),
+                .lk_lookahead  (lk_lookahead[g]),
+                .lk_port       (lk_port[2*g +: 2]),
+                .lk_tag        (lk_tag[4*g +: 4]),
+                .lk_sid        (lk_sid[4*g +: 4]),
+                .lk_pixel_vpn  (lk_pixel_vpn[36*g +: 36]),
+                .lk_header_vpn (lk_header_vpn[36*g +: 36])
+            );
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Invalidation bus

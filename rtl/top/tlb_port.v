@@ -11,7 +11,7 @@ module tlb_port #(
 
     // client
     input  wire         req_valid,
-    output reg          req_ready,
+    output wire         req_ready,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0]  req_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -22,7 +22,7 @@ module tlb_port #(
     // common state
     input  wire [1:0]   rotation,
     input  wire         fill_stall,
-    input  wire         hold_clear_desc,
+    input  wire [3:0]   desc_accepts,
     input  wire         hold_clear_inv,
     input  wire [10:0]  top_status,
     output wire         desc_write_accept,
@@ -146,10 +146,10 @@ module tlb_port #(
     reg  [15:0] d_select_onehot;
     reg  [3:0]  d_field;
     reg  [47:0] d_value;
-    reg         d_follow_pixel;
-    reg         d_follow_header;
-    reg         d_leader_pixel;
-    reg         d_leader_header;
+    wire        d_follow_pixel;
+    wire        d_follow_header;
+    wire        d_leader_pixel;
+    wire        d_leader_header;
     reg  [2:0]  d_gen_pixel_base;
     reg  [2:0]  d_gen_header_base;
 
@@ -247,7 +247,7 @@ module tlb_port #(
     reg         d_fresh;
     reg         clear_late;
 
-    wire        hold_clear = hold_clear_desc | hold_clear_inv;
+    wire        hold_clear = (|desc_accepts) | hold_clear_inv;
     wire        pixel_lead_late = d_fresh & d_leader_pixel;
     wire        header_lead_late = d_fresh & d_leader_header;
     wire [7:0]  pixel_lead_slot = pixel_lead_late ? (8'd1 << d_gen_pixel) : 8'd0;
@@ -272,17 +272,45 @@ module tlb_port #(
     // Request and hold-tag compare (cycle 0)
     // ------------------------------------------------------------------------
 
-    wire        accept = req_valid & req_ready;
+    wire        accept;
     wire [1:0]  req_opcode = req_data[63:62];
     wire [3:0]  req_select = req_data[55:52];
     wire [35:0] req_page = req_data[47:12];
-    wire        req_lookup = (req_opcode == 2'd0);
+    wire [1:0]  pixel_role_kept;
+    wire [1:0]  header_role_kept;
+    wire        ready_idle;
+    wire        ready_free;
+    wire        ready_need;
+    wire        ready_block;
 
-    assign desc_write_accept = accept & (req_opcode == 2'd1);
-
-    wire [14:0] header_low_diff = (req_page[14:0] ^ header_page_now[14:0]) & header_mask_now;
-    wire pixel_match = pixel_valid_now & (req_select == pixel_sid_now) & (req_page == pixel_page_now);
-    wire header_match = header_valid_now & (req_select == header_sid_now) & (req_page[35:15] == header_page_now[35:15]) & ~(|header_low_diff);
+    tlb_hold_match u_hold_match (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .req_valid         (req_valid),
+        .req_opcode        (req_opcode),
+        .req_select        (req_select),
+        .req_page          (req_page),
+        .pixel_valid_now   (pixel_valid_now),
+        .pixel_sid_now     (pixel_sid_now),
+        .pixel_page_now    (pixel_page_now),
+        .header_valid_now  (header_valid_now),
+        .header_sid_now    (header_sid_now),
+        .header_page_now   (header_page_now),
+        .header_mask_now   (header_mask_now),
+        .desc_accepts      (desc_accepts),
+        .hold_clear_inv    (hold_clear_inv),
+        .pixel_role_kept   (pixel_role_kept),
+        .header_role_kept  (header_role_kept),
+        .ready_idle        (ready_idle),
+        .ready_free        (ready_free),
+        .ready_need        (ready_need),
+        .ready_block       (ready_block),
+        .req_ready         (req_ready),
+        .accept            (accept),
+        .desc_write_accept (desc_write_accept),
+        .pixel_role        ({d_follow_pixel, d_leader_pixel}),
+        .header_role       ({d_follow_header, d_leader_header})
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -446,37 +474,10 @@ module tlb_port #(
         end
     end
 
-    // Follow and leader bits, with the tag compare as the last select. A
-    // replay or a drop clears them.
-    wire [1:0] pixel_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_pixel, d_leader_pixel};
-    wire [1:0] header_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_header, d_leader_header};
-    wire [1:0] pixel_role_next;
-    wire [1:0] header_role_next;
-
-    tlb_late_select #(
-        .WIDTH (2)
-    ) u_pixel_role (
-        .select     (pixel_match),
-        .when_set   (req_ready ? {req_lookup, 1'b0} : pixel_role_kept),
-        .when_clear (req_ready ? {1'b0, req_lookup} : pixel_role_kept),
-        .out        (pixel_role_next)
-    );
-
-    tlb_late_select #(
-        .WIDTH (2)
-    ) u_header_role (
-        .select     (header_match),
-        .when_set   (req_ready ? {req_lookup, 1'b0} : header_role_kept),
-        .when_clear (req_ready ? {1'b0, req_lookup} : header_role_kept),
-        .out        (header_role_next)
-    );
-
-    always @(posedge clk) begin
-        d_follow_pixel <= pixel_role_next[1];
-        d_leader_pixel <= pixel_role_next[0];
-        d_follow_header <= header_role_next[1];
-        d_leader_header <= header_role_next[0];
-    end
+    // Follow and leader bits are set in u_hold_match. A replay or a drop
+    // clears them.
+    assign pixel_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_pixel, d_leader_pixel};
+    assign header_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_header, d_leader_header};
 
     // candidate register (cycle 2)
     assign dem_need_next = d_move ? decode_need : dem_need;
@@ -1012,7 +1013,7 @@ module tlb_port #(
     // offer or a fill stall clears ready in the last gate. Every other term
     // is formed as if neither were present, since then no completion is
     // taken and a waiting replay enters.
-    wire ready_block = cp_offer | fill_stall;
+    assign ready_block = cp_offer | fill_stall;
     wire [3:0] busy_ready = busy - {2'd0, release_count} + {3'd0, replay_enter};
     // The same as replay_next being empty, formed from the slices' replay
     // valid and port alone, without the tag decode
@@ -1022,46 +1023,10 @@ module tlb_port #(
 
     // An accepted request always lands in a free decode register. The next
     // ready is formed for both outcomes of the hold-tag compare, which then
-    // only picks one at the end, because the request pins arrive late.
-    wire ready_idle = ready_common & (busy_ready <= 4'd7) & wait_idle;
-    wire ready_free = ready_common & (busy_ready <= 4'd6) & cn_ok;
-    wire ready_need = ready_free & top_after;
-
-    // A lookup accepted while the tags clear neither follows nor becomes a
-    // leader, so it needs a slot even when both tags match. The stored
-    // flags leave the clear out and are dropped in the next cycle.
-    wire ready_held = hold_clear ? ready_need : ready_free;
-
-    reg ready_other;
-
-    always @* begin
-        case (req_opcode)
-            2'd1:    ready_other = ready_free;
-            2'd3:    ready_other = req_select[3] ? ready_free : ready_need;
-            default: ready_other = ready_need;
-        endcase
-    end
-
-    // The reset is taken into both outcomes, so that the compare results
-    // meet them in the last gate before the register. ready_need implies
-    // ready_held, so ready_if_not implies ready_if_held, and the select by
-    // the pair's hold result is an OR term that both tag compares enable.
-    wire ready_if_held = rst_n & (accept ? (req_lookup ? ready_held : ready_other) : ready_idle);
-    wire ready_if_not = rst_n & (accept ? (req_lookup ? ready_need : ready_other) : ready_idle);
-    wire ready_next;
-
-    tlb_late_or u_ready_select (
-        .late_a (pixel_match),
-        .late_b (header_match),
-        .base   (ready_if_not),
-        .term   (ready_if_held),
-        .block  (ready_block),
-        .out    (ready_next)
-    );
-
-    always @(posedge clk) begin
-        req_ready <= ready_next;
-    end
+    // picks one in u_hold_match, because the request pins arrive late.
+    assign ready_idle = ready_common & (busy_ready <= 4'd7) & wait_idle;
+    assign ready_free = ready_common & (busy_ready <= 4'd6) & cn_ok;
+    assign ready_need = ready_free & top_after;
 
     // ------------------------------------------------------------------------
     // Response buffer
