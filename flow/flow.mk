@@ -51,7 +51,7 @@ FLOOR_INPUTS  = flow/common.mk:Floorplan flow/$(1)/config.mk:Floorplan \
     flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/blockages.tcl) \
     flow/common.tcl scripts/scan_replace.tcl
 PLACE_INPUTS  = flow/common.mk:Placement flow/$(1)/config.mk:Placement \
-    flow/$(1)/pins.tcl flow/$(1)/place.tcl $(wildcard flow/$(1)/resize*.tcl flow/$(1)/spare_gaps.tcl flow/$(1)/scan_order.tcl) flow/repair.tcl flow/common.tcl \
+    flow/$(1)/pins.tcl flow/$(1)/place.tcl $(wildcard flow/$(1)/resize*.tcl flow/$(1)/spare_gaps.tcl flow/$(1)/scan_order.tcl flow/$(1)/anchor.tcl) flow/repair.tcl flow/common.tcl \
     scripts/scan_stitch.tcl scripts/spare_cells.tcl
 CTS_INPUTS    = flow/common.mk:CTS flow/$(1)/config.mk:CTS flow/cts.tcl scripts/spare_cells.tcl $(wildcard flow/$(1)/clock.tcl)
 GRT_INPUTS    = flow/$(1)/config.mk:Routing

@@ -10,6 +10,10 @@
 # removed here and the wires kept unbuffered, as the floorplan plans them,
 # so that only the port buffer and the spine's gates drive them. Timing repair
 # may still buffer a wire that is critical.
+
+# Cells whose paths return to a pin group within one cycle, and the client
+# port buffers, first
+source flow/bannerfish_tlb/anchor.tcl
 set block [ord::get_db_block]
 
 proc single_buffer {net skip} {

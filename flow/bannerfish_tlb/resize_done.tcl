@@ -7,10 +7,25 @@
 # and at the placement of 26 Dec timing repair left the response outputs'
 # INVx1 drivers (26 fF, 413 ps slew) and BUFx2 port buffers (38 fF) as they
 # were, 145 ps short. Buffers become BUFx12f and inverters INVx8, each in
-# its own threshold flavour; a driver of another kind is left to timing
-# repair.
+# its own threshold flavour. A gate of another kind takes the strongest
+# drive of its function and flavour: the response outputs' fault masks are
+# NOR2 gates that drive their pin wires.
 set strong_cells {BUF BUFx12f INV INVx8}
 set sized 0
+
+proc strongest_master {function flavour} {
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^${function}x(\\d+)f?_ASAP7_75t_${flavour}\$" [$master getName] -> drive] && $drive > $best_drive} {
+                set best $master
+                set best_drive $drive
+            }
+        }
+    }
+    return $best
+}
 foreach net $::pin_wires {
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
@@ -19,16 +34,18 @@ foreach net $::pin_wires {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]} {
+        if {[regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind flavour]} {
+            set new_master [[ord::get_db] findMaster "[dict get $strong_cells $kind]_ASAP7_75t_$flavour"]
+        } elseif {[regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> function flavour]} {
+            set new_master [strongest_master $function $flavour]
+        } else {
             continue
         }
-        set strong "[dict get $strong_cells $kind]_ASAP7_75t_$flavour"
-        if {$master eq $strong} {
-            continue
+        if {$new_master eq "" || $new_master eq "NULL"} {
+            utl::error FLW 63 "no strong master for [$inst getName] ($master)"
         }
-        set new_master [[ord::get_db] findMaster $strong]
-        if {$new_master eq "NULL"} {
-            utl::error FLW 63 "no master $strong for [$inst getName]"
+        if {[$new_master getName] eq $master} {
+            continue
         }
         $inst swapMaster $new_master
         incr sized

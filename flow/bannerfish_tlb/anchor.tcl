@@ -1,0 +1,217 @@
+# ============================================================================
+# anchor.tcl : bannerfish_tlb cells moved to their pins before repair
+# ============================================================================
+
+# Two kept modules carry paths that leave and re-enter the spine's edge
+# within one cycle, and the rest of their unit pulls them into the spine.
+# After global placement each is moved beside the pins that it serves:
+#   u_walk_arbiter.g_grant[s].u_select   wr_lookahead to wr_grant of slice s
+#   g_port[p].u_port.u_hold_match        the request pins to the accepting
+#                                        cycle's registers of port p
+# Held fixed through global placement instead, together with the crossbar's
+# lookup selects, these cells kept its overflow near 0.58 until it diverged.
+# The buffers that global placement put on their nets are taken off again
+# by unbuffer_around, so that repair_design buffers the nets from where
+# their pins now stand. This runs at the start of the resize step, since
+# remove_buffers stops on estimated parasitics (EST-0104) in the placement
+# step's session. Moving the lookup selects to the slices' pins as well
+# made the crossbar and join paths worse, so they stay where placement
+# puts them.
+
+# Cells of one group in rows of 40 at 0.6 um, from a 1 um gap beside an edge
+# at y_edge, growing north (direction 1) or south (-1)
+proc anchor_cells {cells x_centre y_edge direction} {
+    set columns 40
+    set position 0
+    foreach inst $cells {
+        set x [expr {int($x_centre + (($position % $columns) - $columns / 2) * 600)}]
+        set row [expr {$position / $columns}]
+        if {$direction > 0} {
+            set y [expr {$y_edge + 1000 + $row * 540}]
+        } else {
+            set y [expr {$y_edge - 1000 - ($row + 1) * 540}]
+        }
+        $inst setLocation $x $y
+    }
+}
+
+# Buffers, other than port buffers, on the nets of these cells and on the
+# nets that those buffers reach in turn. Nets with more than eight sinks and
+# the scan pins are left alone, which keeps the walk out of the reset and
+# scan-enable trees.
+proc unbuffer_around {cells} {
+    set seen {}
+    set nets {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SE SI}} {
+                continue
+            }
+            lappend nets $net
+        }
+    }
+    set buffers {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $net] || [llength [$net getITerms]] > 9} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $seen $inst] || [$inst isDoNotTouch]} {
+                continue
+            }
+            dict set seen $inst 1
+            set port_buffer 0
+            set others {}
+            foreach pin [$inst getITerms] {
+                set other [$pin getNet]
+                if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[llength [$other getBTerms]] > 0} {
+                    set port_buffer 1
+                }
+                lappend others $other
+            }
+            if {$port_buffer} {
+                continue
+            }
+            lappend buffers [$inst getName]
+            lappend nets {*}$others
+        }
+    }
+    set block [ord::get_db_block]
+    set before [llength [$block getInsts]]
+    set instances {}
+    foreach name $buffers {
+        lappend instances [get_cells $name]
+    }
+    if {[llength $instances] > 0} {
+        remove_buffers {*}$instances
+    }
+    return [expr {$before - [llength [$block getInsts]]}]
+}
+
+set block [ord::get_db_block]
+set slice_cells {}
+set port_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_walk_arbiter\.g_grant\\?\[(\d)\\?\]\.u_select/} $name -> index]} {
+        dict lappend slice_cells $index $inst
+    } elseif {[regexp {^g_port\\?\[(\d)\\?\]\.u_port\.u_hold_match[./]} $name -> port]} {
+        dict lappend port_cells $port $inst
+    }
+}
+if {[dict size $slice_cells] != 8 || [dict size $port_cells] != 4} {
+    utl::error FLW 75 "anchor: cells found for [dict size $slice_cells] slices and [dict size $port_cells] ports"
+}
+set anchored {}
+
+# Walk grant selects outside each slice's pin group, on the spine side
+set half_height [expr {[[$block getDieArea] yMax] / 2}]
+dict for {index cells} $slice_cells {
+    set slice [$block findInst u_slice$index]
+    set pin [[$slice findITerm lk_valid] getBBox]
+    set slice_box [$slice getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$slice_box yMin] < $half_height} {
+        anchor_cells $cells $pin_x [$slice_box yMax] 1
+    } else {
+        anchor_cells $cells $pin_x [$slice_box yMin] -1
+    }
+    lappend anchored {*}$cells
+}
+
+# Hold-tag matches north of the south slice row, above the client pins,
+# one port's rows after another's
+set pin_sum 0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match client*_req_* [$bterm getName]]} {
+        set box [$bterm getBBox]
+        set pin_sum [expr {$pin_sum + ([$box xMin] + [$box xMax]) / 2}]
+        incr pin_count
+    }
+}
+set entry_x [expr {$pin_sum / $pin_count}]
+set entry_y [[[$block findInst u_slice0] getBBox] yMax]
+dict for {port cells} $port_cells {
+    anchor_cells $cells $entry_x $entry_y 1
+    set rows [expr {([llength $cells] + 39) / 40 + 1}]
+    set entry_y [expr {$entry_y + $rows * 540}]
+    lappend anchored {*}$cells
+}
+
+set removed [unbuffer_around $anchored]
+utl::info FLW 76 "anchor: [llength $anchored] cells moved to the slices' pins and the client pins, $removed buffers taken off their nets"
+
+# Client port buffers in the south channel at the pins
+# The soft blockages keep global placement out of the channel, so the port
+# buffers of the client pins are left in the spine, up to 230 um from their
+# pins, and the wire to the pin is driven by the buffer alone (318 ps and a
+# slew of 960 ps into client2_rsp_valid at the placement of 26 Dec 20:52).
+# They stand instead at the foot of the channel that the pin group faces,
+# in the order of their pins, and the spine's drivers take the wires up
+# the channel.
+set block [ord::get_db_block]
+set pin_sum 0
+set pin_count 0
+set buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match client* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_sum [expr {$pin_sum + $pin_x}]
+    incr pin_count
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [list $pin_x [$iterm getInst]]
+        }
+    }
+}
+set pin_centre [expr {$pin_sum / max(1, $pin_count)}]
+set channel_xmin 0
+set channel_xmax [[$block getDieArea] xMax]
+set edge_y 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
+        continue
+    }
+    set edge_y [$box yMin]
+    if {[$box xMax] <= $pin_centre} {
+        set channel_xmin [expr {max($channel_xmin, [$box xMax])}]
+    }
+    if {[$box xMin] >= $pin_centre} {
+        set channel_xmax [expr {min($channel_xmax, [$box xMin])}]
+    }
+}
+set columns [expr {int(($channel_xmax - $channel_xmin - 1000) / 1100)}]
+if {$columns < 1 || [llength $buffers] == 0} {
+    utl::error FLW 79 "no room for [llength $buffers] client port buffers between $channel_xmin and $channel_xmax"
+}
+set position 0
+foreach entry [lsort -integer -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set x [expr {$channel_xmin + 500 + ($position % $columns) * 1100}]
+    set y [expr {$edge_y + 1000 + ($position / $columns) * 270}]
+    $inst setLocation $x $y
+    incr position
+}
+set moved_buffers {}
+foreach entry $buffers {
+    lappend moved_buffers [lindex $entry 1]
+}
+set removed [unbuffer_around $moved_buffers]
+utl::info FLW 80 [format "%d client port buffers placed in the channel from %.1f to %.1f um, %d buffers taken off their nets" \
+    [llength $buffers] [expr {$channel_xmin / 1000.0}] [expr {$channel_xmax / 1000.0}] $removed]
