@@ -68,6 +68,7 @@ module bannerfish_tlb_tb;
     logic [47:0] value;
     logic [7:0]  flags;
     logic        no_slot;
+    logic        on_time;
     logic [63:0] word;
   } request_t;
 
@@ -375,6 +376,8 @@ module bannerfish_tlb_tb;
   logic        ready_early [PORTS];
   logic        valid_early [PORTS];
   int          deadline_cycles;
+  bit          accept_log_on;
+  longint      accept_log  [PORTS][$];
 
   // generator
   int          gen_mode    [PORTS];
@@ -608,6 +611,12 @@ module bannerfish_tlb_tb;
     return r;
   endfunction
 
+  // a lookup that must be granted in its first crossbar cycle and hit
+  function automatic request_t on_time(request_t r);
+    r.on_time = 1'b1;
+    return r;
+  endfunction
+
   function automatic logic [63:0] pack(request_t r, logic [3:0] tag);
     return {r.op, 2'b00, tag, r.select, r.field, r.value};
   endfunction
@@ -722,6 +731,7 @@ module bannerfish_tlb_tb;
     tag_regions[p][t] = '0;
     tag_run[p][t] = 0;
     last_accept[p] = $realtime;
+    if (accept_log_on) accept_log[p].push_back(core_cycle);
     d = int'(r.select);
     if (trace)
       $display("TRACE cycle %0d accept port %0d tag %0d op %0d select %0d field %0d value %h",
@@ -912,6 +922,9 @@ module bannerfish_tlb_tb;
       fail($sformatf("%s: miss took %0d cycles, limit %0d", describe(p, t), latency, deadline_cycles));
     if (r.no_slot && latency != PIPE_CYCLES)
       fail($sformatf("%s: pair that needs no slot returned after %0d cycles, expected %0d",
+                     describe(p, t), latency, PIPE_CYCLES));
+    if (r.on_time && latency != PIPE_CYCLES)
+      fail($sformatf("%s: pair whose slices no other candidate needs returned after %0d cycles, expected %0d",
                      describe(p, t), latency, PIPE_CYCLES));
   endfunction
 
@@ -3355,6 +3368,242 @@ module bannerfish_tlb_tb;
   endtask
 
   // ==========================================================================
+  // Acceptance and grant cases
+  // ==========================================================================
+  // Pages A and B of each port share one header page and neither half
+  // faults. The four A pixel pages lie in four different slices, and so do
+  // the four B pixel pages. Every page is walked, the hold registers are
+  // cleared by a descriptor write, and each port then loads A into them.
+  logic [47:0] warm_page [2][PORTS];
+
+  task automatic warm_pair_pages(int d);
+    logic [47:0] block;
+    bit          used [2][SLICES];
+    bit          good;
+    configure(0, d, pixel_base(d, 27'(rand64())), header_base(d, 27'(rand64())), 4, 0, 1'b1);
+    wait_quiet(2000, "pair pages setup");
+    for (int k = 0; k < 2; k++)
+      for (int s = 0; s < SLICES; s++) used[k][s] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      do begin
+        block = {20'd0, 12'(rand64()), 16'd0};
+        warm_page[0][p] = block + {32'd0, 4'(rand64()), 12'd0};
+        warm_page[1][p] = block + {32'd0, 4'(rand64()), 12'd0};
+        good = (warm_page[0][p] != warm_page[1][p]) && !page_fault(1'b1, header_vpn_of(d, block));
+        for (int k = 0; k < 2; k++)
+          good = good && !page_fault(1'b0, pixel_vpn_of(d, warm_page[k][p])) &&
+                 !used[k][slice_of(pixel_vpn_of(d, warm_page[k][p]))];
+      end while (!good);
+      for (int k = 0; k < 2; k++) used[k][slice_of(pixel_vpn_of(d, warm_page[k][p]))] = 1'b1;
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 2; k++) push(p, lookup(d, warm_page[k][p], 8'd0));
+    wait_quiet(3000, "pair pages warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+
+    push(0, write(d, 2, control_value(4, 0, 1'b1)));
+    wait_quiet(2000, "pair pages hold clear");
+    for (int p = 0; p < PORTS; p++) push(p, lookup(d, warm_page[0][p] + 48'h80, 8'(1 << F_EXPECT_HIT)));
+    wait_quiet(2000, "pair pages hold load");
+  endtask
+
+  // Pairs that match both hold registers meet every term of the acceptance
+  // rule while no replay, completion or fill is pending, so a port that
+  // streams them must accept one in every cycle.
+  task automatic case_follower_streams(int d);
+    accept_log_on = 1'b1;
+    for (int round = 0; round <= PORTS; round++) begin
+      case_label = (round < PORTS) ? $sformatf("follower stream of port %0d alone", round)
+                                   : "follower streams of every port";
+      for (int p = 0; p < PORTS; p++) begin
+        accept_log[p].delete();
+        if (round == p || round == PORTS)
+          for (int j = 0; j < 12; j++)
+            push(p, follower(lookup(d, {warm_page[0][p][47:12], 4'(j), 8'h40}, 8'd0)));
+      end
+      wait_quiet(2000, "follower streams");
+
+      for (int p = 0; p < PORTS; p++)
+        for (int j = 1; j < accept_log[p].size(); j++)
+          if (accept_log[p][j] != accept_log[p][j - 1] + 1) begin
+            fail($sformatf("port %0d: follower %0d of a stream accepted %0d cycles after the one before, expected 1",
+                           p, j, accept_log[p][j] - accept_log[p][j - 1]));
+            break;
+          end
+    end
+    accept_log_on = 1'b0;
+    case_label = "";
+  endtask
+
+  // Each port's pair needs only its pixel slot, because its header page
+  // matches the hold register. The four pairs are accepted in one cycle on
+  // four different slices, so all are granted in their first crossbar cycle
+  // and return exactly PIPE_CYCLES after acceptance.
+  task automatic case_disjoint_pairs(int d);
+    int set;
+    accept_log_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      case_label = $sformatf("disjoint pairs of every port, round %0d", round);
+      set = (round + 1) % 2;
+      for (int p = 0; p < PORTS; p++) begin
+        accept_log[p].delete();
+        push(p, on_time(lookup(d, warm_page[set][p] + {36'd0, 4'(round), 8'h00}, 8'(1 << F_EXPECT_HIT))));
+      end
+      wait_quiet(2000, "disjoint pairs");
+
+      for (int p = 1; p < PORTS; p++)
+        if (accept_log[p].size() != 1 || accept_log[p][0] != accept_log[0][0])
+          fail($sformatf("disjoint pairs: port %0d was not accepted in the cycle of port 0's pair", p));
+    end
+    accept_log_on = 1'b0;
+    case_label = "";
+  endtask
+
+  // Port L's leaders V and V+1 are accepted in consecutive cycles, so the
+  // lookahead pair for V+distance is a candidate in one cycle only, before
+  // the one for V+1+distance replaces it. Port P's demand pair is accepted
+  // with V+1 and is a candidate in that cycle on other slices, so the
+  // lookahead pair must still be granted and its pixel page walked. V's
+  // acceptance is swept over the priority rotation until V+1 follows it
+  // directly, for every ordered pair of ports.
+  //
+  // With shared_header, V, V+1 and V+distance lie on one header page, so
+  // V+1 and the lookahead pair follow the header tag that V sets and need
+  // only their pixel slots. Otherwise every page has a header page of its
+  // own in the slice of its pixel page, and the lookahead pair's one slot is
+  // kept apart from the slots of both demand pairs.
+  task automatic case_lookahead_beside_demand(int dl, int dp, bit shared_header);
+    localparam int DISTANCE = 4;
+    logic [47:0] lead;
+    logic [47:0] other;
+    logic [35:0] ahead;
+    logic [35:0] first_missing;
+    string       missing_pair;
+    int          lead_page;
+    int          other_page;
+    int          ahead_slices [2];
+    int          busy_slices  [4];
+    int          offset;
+    int          tries;
+    int          formed;
+    int          missing;
+    longint      c;
+    logic [26:0] low;
+    bit          apart;
+    bit          done;
+
+    // With ratio 0 and equal low base bits, each page and its header page share a slice
+    low = 27'(rand64());
+    configure(0, dl, pixel_base(dl, low), header_base(dl, shared_header ? 27'(rand64()) : low),
+              shared_header ? 4 : 0, DISTANCE, 1'b1);
+    low = 27'(rand64());
+    configure(0, dp, pixel_base(dp, low), header_base(dp, low), 0, 0, 1'b1);
+    wait_quiet(2000, "lookahead beside demand setup");
+    settle_walks(3000);
+
+    // port (cycle + offset) % 4 has top priority, once a formed try shows it
+    offset = -1;
+    tries = 0;
+    formed = 0;
+    missing = 0;
+    lead_page = 0;
+    other_page = 0;
+    accept_log_on = 1'b1;
+    for (int l = 0; l < PORTS; l++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == l) continue;
+        done = 1'b0;
+        for (int k = 0; k < 4 && !done; k++) begin
+          case_label = $sformatf("lookahead of port %0d beside demand of port %0d, %s header, try %0d",
+                                 l, p, shared_header ? "shared" : "separate", k);
+
+          // V, V+1 and V+distance in a fresh 32-page block each try
+          do begin
+            if (lead_page >= 4000 || other_page >= 4000) begin
+              fail("lookahead beside demand: no more pages");
+              $finish;
+            end
+            lead = {24'd0, 12'(lead_page), 12'd0};
+            lead_page++;
+            ahead = pixel_vpn_of(dl, lead + {32'd0, 4'(DISTANCE), 12'd0});
+            ahead_slices[0] = slice_of(ahead);
+            ahead_slices[1] = slice_of(header_vpn_of(dl, lead + {32'd0, 4'(DISTANCE), 12'd0}));
+            busy_slices[0] = slice_of(pixel_vpn_of(dl, lead));
+            busy_slices[1] = slice_of(header_vpn_of(dl, lead));
+            busy_slices[2] = slice_of(pixel_vpn_of(dl, lead + 48'h1000));
+            busy_slices[3] = slice_of(header_vpn_of(dl, lead + 48'h1000));
+            apart = !shared_header || (lead_page - 1) % 16 < 16 - DISTANCE - 1;
+            for (int i = 0; i < 4; i++) begin
+              if (busy_slices[i] == ahead_slices[0]) apart = 1'b0;
+              if (!shared_header && busy_slices[i] == ahead_slices[1]) apart = 1'b0;
+            end
+          end while (!apart);
+          lead_page = (lead_page + 31) / 32 * 32;
+          if (shared_header) ahead_slices[1] = ahead_slices[0];
+          do begin
+            if (other_page >= 4000) begin
+              fail("lookahead beside demand: no more pages");
+              $finish;
+            end
+            other = {24'd0, 12'(other_page), 12'd0};
+            other_page++;
+            apart = 1'b1;
+            for (int i = 0; i < 2; i++)
+              if (slice_of(pixel_vpn_of(dp, other)) == ahead_slices[i] ||
+                  slice_of(header_vpn_of(dp, other)) == ahead_slices[i])
+                apart = 1'b0;
+          end while (!apart);
+
+          // V in cycle c, V+1 and port P's pair in c+1
+          @(posedge clk_core);
+          #0.2;
+          while ((offset >= 0) ? ((core_cycle + 3 + offset) % 4 != l) : ((core_cycle + 1) % 4 != k)) begin
+            @(posedge clk_core);
+            #0.2;
+          end
+          accept_log[l].delete();
+          accept_log[p].delete();
+          push(l, lookup(dl, lead, 8'd0));
+          push(l, lookup(dl, lead + 48'h1000, 8'd0));
+          @(posedge clk_core);
+          #0.2;
+          push(p, lookup(dp, other, 8'd0));
+          wait_sent(l, 200, "lookahead beside demand");
+          wait_sent(p, 200, "lookahead beside demand");
+          c = accept_log[l][0];
+          tries++;
+          if (accept_log[l][1] == c + 1 && accept_log[p][0] == c + 1) begin
+            formed++;
+            done = 1'b1;
+            if (offset < 0) offset = int'(((longint'(l) - (c + 2)) % 4 + 4) % 4);
+          end
+
+          wait_quiet(3000, "lookahead beside demand");
+          settle_walks(3000);
+          if (!lookahead_seen.exists(page_key(1'b0, ahead))) begin
+            if (missing == 0) begin
+              first_missing = ahead;
+              missing_pair = case_label;
+            end
+            missing++;
+          end
+        end
+      end
+    accept_log_on = 1'b0;
+    case_label = "";
+    $display("CASE lookahead_beside_demand %s header tries %0d formed %0d missing %0d",
+             shared_header ? "shared" : "separate", tries, formed, missing);
+    if (missing > 0)
+      fail($sformatf("lookahead beside demand: %0d of %0d lookahead pairs were not granted beside a demand pair on other slices, first pixel page %h [%s]",
+                     missing, tries, first_missing, missing_pair));
+    if (formed != PORTS * (PORTS - 1))
+      fail($sformatf("lookahead beside demand: V+1 followed V directly for %0d of %0d port pairs",
+                     formed, PORTS * (PORTS - 1)));
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic test_workload();
@@ -4001,6 +4250,12 @@ module bannerfish_tlb_tb;
         fail($sformatf("no lookahead walk from port %0d for the pixel page five pages ahead", p));
     end
 
+    // acceptance of followers, grants beside other candidates
+    warm_pair_pages(9);
+    case_follower_streams(9);
+    case_disjoint_pairs(9);
+    case_lookahead_beside_demand(10, 11, 1'b0);
+
     // entries in use while one pair waits on two slow walks
     check_idle("config before status");
     d = 7;
@@ -4038,6 +4293,10 @@ module bannerfish_tlb_tb;
     check_idle("config before walk order");
     walk_order(d);
     check_idle("config");
+
+    // a pair right behind its header leader on the same header page
+    case_lookahead_beside_demand(10, 11, 1'b1);
+    check_idle("config lookahead beside demand");
   endtask
 
   task automatic test_mixed();
@@ -4162,6 +4421,7 @@ module bannerfish_tlb_tb;
     hit_latency_max = 0;
     resets_done = 0;
     deadline_cycles = 0;
+    accept_log_on = 1'b0;
     last_config_time = -1.0;
     error_count = 0;
     core_cycle = 0;

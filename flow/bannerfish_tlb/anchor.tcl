@@ -215,3 +215,26 @@ foreach entry $buffers {
 set removed [unbuffer_around $moved_buffers]
 utl::info FLW 80 [format "%d client port buffers placed in the channel from %.1f to %.1f um, %d buffers taken off their nets" \
     [llength $buffers] [expr {$channel_xmin / 1000.0}] [expr {$channel_xmax / 1000.0}] $removed]
+
+# Scan-out port buffers beside their pins on the west edge
+# Global placement puts each scan_out buffer where the chain ended before
+# scan_order.tcl took the chain west, and in the placement of 27 Dec 00:20
+# scan_out[1] ran from its last flop at the west edge to the buffer and
+# back (-64.0 ps). Each buffer stands just inside the core at its pin.
+set scan_buffers {}
+set core_xmin [[$block getCoreArea] xMin]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation [expr {$core_xmin + 1000}] [$box yMin]
+            lappend scan_buffers $inst
+        }
+    }
+}
+set removed [unbuffer_around $scan_buffers]
+utl::info FLW 81 "[llength $scan_buffers] scan_out port buffers placed at their pins, $removed buffers taken off their nets"
