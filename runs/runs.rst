@@ -7,8 +7,8 @@ Bannerfish-TLB runs
 ====================
 
 Every flow run that reached a stage is listed in the following table, in
-order. Times are UTC on 2026-12-25, or on 2026-12-26 where the note says
-26 Dec. WNS and TNS are setup figures at the SS
+order. Times are UTC on 2026-12-25, or on 2026-12-26 or 2026-12-27 where
+the note says 26 Dec or 27 Dec. WNS and TNS are setup figures at the SS
 corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
 Hold, overflow and DRC are given once a run reaches the stage that reports
 them. Figures that involve the SRAMs rest on their typical-only views with a
@@ -86,6 +86,12 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 16:28   bannerfish_tlb  place      b319464       -143.7  -111.5    -       -         -       108,661  -          26 Dec; join, replay and grant changes; committed flow of 43c5ecf
 17:26   bannerfish_tlb  place      b319464       -100.6  -119.0    -       -         -       108,440  -          26 Dec; stale input repeater chains taken off (d7750e1)
 19:03   bannerfish_tlb  cts        b319464       -250.5  -470.4    -99.8   -         -       123,267  -          26 Dec; tree on 17:26's placement; 2,673 hold buffers, hold not met within margin
+21:06   bannerfish_tlb  place      8c82ecf       -340.8  -10.2     -       -         -       107,652  -          26 Dec; fault zeroing at the output, ready block, grant selects moved after placement (build/exp9)
+21:10   bannerfish_tlb  place      working       -261.5  -65.9     -       -         -       108,441  -          26 Dec; hold-tag compare moved after placement with stale repeaters (build/exp10); not adopted
+21:41   bannerfish_tlb  place      working       -       -         -       -         -       -        -          26 Dec; 4,817 cells held fixed through placement (build/exp12 to 14); diverged, stopped
+23:07   bannerfish_tlb  place      working       -18.2   -0.31     -       -         -       111,816  -          26 Dec; as 23:01 with the lookup selects at the slices (build/exp15); not adopted
+23:01   bannerfish_tlb  place      working       -13.7   -0.18     -       -         -       109,166  -          26 Dec; pin-side cells moved before repair, port buffers in the channel (build/exp16)
+00:19   bannerfish_tlb  place      f551944       -64.0   -0.18     -       -         -       108,432  -          27 Dec; committed tree; one path, scan_out[1], beyond -44 ps
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -101,6 +107,7 @@ The records of the runs that decided something are:
 * 2026-12-26_top_to_gds.rst (the top routed to GDS, and its first sign-off)
 * 2026-12-26_top_placement_routed_views.rst (the top placed on the routed slice's views)
 * 2026-12-26_top_placement_rtl_paths.rst (the top placed after the join, replay and grant changes)
+* 2026-12-26_top_placement_pin_side.rst (the top placed with its pin-side logic at the pins)
 
 RTL freeze
 ==========
@@ -113,7 +120,11 @@ Changes since: 7da0820 (the port's page adds kept whole through synthesis,
 for the descriptor-read family of the placement of 26 Dec 08:36) and
 b319464 (the output data select, the replay and ready terms and the
 crossbar's grant, for the slice-result and grant families of the placement
-of 26 Dec 10:28).
+of 26 Dec 10:28), 8c82ecf (fault zeroing at the response output, the
+completion and fill stall at the end of ready, the walk grant select per
+slice, for the families of the placement of 26 Dec 17:26) and 16d26ec
+(the request-pin logic in one kept module per port, for the request-pin
+family of the placement of 26 Dec 21:06).
 
 Sign-off figures
 ================

@@ -29,18 +29,22 @@ the routed and sign-off figures below come from the first full pass on that
 RTL (runs/2026-12-25_first_full_pass.rst; the top's routing and sign-off in
 runs/2026-12-26_top_to_gds.rst). Two RTL changes have been made since, each
 with its reason from a placement report: the port's page adds are kept
-whole through synthesis (7da0820), and the output data select, the replay
+whole through synthesis (7da0820), the output data select, the replay
 and ready terms and the crossbar's grant were taken off the slice-result and
-grant paths (b319464). The top's placements of 26 Dec, on the routed
-slice's views, are in runs/2026-12-26_top_placement_routed_views.rst and
-runs/2026-12-26_top_placement_rtl_paths.rst. Times are UTC on 2026-12-25
-unless marked 26 Dec.
+grant paths (b319464), faulted halves are zeroed at the response output and
+the walk grant is a select per slice (8c82ecf), and the logic that the
+request pins reach in the accepting cycle is one kept module per port
+(16d26ec). The top's placements of 26 and 27 Dec, on the routed slice's
+views, are in runs/2026-12-26_top_placement_routed_views.rst,
+runs/2026-12-26_top_placement_rtl_paths.rst and
+runs/2026-12-26_top_placement_pin_side.rst. Times are UTC on 2026-12-25
+unless marked 26 or 27 Dec.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained throughput | at least 3.0 pairs per cycle | 4.000 (bench workload); model mean 3.999, worst placement 3.951 | CI run, `signoff run --only bench`; `make estimate` | 5b8a154 and d7750e1; a26bc9f and b319464 |
 | Hit-pair latency | at most 8 cycles | 5 | CI run, `signoff run --only bench` | 5b8a154 and d7750e1 |
-| Mutants | 85 % of all, 70 % in control | slice 27 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | CI run, `signoff run --only mutants` | 1dda42c; b9d9c13 and d7750e1 (same survivors) |
+| Mutants | 85 % of all, 70 % in control | slice 27 of 30 and 19 of 20; top 29 of 30 and 19 of 20 (survivors top 5, 9, 107 on f551944); not run on 033a72c, whose config bench run fails (open) | CI run, `signoff run --only mutants` | 1dda42c; b9d9c13, d7750e1 and f551944 |
 | Coverage | 90 % of lines and branches | slice 99.4 % and 99.0 %; top 100 % and 99.8 % | CI run, `signoff run --only coverage` | 1dda42c |
 | Slice setup at SS, routed | met | -20.5 ps (inv_valid to the pixel valid bits), output setup -15.0 ps | slice sign-off, 21:32 | c1634af |
 | Slice hold at FF, routed | met | -12.8 ps (lk_valid to the pixel SRAM) | slice sign-off, 21:32 | c1634af |
@@ -48,7 +52,7 @@ unless marked 26 Dec.
 | Slice static IR drop | 0.5 % | VDD 1.32 %, VSS 1.82 % | slice sign-off, 21:32 | c1634af |
 | Slice slew, port buffers | met | 14 SE pins at 0.3245 ns against 0.32; 3 scan ports unbuffered | slice sign-off, 21:32 | c1634af |
 | Slice utilisation | 54 % | 54.6 % placed, 59 % routed | 19:57, 21:24 | c1634af |
-| Top setup at SS, placement | within about -44 ps | missed: -100.6 ps, TNS -119.0 ns (26 Dec 17:26, after the RTL changes of b319464 and the input repeater fix of d7750e1); -143.7 ps, TNS -111.5 ns with the RTL changes alone (26 Dec 16:28); -168.7 ps, TNS -213.8 ns, on the flow of 43c5ecf with the kept page adds (26 Dec 10:28); -146.3 ps on the frozen RTL (26 Dec 08:36) | 26 Dec 17:26; 26 Dec 16:28; 26 Dec 10:28 | d7750e1; b319464; 43c5ecf |
+| Top setup at SS, placement | within about -44 ps | committed tree: -64.0 ps on one path (scan_out[1]), -15.9 ps on all others, TNS -0.18 ns, 19 endpoints (27 Dec 00:19); the same flow and RTL from a working tree, differing in comments and the crossbar's need wiring: -13.7 ps, TNS -0.18 ns (build/exp16, 26 Dec 23:01); -100.6 ps, TNS -119.0 ns before (26 Dec 17:26) | 27 Dec 00:19; 26 Dec 23:01; 26 Dec 17:26 | f551944; f551944's flow and RTL; d7750e1 |
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps; committed flow with SS and FF: setup -258.9 ps, hold -73.7 ps at FF after 10,622 hold buffers; after the RTL changes: setup -250.5 ps (u_slice4's rst_core_n), hold -99.8 ps after 2,673 hold buffers | 22:01; 26 Dec 11:12; 26 Dec 19:03 | e1a3f7e; 43c5ecf; d7750e1 |
 | Top global route | no overflow | 0 overflow, setup -277.2 ps; committed flow: 0 overflow after a second round of extra iterations, setup -1,095.2 ps before repair and -289.4 ps during it (still running at the time of this commit) | 22:48; 26 Dec 13:25 | e1a3f7e; 43c5ecf |
 | Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
@@ -84,22 +88,24 @@ signed off.
 
 Open:
 
-- The top's setup at placement, the placement target (about
-  -44 ps): -100.6 ps, TNS -119.0 ns, on b319464 and d7750e1
-  (runs/2026-12-26_top_placement_rtl_paths.rst). Closed since the frozen
-  RTL: the descriptor read, the response outputs' drivers, the slices'
-  results into req_ready, and most of the crossbar's grant family (from
-  298 endpoints at -133.4 ps to 15 at -62.7 ps). Open: the request pins
-  into each port's hold-tag compare (-100.6 ps; the compare stands up to
-  170 um from the pins, where the rest of its port pulls it), the slices'
-  results into the response places, output register and hold words
-  (-92.2 ps, about 1,090 endpoints; up to 190 ps of wire from the west
-  slices, and each half's fault select fans out to 62 bits), the response
-  outputs (-76.5 ps), a scan chain's last flop to scan_out[0] (-72.8 ps),
-  and the walk request through the arbiter back into its slice (-78.5 ps).
-  Spreading the client pins by port was tried and not adopted: a
-  descriptor write on one port clears the hold tags of all four in the
-  same cycle, so each port's pins reach the others' ready logic.
+- The top's setup at placement, the placement target (about -44 ps):
+  the committed tree f551944 places at -64.0 ps on one path, from the
+  last flop of chain 1 to scan_out[1], whose port buffer stayed where the
+  chain ended before it was reordered; every other endpoint is at -15.9 ps
+  or better (TNS -0.18 ns). The same flow and RTL from a working tree
+  placed at -13.7 ps (build/exp16). 033a72c places the scan_out port
+  buffers at their pins; its placement was started at 27 Dec 00:21 and is
+  in runs/runs.rst if it ended before these records were committed
+  (runs/2026-12-26_top_placement_pin_side.rst).
+- The config bench run fails on the design since 033a72c: a lookahead
+  check with three pages on one header page finds that, in the cycle after
+  a header leader, the port compares the whole header page (the ratio is
+  read only in the leader's decode cycle), so the next pair on that header
+  page leads again and its lookahead page is never walked; the
+  specification's section Hold registers does not allow that. A one-line
+  fix passes the check but changes the pair-tracking count that slow_walks
+  expects (5 against 8), and is not made. The run, and the mutants and
+  coverage that need every run to pass, stand in signoff/pending.
 - The top after its tree and global routing. On the committed flow
   (43c5ecf, 26 Dec): after the tree, setup -258.9 ps at SS and hold
   -73.7 ps at FF after 10,622 hold buffers; the slices hang on taps over
@@ -158,10 +164,13 @@ Open:
   ceiling cannot be met without a change to the specification.
 - Four slice mutants survive (two change only a walk offer that the
   arbiter never takes, one only walk timing, which the specification does
-  not fix, and one needs a sequence that no run reaches), and two top
+  not fix, and one needs a sequence that no run reaches), and two older top
   mutants (a second walk offer that the arbiter never takes, and a fill in
   the cycle the walk link goes down, an order that the interface
-  specification leaves open).
+  specification leaves open). On f551944 a third top mutant survived, a
+  stuck hold clear in port 2's tlb_hold_match that changes only request
+  ready; the check added in 033a72c catches it when run directly, but the
+  mutants check has not run on 033a72c (above).
 - The fill-place reservation limits the walks in flight to 16, which the
   model shows costs throughput at walk latencies above about 48 core cycles.
 
@@ -183,8 +192,10 @@ at both levels, takes the slice through global placement with the constraint,
 placement and supply checks and the floorplan and scan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
 netlist (with the placed slice's views). From a clean clone of commit
-d7750e1 with an empty HOME it passed (exit 0) in 22 minutes on this
-machine on 26 Dec; the commits after it change only records and comments.
+f551944 with an empty HOME it passed (exit 0) in 26 minutes on this
+machine on 26 Dec. On 033a72c it is expected to fail on the config bench
+run's listed miss unless the command treats the pending rows as open; the
+result of that CI run is given below if it ended before this commit.
 `make signoff` rebuilds both levels
 to GDS and runs the command and the project's own checks; it takes hours.
 Other targets: `make slice-final`, `make top-place`, `make top-cts`,
@@ -208,5 +219,5 @@ slice's views, so that they can run while the slice is routed.
 The figures above come from the commits that the table names: the RTL of
 3949927 (the freeze), the bench of 3d29333 (CI on 1dda42c) and the flow of
 e1a3f7e, with the top's routing and finishing on 1dda42c; the top's
-placements of 26 Dec come from 60a53b6 (frozen RTL), 43c5ecf (RTL of
-7da0820), b319464 and d7750e1.
+placements of 26 and 27 Dec come from 60a53b6 (frozen RTL), 43c5ecf (RTL of
+7da0820), b319464, d7750e1, 8c82ecf and f551944.
