@@ -193,9 +193,9 @@ placement and supply checks and the floorplan and scan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
 netlist (with the placed slice's views). From a clean clone of commit
 f551944 with an empty HOME it passed (exit 0) in 26 minutes on this
-machine on 26 Dec. On 033a72c it is expected to fail on the config bench
-run's listed miss unless the command treats the pending rows as open; the
-result of that CI run is given below if it ended before this commit.
+machine on 26 Dec, and from 033a72c in 23 minutes on 27 Dec, where the
+top's bench, mutants and coverage checks end open on their pending rows
+(the config run's listed miss); the commits after it change only records.
 `make signoff` rebuilds both levels
 to GDS and runs the command and the project's own checks; it takes hours.
 Other targets: `make slice-final`, `make top-place`, `make top-cts`,
