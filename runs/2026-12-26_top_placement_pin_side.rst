@@ -172,9 +172,11 @@ scan_out port buffer stayed where global placement had put it, where the
 chain ended before scan_order.tcl took it west. The next worst endpoints
 are port 1's role bits and req_ready in u_hold_match (-15.9 to -6.9 ps)
 and the output register (-8.7 ps). anchor.tcl now also places the scan_out
-port buffers at their pins (033a72c); that placement was started at 00:21
-and its result, if it ended before this record was committed, is in the
-runs table.
+port buffers at their pins (033a72c). ``make top-place`` on 033a72c (27 Dec
+00:21 to 01:11, 2,815 s): WNS -12.6 ps, TNS -0.09 ns, 108,384 cells, within
+the target; the worst endpoints are port 1's role bits and req_ready in
+u_hold_match (-12.6 to -10.5 ps) and the output register (-9.8 ps). The
+floorplan check passes on it. The picture is runs/bannerfish_tlb_placed.png.
 
 6 Bench and mutants
 ===================

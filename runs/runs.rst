@@ -92,6 +92,7 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 23:07   bannerfish_tlb  place      working       -18.2   -0.31     -       -         -       111,816  -          26 Dec; as 23:01 with the lookup selects at the slices (build/exp15); not adopted
 23:01   bannerfish_tlb  place      working       -13.7   -0.18     -       -         -       109,166  -          26 Dec; pin-side cells moved before repair, port buffers in the channel (build/exp16)
 00:19   bannerfish_tlb  place      f551944       -64.0   -0.18     -       -         -       108,432  -          27 Dec; committed tree; one path, scan_out[1], beyond -44 ps
+01:11   bannerfish_tlb  place      033a72c       -12.6   -0.09     -       -         -       108,384  -          27 Dec; scan_out port buffers at their pins; within the target
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:

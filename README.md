@@ -52,7 +52,7 @@ unless marked 26 or 27 Dec.
 | Slice static IR drop | 0.5 % | VDD 1.32 %, VSS 1.82 % | slice sign-off, 21:32 | c1634af |
 | Slice slew, port buffers | met | 14 SE pins at 0.3245 ns against 0.32; 3 scan ports unbuffered | slice sign-off, 21:32 | c1634af |
 | Slice utilisation | 54 % | 54.6 % placed, 59 % routed | 19:57, 21:24 | c1634af |
-| Top setup at SS, placement | within about -44 ps | committed tree: -64.0 ps on one path (scan_out[1]), -15.9 ps on all others, TNS -0.18 ns, 19 endpoints (27 Dec 00:19); the same flow and RTL from a working tree, differing in comments and the crossbar's need wiring: -13.7 ps, TNS -0.18 ns (build/exp16, 26 Dec 23:01); -100.6 ps, TNS -119.0 ns before (26 Dec 17:26) | 27 Dec 00:19; 26 Dec 23:01; 26 Dec 17:26 | f551944; f551944's flow and RTL; d7750e1 |
+| Top setup at SS, placement | within about -44 ps | met: -12.6 ps, TNS -0.09 ns (27 Dec 01:11); before the scan_out buffer fix -64.0 ps on one path (scan_out[1]), -15.9 ps on all others (27 Dec 00:19); the same flow and RTL from a working tree, differing in comments and the crossbar's need wiring: -13.7 ps, TNS -0.18 ns (build/exp16, 26 Dec 23:01); -100.6 ps, TNS -119.0 ns before (26 Dec 17:26) | 27 Dec 01:11; 27 Dec 00:19; 26 Dec 23:01; 26 Dec 17:26 | 033a72c; f551944; f551944's flow and RTL; d7750e1 |
 | Top after its clock tree, SS | setup and hold met | setup -642.3 ps (scan_out[1] port path), hold -0.8 ps; slices' flops 521 to 571 ps against a median of 498 ps; committed flow with SS and FF: setup -258.9 ps, hold -73.7 ps at FF after 10,622 hold buffers; after the RTL changes: setup -250.5 ps (u_slice4's rst_core_n), hold -99.8 ps after 2,673 hold buffers | 22:01; 26 Dec 11:12; 26 Dec 19:03 | e1a3f7e; 43c5ecf; d7750e1 |
 | Top global route | no overflow | 0 overflow, setup -277.2 ps; committed flow: 0 overflow after a second round of extra iterations, setup -1,095.2 ps before repair and -289.4 ps during it (still running at the time of this commit) | 22:48; 26 Dec 13:25 | e1a3f7e; 43c5ecf |
 | Top routing, GDS, LVS | clean | 0 router violations after 10 passes (3 h 54 min at 14 threads); GDS with the eight slices; lvs passes | top route 26 Dec 05:46; top sign-off 26 Dec 05:54 | 1dda42c |
@@ -88,15 +88,9 @@ signed off.
 
 Open:
 
-- The top's setup at placement, the placement target (about -44 ps):
-  the committed tree f551944 places at -64.0 ps on one path, from the
-  last flop of chain 1 to scan_out[1], whose port buffer stayed where the
-  chain ended before it was reordered; every other endpoint is at -15.9 ps
-  or better (TNS -0.18 ns). The same flow and RTL from a working tree
-  placed at -13.7 ps (build/exp16). 033a72c places the scan_out port
-  buffers at their pins; its placement was started at 27 Dec 00:21 and is
-  in runs/runs.rst if it ended before these records were committed
-  (runs/2026-12-26_top_placement_pin_side.rst).
+- The top's placement now meets its target (-12.6 ps, TNS -0.09 ns on
+  033a72c, 27 Dec 01:11; runs/2026-12-26_top_placement_pin_side.rst); the
+  later stages have not been run on this RTL and flow.
 - The config bench run fails on the design since 033a72c: a lookahead
   check with three pages on one header page finds that, in the cycle after
   a header leader, the port compares the whole header page (the ratio is
@@ -220,4 +214,4 @@ The figures above come from the commits that the table names: the RTL of
 3949927 (the freeze), the bench of 3d29333 (CI on 1dda42c) and the flow of
 e1a3f7e, with the top's routing and finishing on 1dda42c; the top's
 placements of 26 and 27 Dec come from 60a53b6 (frozen RTL), 43c5ecf (RTL of
-7da0820), b319464, d7750e1, 8c82ecf and f551944.
+7da0820), b319464, d7750e1, 8c82ecf, f551944 and 033a72c.
