@@ -474,6 +474,29 @@ inv_sid[3:0]          in   surface id
 fill_stall            out  a fill has waited FILL_AGE_LIMIT cycles
 ====================  ===  ==================================================
 
+The slice's port budgets split each core cycle with the top. They are given
+in the following table, counted from the mean clock arrival at the slice's
+registers. The lookup's minimum of 20 ps is the earliest that the crossbar
+can change a lookup pin, one register's clock-to-output and the grant mux
+at FF. The lookup valid reaches the SRAMs' enables through gates that it
+shares with the address's critical path, so the slice holds only arrivals
+from that time on, and the top's hold check at the slice's pins covers the
+rest.
+
+=================================  ======================  =======================
+Ports                              Input delay (max, min)  Output delay (max, min)
+=================================  ======================  =======================
+``lk_*``                           540, 20 ps
+``pr_*``, control and scan inputs  300, 0 ps
+``cp_ready``, ``wr_grant``         450, 0 ps
+``fl_*``                           250, 0 ps
+``rs_*``                                                   500, 0 ps
+``cp_*`` outputs                                           450, 0 ps
+``wr_*`` outputs                                           600, 0 ps
+``rp_*``, ``fill_stall``                                   650, 0 ps
+``scan_out*``                                              300, 0 ps
+=================================  ======================  =======================
+
 5 Walk path
 ===========
 

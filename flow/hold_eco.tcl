@@ -48,10 +48,10 @@ report_slack before
 # nearest to it on its worst hold path that has the setup reserve. An SRAM
 # input pin often has it where the gates ahead of it, shared with the lookup
 # address, have not. One BUFx2 SLVT adds about 7 ps at FF for 16 ps at SS,
-# the best ratio of the allowed cells (RVT adds 10 ps for 27 ps), so the
-# reserve keeps about 9 ps of setup after it.
+# the best ratio of the allowed cells (RVT adds 10 ps for 27 ps). With its
+# new wire the extracted cost exceeded 27 ps, so the reserve is 40 ps.
 set margin        $::env(HOLD_SLACK_MARGIN)
-set setup_reserve 25.0
+set setup_reserve 40.0
 set buffer_cell   BUFx2_ASAP7_75t_SL
 
 set existing {}

@@ -116,7 +116,7 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 # Port budgets of the partition, split with the top as the slice's SDC derives
 [[timing.port]]
 name     = "lk_*"
-input_ns = [0.0, 0.540]
+input_ns = [0.020, 0.540]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
