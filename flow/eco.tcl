@@ -1,0 +1,523 @@
+# ============================================================================
+# eco.tcl : procedures of the metal-only B0 changes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Nets by function
+# ----------------------------------------------------------------------------
+
+# A net's value is a word of simulation bits, one for each pattern. Source
+# nets are given values, and every other net takes its driver's Liberty
+# function. A cone that reaches a register, a macro or a port outside the
+# sources reads as unknown (empty), unless eco_free_leaves is set, in which
+# case such a net takes random bits.
+set eco_width 64
+set eco_mask [expr {(1 << $eco_width) - 1}]
+set eco_free_leaves 0
+array set eco_functions {}
+array set eco_values {}
+
+proc eco_patterns {width} {
+    set ::eco_width $width
+    set ::eco_mask [expr {(1 << $width) - 1}]
+}
+
+proc eco_random {} {
+    set value 0
+    for {set bit 0} {$bit < $::eco_width} {incr bit 30} {
+        set value [expr {($value << 30) | int(rand() * (1 << 30))}]
+    }
+    return [expr {$value & $::eco_mask}]
+}
+
+# Variable k of an exhaustive table over n variables
+proc eco_variable {k n} {
+    set value 0
+    for {set pattern [expr {(1 << $n) - 1}]} {$pattern >= 0} {incr pattern -1} {
+        set value [expr {($value << 1) | (($pattern >> $k) & 1)}]
+    }
+    return $value
+}
+
+# Table over n variables of a Tcl expression in $bits(0) .. $bits(n-1)
+proc eco_table {n expression} {
+    set value 0
+    for {set pattern [expr {(1 << $n) - 1}]} {$pattern >= 0} {incr pattern -1} {
+        for {set k 0} {$k < $n} {incr k} {
+            set bits($k) [expr {($pattern >> $k) & 1}]
+        }
+        set value [expr {($value << 1) | ([expr $expression] & 1)}]
+    }
+    return $value
+}
+
+proc eco_sources {values} {
+    array unset ::eco_values
+    foreach {net value} $values {
+        set ::eco_values($net) [expr {$value & $::eco_mask}]
+    }
+}
+
+# Tcl expression of a cell output's Liberty function, over $in(PIN)
+proc eco_function {master pin} {
+    set key "$master/$pin"
+    if {![info exists ::eco_functions($key)]} {
+        set text ""
+        set cell [sta::find_liberty_cell $master]
+        if {$cell ne "NULL" && $cell ne ""} {
+            set port [$cell find_liberty_port $pin]
+            if {$port ne "NULL" && $port ne ""} {
+                set text [$port function]
+            }
+        }
+        set inputs {}
+        foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT"} {
+                lappend inputs [$mterm getName]
+            }
+        }
+        set expression ""
+        if {$text ne "" && ![string match *^* $text]} {
+            set expression $text
+            foreach name [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $text]] {
+                # a function of internal state (IQ, IQN) is a register's
+                if {$name ni $inputs} {
+                    set expression ""
+                    break
+                }
+            }
+        }
+        # tie cells: a constant 1 is all ones
+        if {[string trim $expression] eq "1"} {
+            set expression -1
+        } elseif {$expression ne ""} {
+            set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$in(&)}]
+            set expression [string map {! ~ * & + |} $expression]
+        }
+        set ::eco_functions($key) $expression
+    }
+    return $::eco_functions($key)
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc eco_eval {net {depth 0}} {
+    if {[info exists ::eco_values($net)]} {
+        return $::eco_values($net)
+    }
+    set value ""
+    set driver [eco_driver $net]
+    if {$driver ne "" && $depth < 40 && [llength [$net getBTerms]] == 0} {
+        set inst [$driver getInst]
+        set expression [eco_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+        if {$expression ne ""} {
+            set known 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set input [$iterm getNet]
+                set bits [expr {$input eq "NULL" ? "" : [eco_eval $input [expr {$depth + 1}]]}]
+                if {$bits eq ""} {
+                    set known 0
+                    break
+                }
+                set in([[$iterm getMTerm] getName]) $bits
+            }
+            if {$known} {
+                set value [expr "($expression) & $::eco_mask"]
+            }
+        }
+    }
+    if {$value eq "" && $::eco_free_leaves} {
+        set value [eco_random]
+    }
+    set ::eco_values($net) $value
+    return $value
+}
+
+# Nets up to levels cells downstream of the seeds, registers and macros
+# not crossed
+proc eco_downstream {seeds levels} {
+    set found {}
+    set front $seeds
+    foreach net $seeds {
+        dict set found $net 1
+    }
+    for {set level 0} {$level < $levels && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    set expression [eco_function [[$inst getMaster] getName] [[$output getMTerm] getName]]
+                    set load [$output getNet]
+                    if {$expression ne "" && ![dict exists $found $load]} {
+                        dict set found $load 1
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $found]
+}
+
+# Nets near the seeds that carry the table, as {net 1}, or its complement,
+# as {net 0}. Nets on ports are left out, so that ports keep their buffers.
+proc eco_find {table seeds levels} {
+    set complement [expr {~$table & $::eco_mask}]
+    set found {}
+    foreach net [eco_downstream $seeds $levels] {
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set value [eco_eval $net]
+        if {$value eq ""} {
+            continue
+        }
+        if {$value == $table} {
+            lappend found [list $net 1]
+        } elseif {$value == $complement} {
+            lappend found [list $net 0]
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Registers and pins
+# ----------------------------------------------------------------------------
+
+# Register names are matched as written in Verilog, without the database's
+# escapes before brackets
+proc eco_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+proc eco_registers {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [eco_name $inst]] && [$inst findITerm QN] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc eco_register {pattern} {
+    set found [eco_registers $pattern]
+    if {[llength $found] != 1} {
+        utl::error FLW 80 "eco: [llength $found] registers match $pattern, expected one"
+    }
+    return [lindex $found 0]
+}
+
+# The flop stores D and drives QN, so its QN net carries the complement
+proc eco_qn {inst} {
+    return [[$inst findITerm QN] getNet]
+}
+
+# Bit index from a register name such as u.credit_sent[3]$_DFF_P_
+proc eco_bit {inst} {
+    if {![regexp {\[([0-9]+)\]} [eco_name $inst] -> bit]} {
+        utl::error FLW 81 "eco: no bit index in [$inst getName]"
+    }
+    return $bit
+}
+
+proc eco_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_net_location {net} {
+    set driver [eco_driver $net]
+    if {$driver ne ""} {
+        return [eco_location [$driver getInst]]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# The found net nearest to a point
+proc eco_nearest_net {candidates x y} {
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign [eco_net_location [lindex $candidate 0]] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Unused spares by kind (nand, nor, inv, ao21, oa21, mux, oa22, flop): gates
+# with no output net, and flops whose D is still on their cluster's tie
+proc eco_spare_pool {} {
+    set pool {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> index kind] || $kind eq "tie"} {
+            continue
+        }
+        if {$kind eq "flop"} {
+            set data [[$inst findITerm D] getNet]
+            if {$data eq "NULL" || [$data getName] ne "spare_${index}_low"} {
+                continue
+            }
+        } else {
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set used 1
+                }
+            }
+            if {$used} {
+                continue
+            }
+        }
+        dict lappend pool $kind $inst
+    }
+    return $pool
+}
+
+proc eco_take_spare {kind x y} {
+    if {![dict exists $::eco_pool $kind] || [llength [dict get $::eco_pool $kind]] == 0} {
+        utl::error FLW 82 "eco: no unused spare $kind left"
+    }
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $::eco_pool $kind] {
+        lassign [eco_location $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    dict set ::eco_pool $kind [lsearch -all -inline -not -exact [dict get $::eco_pool $kind] $best]
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Every net whose pins change loses its wires later and is routed again
+set eco_touched {}
+
+proc eco_touch {net} {
+    if {$net ne "NULL" && $net ne ""} {
+        dict set ::eco_touched [$net getName] $net
+    }
+}
+
+# Spare gates are do-not-touch, so that repair leaves them alone, and keep
+# the mark once they are wired
+proc eco_connect {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    eco_touch $net
+    $inst setDoNotTouch $held
+}
+
+# One patch gate on the nearest unused spare of its kind. Inputs are signal
+# names of ::eco_signal, each the net that carries it. Inputs left out stay
+# on the cluster's tie. The output drives a new net, which becomes a signal.
+proc eco_gate {name kind inputs {x ""} {y ""}} {
+    set points {}
+    foreach {pin signal} $inputs {
+        if {![dict exists $::eco_signal $signal]} {
+            utl::error FLW 83 "eco: gate $name reads $signal, which is not found"
+        }
+        lappend points [eco_net_location [dict get $::eco_signal $signal]]
+    }
+    if {$x eq ""} {
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0] / double([llength $points])}]
+            set y [expr {$y + [lindex $point 1] / double([llength $points])}]
+        }
+    }
+    set inst [eco_take_spare $kind $x $y]
+    foreach {pin signal} $inputs {
+        eco_connect [$inst findITerm $pin] [dict get $::eco_signal $signal]
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [odb::dbNet_create [ord::get_db_block] "b0_$name"]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $output connect $net
+    $inst setDoNotTouch $held
+    eco_touch $net
+    dict set ::eco_signal $name $net
+    lappend ::eco_gates [list $name [$inst getName] [[$inst getMaster] getName]]
+    return $inst
+}
+
+# A signal of the wanted polarity from the found nets nearest to a point,
+# through a spare inverter when only the complement is found
+proc eco_signal_from {name candidates x y} {
+    set same {}
+    set complement {}
+    foreach candidate $candidates {
+        if {[lindex $candidate 1]} {
+            lappend same $candidate
+        } else {
+            lappend complement $candidate
+        }
+    }
+    if {[llength $same] > 0} {
+        dict set ::eco_signal $name [lindex [eco_nearest_net $same $x $y] 0]
+    } elseif {[llength $complement] > 0} {
+        dict set ::eco_signal ${name}_n [lindex [eco_nearest_net $complement $x $y] 0]
+        eco_gate $name inv [list A ${name}_n]
+    } else {
+        utl::error FLW 84 "eco: no net carries $name"
+    }
+    utl::info FLW 85 "eco: $name on [[dict get $::eco_signal $name] getName]"
+}
+
+# Nets that the change leaves alone are held as special wires, copies of
+# their own shapes, while the router works. It then routes the touched nets
+# and nothing else: on A0's slice, a plain detailed_route swept the whole
+# block for 25 minutes a pass at 13 GB, stopped on DRT-1231 at a scan
+# enable pin far from the patch, and after that net was routed again read
+# 7,010 violations half way.
+proc eco_hold {} {
+    set held {}
+    set ::eco_detached {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
+            continue
+        }
+        # the router reads every net's guides, special or not
+        $net setSpecial
+        $net clearGuides
+        lappend held $net
+
+        # nets without wires (pins that touch) are held too, with no shapes
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        set swire [odb::dbSWire_create $net FIXED]
+        set shapes [odb::dbWirePathItr]
+        $shapes begin $wire
+        while {[$shapes getNextPath $path]} {
+            while {[$shapes getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+
+        # the router dropped the wires of special nets, so each wire waits
+        # detached from its net
+        $wire detach
+        dict set ::eco_detached $net $wire
+    }
+    utl::info FLW 88 "eco: [llength $held] nets held while the touched nets are routed"
+    return $held
+}
+
+proc eco_release {held} {
+    foreach net $held {
+        if {[$net getFirstSWire] ne "NULL"} {
+            $net destroySWires
+        }
+        $net clearSpecial
+        if {[dict exists $::eco_detached $net]} {
+            [dict get $::eco_detached $net] attach $net
+        }
+    }
+}
+
+# With the nets held, the router's writer stopped with a segmentation fault
+# in dbITerm::setAccessPoint on A0's catalog of pin access points, so the
+# catalog is cleared and the router builds it again for every instance.
+# Only access points go, no shape.
+proc eco_clear_pin_access {} {
+    set block [ord::get_db_block]
+    set slots 0
+    set masters {}
+    foreach inst [$block getInsts] {
+        set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+        $inst setPinAccessIdx -1
+    }
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set slot 0} {$slot < $slots} {incr slot} {
+                    $mpin clearPinAccess $slot
+                }
+            }
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+}
+
+# Routing again: wires of the touched nets go, then incremental global
+# routing, and detailed routing with every other net held
+proc eco_route {drc_report} {
+    foreach net [dict values $::eco_touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 86 "eco: [dict size $::eco_touched] nets routed again"
+    global_route -end_incremental
+
+    set held [eco_hold]
+    eco_clear_pin_access
+    detailed_route -output_drc $drc_report -verbose 1
+    eco_release $held
+}
