@@ -413,11 +413,12 @@ proc eco_signal_from {name candidates x y} {
 }
 
 # Nets that the change leaves alone are held as special wires, copies of
-# their own shapes, while the router works. It then routes the touched nets
-# and nothing else: on A0's slice, a plain detailed_route swept the whole
-# block for 25 minutes a pass at 13 GB, stopped on DRT-1231 at a scan
-# enable pin far from the patch, and after that net was routed again read
-# 7,010 violations half way.
+# their own shapes, while the router works, so that it routes the touched
+# nets and nothing else. On A0's slice a plain detailed_route swept the
+# whole block for 25 minutes a pass at 13 GB, stopped on DRT-1231 at a scan
+# enable pin far from the patch, and once that net was routed again read
+# 7,010 violations half way. Leaving the nets near the patch to the router
+# met the same pin again.
 proc eco_hold {} {
     set held {}
     set ::eco_detached {}
@@ -427,16 +428,17 @@ proc eco_hold {} {
         if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
             continue
         }
+
         # the router reads every net's guides, special or not
         $net setSpecial
         $net clearGuides
         lappend held $net
 
         # nets without wires (pins that touch) are held too, with no shapes
-        if {[$net getWire] eq "NULL"} {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
             continue
         }
-        set wire [$net getWire]
         set swire [odb::dbSWire_create $net FIXED]
         set shapes [odb::dbWirePathItr]
         $shapes begin $wire
@@ -444,14 +446,14 @@ proc eco_hold {} {
             while {[$shapes getNextShape $path_shape]} {
                 set shape [$path_shape cget -shape]
                 if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} {
                         set via [$shape getVia]
                     }
-                    odb::dbSBox_create $swire $via $x $y NONE
+                    odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
                 } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
                 }
             }
         }
@@ -505,7 +507,11 @@ proc eco_clear_pin_access {} {
 }
 
 # Routing again: wires of the touched nets go, then incremental global
-# routing, and detailed routing with every other net held
+# routing, and detailed routing with every other net held. The router does
+# not judge corner spacing between its own wires and special ones, and the
+# touched nets' corner spacing to their neighbours on M2 and M3 is left to
+# sign-off: a non-default spacing on the touched nets, even of 0.02 um, left
+# about 500 violations at their pins that the router did not clear.
 proc eco_route {drc_report} {
     foreach net [dict values $::eco_touched] {
         set wire [$net getWire]
