@@ -828,10 +828,11 @@ A0's compare already adds LOOKAHEAD_RESERVE to P (``lookahead_credit_ok`` in
 change sets the top's LOOKAHEAD_RESERVE to 2. With a constant of zero,
 synthesis may have merged A0's lookahead term into the demand term, and the
 B0 term is then built beside it as C[4] | C[3] | C[2] | (C[1] & C[0] & ~P).
-It maps to five spare gates, which drive the lookahead input of the choice
-and the ``lookahead_allowed`` register. The term lies on the choice path
-from the credit count to the ``chosen`` register, one of the top's tight
-paths, so B0's timing sign-off covers it.
+It maps to five spare gates, which drive the ``lookahead_allowed`` register
+and, through one more spare gate used as an AND, each input at which the
+lookahead side of A0's choice reads the shared credit term. The term lies on
+the choice path from the credit count to the ``chosen`` register, one of the
+top's tight paths, so B0's timing sign-off covers it.
 
 The cycle model with the reservation (``bannerfish_model.py estimate
 --revision b0``) gives the same figures as without it at walk latencies of
@@ -898,13 +899,33 @@ registered core reset, so a core reset clears it. The slices have no walk
 reset, so a walk reset alone leaves the flag as it is, and pairs that
 complete after the link is up again set it as usual.
 
-The flag takes one spare SDFH on a ``clk_core`` leaf of the slice and 12
-spare gates, as a mapping of its equations onto the spare cell types gave.
-The event terms come from the kept nets ``pair_resolved``,
-``resolve_header_fault``, ``resolve_pixel_fault`` and ``completion_taken``,
-with ``resolve_lookahead`` and the completion's fault registers. A MUX2 puts
-the flag into bit 0 of the status word's path to the result register, where
-A0 has zero.
+The flag takes one spare SDFH and 13 spare gates, as given in the following
+table. The SDFH stores the flag itself, as B0's register does, and keeps its
+place in the scan chain and on the ``clk_core`` leaf that A0's tree gave it.
+``pair_resolved`` and ``completion_taken`` have no load in A0, so the layout
+flow removes their gates, and the change forms both again from the hit nets
+of the two halves, ``s5_valid``, ``cp_valid`` and ``cp_ready``. A0's
+synthesis turned the status word's constant 0 into a synchronous clear of
+``ppn_bypass[0]`` by ``s3_status``, so the flag joins bit 0 by an OR after
+that register's A0 input, which reads 0 in every status read.
+
+==============  =====  =======================================================
+Gate            Cell   Output
+==============  =====  =======================================================
+status_read     NOR2   ``s3_valid & s3_status``
+flag_kept       NOR2   flag and no status read
+taken_n         NAND2  ``~(cp_valid & cp_ready)``
+taken_good      NOR2   completion taken with ``cp_pixel_fault`` clear
+completed       AO21   ``taken_good & cp_header_fault``, or ``flag_kept``
+hits_n          NAND2  not both halves hit
+pair_resolved   NOR2   ``s5_valid`` and both halves hit
+header_n        NAND2  ``~(demand & resolve_header_fault)``
+header_only     NOR2   ``header_n`` false and ``resolve_pixel_fault`` clear
+flag_set        AO21   ``pair_resolved & header_only``, or ``completed``
+flag_next       AO21   ``rst_n & flag_set``, with B on the cluster's tie
+status_select   NOR2   ``s3_status & flag``
+status_bit0     AO21   ``status_select``, or A0's input of ``ppn_bypass[0]``
+==============  =====  =======================================================
 
 11.3 Unchanged behaviour
 ------------------------
@@ -934,6 +955,20 @@ modes, macros, supplies, scan, crossings and port budgets. Each has a frozen
 table that starts from A0's routed database and keeps its base layers,
 placement, clock tree, pins and outline, goals of zero added and zero moved
 cells, and equivalence with the resynthesised B0 RTL.
+
+``make b0`` builds the B0 layout from A0's routed databases, slice first.
+It synthesises B0's RTL into ``build/b0/<level>/results/1_2_yosys.v`` for the
+equivalence proof and runs ``flow/tlb_slice/eco_b0.tcl`` and
+``flow/bannerfish_tlb/eco_b0.tcl`` on A0's ``6_final.odb``. Each script
+wires the gates above from the nearest unused spares, routes again only the
+nets whose pins changed, and writes the fill stage's database, from which
+the flow's final report and GDS steps run as for A0. The top reads the B0
+slice's views, written as for A0. The scripts find registers by name and
+every other net by its function: a candidate net's cone is simulated from
+the registers and ports that it depends on, and the net whose values equal
+the wanted signal in every pattern is taken. Each script checks its patch
+against the B0 equations by simulation and stops if they differ, if a net is
+not found or if more than 30 gates are needed.
 
 The reference model with ``revision="b0"`` checks both changes at the ports.
 A slice's bit 0 may read set only if a header fault may have set it since the

@@ -82,8 +82,10 @@ Open, each in signoff/pending with its figure where a check measures it:
   at 0 in its invalidation register), 10 and 107 are not yet read.
 - CI took 108 minutes on 888df60, against its aim of 20: the bench's
   build takes about 30 minutes since its reset checks grew.
-- The B0 ECO scripts, the XOR of A0 against B0, the hand-off views and the
-  integration notes.
+- The B0 ECO's routing: on a trial of the scripts the slice kept 21
+  corner-spacing misses on M2 and M3 beside its new wires and the top two
+  shorts at its spares; the XOR of A0 against B0, the hand-off views and
+  the integration notes.
 
 The design is not signed off.
 
@@ -106,7 +108,8 @@ netlist. From a clean clone of 888df60 with an empty HOME it passed
 (exit 0) in 6,470 s on 27 Dec; the commits after it change only records,
 the pending list's text and the README. `make signoff` rebuilds both levels to GDS and runs the command and
 the project's own checks; it takes hours. `make b0-rtl` builds the B0 RTL
-and bench from rtl/, tb/ and the patches in eco/. Other targets:
+and bench from rtl/, tb/ and the patches in eco/, and `make b0` builds the
+B0 layout of both levels from A0's routed databases by the ECO scripts. Other targets:
 `make slice-final`, `make top-place`, `make top-cts`, `make top-final`,
 `make own-cases`, `make model`, `make estimate`.
 
