@@ -962,8 +962,9 @@ equivalence proof and runs ``flow/tlb_slice/eco_b0.tcl`` and
 ``flow/bannerfish_tlb/eco_b0.tcl`` on A0's ``6_final.odb``. Each script
 wires the gates above from the nearest unused spares, routes again only the
 nets whose pins changed, and writes the fill stage's database, from which
-the flow's final report and GDS steps run as for A0. The top reads the B0
-slice's views, written as for A0. The scripts find registers by name and
+the flow's final report and GDS steps run as for A0. Every other net is
+held in place while the router works. The top reads the B0 slice's views,
+written as for A0. The scripts find registers and kept nets by name and
 every other net by its function: a candidate net's cone is simulated from
 the registers and ports that it depends on, and the net whose values equal
 the wanted signal in every pattern is taken. Each script checks its patch

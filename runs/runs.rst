@@ -110,6 +110,8 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 11:10   bannerfish_tlb  place      409b19d       -79.8   -1.01     -       -         -       -        -          27 Dec; 39 endpoints, walk grant to fill reservation; outline record
 11:40   bannerfish_tlb  cts        409b19d       -418.5  -         -       -         -       -        -          27 Dec; slices' flops within 4 ps of the registers; repair stopped on the reset port's path to client1_rsp_valid
 11:57   bannerfish_tlb  cts        409b19d       -501.1  -257.2    -       -         -       -        -          27 Dec; tree alone before repair, to read the paths; outline record
+21:37   tlb_slice       b0 eco     bc54f20 + B0  -30.5   -0.306    -29.8   -         21      -        -          27 Dec; 13 spare gates and a spare flop on the slice of 09:28; DRC is sign-off's corner spacing; b0_eco_try record
+21:53   bannerfish_tlb  b0 eco     3949927 + B0  -309.9  -613.2    -35.5   -         2       -        -          27 Dec; 6 spare gates on the top of 26 Dec 05:47, B0 slice views of another outline; DRC is the router's two shorts
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
