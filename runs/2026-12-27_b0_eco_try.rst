@@ -55,6 +55,13 @@ spare_99           nor (taken_good), ao21 (completed)
 spare_100          nand (hits_n)
 =================  ======================================================
 
+The flag's flop, ``spare_71_flop``, was already clocked from
+``clknet_leaf_103_clk_core_regs``, a leaf that also clocks working flops,
+where A0's tree step had moved it. Its clock pin was not touched, so the
+tree keeps its cells, places and sinks, which is what the frozen table's
+clock_tree item compares (a flop joined to a leaf would count as a new
+sink). Its QN still feeds the next scan flop.
+
 ``pair_resolved`` and ``completion_taken`` are kept in the RTL but had no
 load, and the layout flow removed their gates (the synthesised
 ``_31575_`` and ``_31129_`` are absent from A0's ``6_final.v``), so both
