@@ -126,6 +126,8 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 20:23   bannerfish_tlb  grt        f7409bb       -       -         -       379       -       -        -          27 Dec; M7 free over the slices; stopped in iteration 24, overflow at the keep-out's south-west; edge_trunks
 15:27   bannerfish_tlb  grt        409b19d       -       -         -       83,045    -       -        -          27 Dec; probe on the tree of 11:57, M7 blocked over the slices; edge trunks record
 18:35   bannerfish_tlb  grt        409b19d       -       -         -       1,882     -       -        -          27 Dec; same probe with the edge-trunk hooks, 714 trunks rewritten; edge trunks record
+21:37   tlb_slice       b0 eco     bc54f20 + B0  -30.5   -0.306    -29.8   -         21      -        -          27 Dec; 13 spare gates and a spare flop on the slice of 09:28; DRC is sign-off's corner spacing; b0_eco_try record
+21:53   bannerfish_tlb  b0 eco     3949927 + B0  -309.9  -613.2    -35.5   -         2       -        -          27 Dec; 6 spare gates on the top of 26 Dec 05:47, B0 slice views of another outline; DRC is the router's two shorts
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:

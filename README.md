@@ -102,9 +102,11 @@ Open, each in signoff/pending with its figure where a check measures it:
   fork of its own), but the top's mutant check still takes about 22
   minutes, against CI's aim of 20 for the whole run. No CI run has
   measured the new total yet.
-- The B0 ECO scripts are being written. Until they run, the XOR of A0
-  against B0 and B0's hand-off views cannot run, and the top's views wait
-  for its routing on the new outline.
+- The B0 ECO scripts (make b0) were tried on earlier A0 databases
+  (runs/2026-12-27_b0_eco_try.rst): the slice kept 21 corner-spacing
+  misses on M2 and M3 beside its new wires and the top two router shorts
+  at its spares. They have not run on the current A0, so the XOR of A0
+  against B0 and B0's hand-off views wait for it.
 
 The design is not signed off.
 
@@ -127,9 +129,11 @@ netlist. From a clean clone of 888df60 with an empty HOME it passed
 (exit 0) in 6,470 s on 27 Dec. The commits after it change the RTL, the
 bench, constraints and the flow, and have not yet had a CI run. `make signoff` rebuilds both levels to GDS and runs the command and
 the project's own checks; it takes hours. `make b0-rtl` builds the B0 RTL
-and bench from rtl/, tb/ and the patches in eco/. `make xor` compares A0's
-GDS with B0's below M1 at both levels, and `make handoff` writes the
-hand-off views of both revisions into build/handoff. Other targets:
+and bench from rtl/, tb/ and the patches in eco/, and `make b0` builds the
+B0 layout of both levels from A0's routed databases by the ECO scripts.
+`make xor` compares A0's GDS with B0's below M1 at both levels, and
+`make handoff` writes the hand-off views of both revisions into
+build/handoff. Other targets:
 `make slice-final`, `make top-place`, `make top-cts`, `make top-final`,
 `make own-cases`, `make model`, `make estimate`.
 
