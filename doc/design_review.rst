@@ -117,8 +117,8 @@ M1    A stale walk's fill on the bus  high      The bus hits only a fresh       
       the acknowledgement
 M2    A pair allocated in the         high      A lookup is stale if an           the pair_protocol and
       invalidation's cycle captured             invalidation falls in its cycles  slice_pipeline models;
-      an old fill, and a later tag              3 to 5                            ``+test=invalidate``, case b
-      merged into it
+      an old fill, and a later tag              1 to 5                            ``+test=invalidate``, case b and
+      merged into it                                                              case_stale_entry
 M3    An invalidation in a fill's     medium    The invalidation wins             the slice_pipeline model;
       write cycle left the old                                                    ``+test=invalidate``, case c
       translation valid

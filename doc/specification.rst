@@ -333,16 +333,31 @@ allocation in the home slice, so an allocation always sees the fill.
 ----------------
 
 An invalidation (all, or one surface id) is applied in one cycle I in every
-slice. It clears the matching valid bits, and marks every miss-table entry
-and every pair-tracking entry stale. A valid bit that a fill would set in
-cycle I stays clear, since the invalidation wins. A lookup is stale if an
-invalidation is applied in its cycle 3, 4 or 5, so an entry that it
-allocates or merges into is stale. Stale entries take no new pairs, so they
-answer only the pairs that predate the invalidation. A fill of a stale walk
-reaches the entries that wait on it but is not written into the SRAM.
-Translations of stale origin never load a hold register. No lookup accepted
-after the invalidation is acknowledged returns a translation walked before
-it.
+slice. The invalidation packet is granted the invalidation bus in its cycle
+2, as a lookup is granted its slices, and is applied in its cycle 3. It
+clears the matching valid bits, and marks every miss-table entry and every
+pair-tracking entry stale. A valid bit that a fill would set in cycle I
+stays clear, since the invalidation wins.
+
+A lookup is stale if an invalidation is applied in any of its cycles 1 to 5,
+so an entry that it allocates or merges into is stale. Cycles are counted
+with the grant as cycle 2, so for a pair that waited in the candidate
+register, cycle 1 is the last cycle of its wait. The window starts at cycle
+1 so that the entry of every pair that was accepted before the invalidation
+was applied, and granted without a wait, is stale. An invalidation in cycle
+1 or 2 already reaches the lookup's cycle-3 compare, so marking the lookup
+for it changes only the entry that later pairs take, and no translation. An
+invalidation in cycle 0 or earlier leaves the lookup fresh. One in cycle 6
+or later finds the lookup's entry allocated and marks it, as it marks every
+entry.
+
+Stale entries take no new pairs, so they answer only the pairs that predate
+the invalidation. A later pair of the same port and pages never merges into
+a stale entry, so it takes another entry, or is replayed or dropped by the
+rules of section 3.6. A fill of a stale walk reaches the entries that wait
+on it but is not written into the SRAM. Translations of stale origin never
+load a hold register. No lookup accepted after the invalidation is
+acknowledged returns a translation walked before it.
 
 3.6 Allocation in the home slice
 --------------------------------
@@ -809,7 +824,7 @@ The models decided four rules of this specification. A fill on the bus hits
 only a fresh miss-table entry (section 3.3), because otherwise a stale walk's
 fill reaching the bus in a later lookup's cycle 3 returned the old PPN after
 the acknowledgement. A lookup is stale if an invalidation falls in any of its
-cycles 3 to 5 (section 3.5), because a pair allocated in the invalidation's
+cycles 1 to 5 (section 3.5), because a pair allocated in the invalidation's
 cycle captured an old fill and later took a fresh tag by merging. An
 invalidation wins over a fill's valid-bit write in the same cycle (section
 3.5). Removing the capture of the fill held from the previous cycle (section

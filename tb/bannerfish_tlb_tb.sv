@@ -1830,6 +1830,61 @@ module bannerfish_tlb_tb;
     case_label = "";
   endtask
 
+  // A paired miss with an invalidation in its cycle 0, 1 or 2, and a later
+  // pair of the same port and pages. Cycles 1 and 2 make the first pair's
+  // entry stale, so the later pair takes a second entry. In cycle 0 the
+  // first pair stays fresh and the later pair merges into its entry.
+  task automatic case_stale_entry();
+    logic [47:0] offset;
+    logic [35:0] pixel;
+    logic [35:0] header;
+    int          page;
+    int          entries;
+    int          lead;
+    real         anchor;
+    case_setup(15, 15, 15, 1);
+    page = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int inv_cycle = 0; inv_cycle < 3; inv_cycle++) begin
+        do begin
+          offset = {24'd0, 12'(page), 12'd0};
+          page += 2;
+        end while (slice_of(pixel_vpn_of(15, offset)) != s || slice_of(header_vpn_of(15, offset)) == s);
+        pixel = pixel_vpn_of(15, offset);
+        header = header_vpn_of(15, offset);
+        entries = (inv_cycle == 0) ? 1 : 2;
+        case_label = $sformatf("stale entry in slice %0d, invalidation in cycle %0d", s, inv_cycle);
+        hold_page(1'b0, pixel);
+        hold_page(1'b1, header);
+        remap_region(15);
+        next_anchor(anchor);
+        fork
+          push_at(0, lookup(15, offset, 8'd0), anchor - core_period + 0.2);
+          push_at(1, invalidate(1'b1, 15), anchor + real'(inv_cycle - 4) * core_period + 0.2);
+        join
+        wait_sent(0, 200, "stale entry");
+        wait_port(1, 2000, "stale entry invalidation");
+
+        // The invalidation packet is applied in its own cycle 3
+        lead = accepted_cycle(1) - accepted_cycle(0);
+        if (lead != inv_cycle - 3)
+          fail($sformatf("stale entry: invalidation accepted %0d cycles after the lookup, expected %0d",
+                         lead, inv_cycle - 3));
+
+        push(0, lookup(15, offset + 48'h100, 8'd0));
+        wait_sent(0, 2000, "stale entry");
+        cycles(20);
+        push(2, status(s, 8'(1 << F_ENTRIES), 64'(2 * entries)));
+        wait_port(2, 2000, "stale entry status");
+        release_page(1'b0, pixel);
+        release_page(1'b1, header);
+        wait_quiet(3000, "stale entry");
+        expect_walks(1'b0, pixel, 1, "stale entry");
+        expect_walks(1'b1, header, 1, "stale entry");
+      end
+    case_label = "";
+  endtask
+
   // An invalidation against the SRAM write of a header fill
   task automatic case_fill_write();
     logic [47:0] offset;
@@ -4227,6 +4282,7 @@ module bannerfish_tlb_tb;
     mmu_latency(2, 4);
     case_stale_fill();
     case_stale_window();
+    case_stale_entry();
     case_fill_write();
     case_held_capture();
     case_stale_fill_last_on_bus();
