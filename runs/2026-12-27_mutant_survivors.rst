@@ -8,7 +8,8 @@ Mutant survivors of both levels (27 Dec 2026)
 
 This record covers the survivors of the mutants check on the RTL of
 bc54f20 (the reset stages with the two-stage pin gate), the bench check of
-eb3188d that answers one of them, and the reason for each of the others.
+eb3188d that answers one of them, the later case that answers mutant 9, and
+the reason for each of the others.
 Times are UTC on 2026-12-27.
 
 1 Runs
@@ -87,9 +88,9 @@ top's survivors 9, 10 and 107 pass all 12 runs.
 3 Survivors
 ===========
 
-Every survivor that stays is given in the following table with its change
-and the reason why no test written from the specifications tells it from
-the design.
+Every survivor of the runs on eb3188d is given in the following table
+with its change and the reason why no test written from the specifications
+tells it from the design, or the test that now tells it apart.
 
 ======  ==============  =========================================  ============================================================
 Number  Level           Change                                     Reason
@@ -124,17 +125,18 @@ Number  Level           Change                                     Reason
                                                                    specifications drop only the fills still in the FIFO and
                                                                    fix no cycle for the core side's hold, so either outcome
                                                                    (the fill taken, or the walk sent again) is allowed.
-9       bannerfish_tlb  ``tlb_slice.v:186`` in ``u_slice2``,       Not told apart by a test that the RTL passes. A lookup
-                        ``inv_previous`` held at 0 by its reset    whose home is slice 2 is no longer stale for an
-                                                                   invalidation applied in its cycle 1. Its own results come
-                                                                   from cycle 3 on, when valid bits and miss-table entries
-                                                                   already carry the invalidation, so its entry holds only
-                                                                   fresh halves, and the only change is that later pairs of
-                                                                   its port and pages merge into that entry instead of taking
-                                                                   another. The specification's section Invalidation makes a
-                                                                   lookup stale for cycles 3 to 5 only, so a test written
-                                                                   from it expects the merge of the mutant. The RTL counts
-                                                                   cycles 1 to 5, and such a test fails on the RTL.
+9       bannerfish_tlb  ``tlb_slice.v:186`` in ``u_slice2``,       Caught by ``case_stale_entry`` of the invalidate run, in
+                        ``inv_previous`` held at 0 by its reset    runs outside the command. The mutant leaves a lookup whose
+                                                                   home is slice 2 fresh for an invalidation applied in its
+                                                                   cycle 1, so a later pair of its port and pages merges into
+                                                                   its entry. The specification's section Invalidation now
+                                                                   gives the RTL's window (cycles 1 to 5). The case places the
+                                                                   invalidation in cycle 0, 1 or 2 of a paired miss in each
+                                                                   slice, sends a second pair of the same port and pages after
+                                                                   the acknowledgement, and reads the home slice's
+                                                                   pair-tracking count by a status read. It expects 2 entries
+                                                                   for cycles 1 and 2 and 1 for cycle 0. On the mutated copy
+                                                                   slice 2 counts 1 entry for cycle 1.
 ======  ==============  =========================================  ============================================================
 
 4 What was not run or checked
@@ -142,9 +144,45 @@ Number  Level           Change                                     Reason
 
 * The runs rest on the pin checks of ded3710, which were not committed
   here.
-* Only seed 1 was run, and the new case was run outside the command on the
-  mutants of section 3 and mutant 30 only.
-* The stale window of the RTL (an invalidation in a lookup's cycles 1 to 5)
-  is wider than the one that the specification's section Invalidation
-  gives (cycles 3 to 5). The bench does not check which pairs merge after
-  an invalidation, and no test was added for it.
+* Only seed 1 was run, and the case of eb3188d was run outside the command
+  on the mutants of section 3 and mutant 30 only.
+* The mutants check was not run again after ``case_stale_entry`` was
+  added, so the figures of section 1 still count mutant 9 as a survivor.
+  The case was run outside the command only, on the RTL and on a copy of
+  it that is not kept, in which ``u_slice2`` holds ``inv_previous`` at 0.
+* The case covers cycles 0, 1 and 2 of the window. Cycles 3 to 6 are
+  covered only by ``case_stale_window``, which sweeps the invalidation over
+  cycles 0 to 8 and checks the responses, not the entries.
+
+The copy and the RTL were each run, in builds of the bench outside the
+command, in the whole invalidate run at seed 1 and in a copy of the bench
+whose invalidate run holds only the new case, at seeds 1 to 9. The bench
+check ran the 12 runs on the RTL with the case in, and its lock check had
+nothing to compare:
+
+.. code-block:: text
+
+   signoff run signoff/bannerfish_tlb.toml --only lock,design,bench --out build/signoff_bench -j 2
+   PASS  bench        16 of 16 items passed, 196 s
+
+On the copy the case fails in slice 2 for an invalidation in cycle 1, and
+nowhere else, at every seed:
+
+.. code-block:: text
+
+   BENCH FAIL test=invalidate seed=1 cycle=14094 walk_cycle=9995 time=12528.697ns: port 2 tag 1 op 3
+   select 2 accepted in cycle 14089 pixel 000000000 header 000000000: slice status 0000000000000042
+   counts 1 pair-tracking entries, expected 2 [stale entry in slice 2, invalidation in cycle 1]
+
+The results are given in the following table.
+
+==================================  ====================  ==========================
+Run                                 RTL                   Copy with mutant 9
+==================================  ====================  ==========================
+invalidate, seed 1                  pass, 60,119 cycles   fail
+new case alone, seeds 1 to 9        pass                  fail (slice 2, cycle 1)
+bench check, 12 runs                pass, 17.3 s          not run
+==================================  ====================  ==========================
+
+Before the case was added, the invalidate run took 58,917 cycles at seed 1
+in the same kind of build.

@@ -150,7 +150,7 @@ The records of the runs that decided something are:
 * 2026-12-27_scan_leaf_order.rst (the top's scan chains stitched again by clock leaf after the tree)
 * 2026-12-27_bench_reset_stages.rst (the bench at the new reset figures, mutants and the B0 bench)
 * 2026-12-27_outline_and_reset.rst (the top on its new outline, the reset stages and the slices' clock branch)
-* 2026-12-27_mutant_survivors.rst (the mutant survivors of both levels, the walk rotation check and the reasons for the rest)
+* 2026-12-27_mutant_survivors.rst (the mutant survivors of both levels, the walk rotation check, the stale-window case and the reasons for the rest)
 * 2026-12-27_slice_hold_eco.rst (the hold ECO on the routed slice and its sign-off)
 
 RTL freeze

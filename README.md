@@ -94,10 +94,10 @@ Open, each in signoff/pending with its figure where a check measures it:
 - Mutant survivors with written reasons (runs/2026-12-27_mutant_survivors.rst):
   slice 5, 17 and 108 and the top's 10 are equivalent, and the top's 107
   moves a fill across a walk reset by one cycle, which the specifications
-  leave free. The top's 9 differs from the RTL only where the RTL's stale
-  window (an invalidation in a lookup's cycles 1 to 5) is wider than the
-  specification's (3 to 5), so a test from the specification would fail
-  on the RTL. The window is not yet settled.
+  leave free. The specification now gives the RTL's stale window (an
+  invalidation in a lookup's cycles 1 to 5). The invalidate run's
+  case_stale_entry fails on a copy of the RTL with the top's mutant 9, run
+  outside the command. The mutants check has not been run again since.
 - CI time: the bench now builds in 139 s instead of 1,255 s (each test in a
   fork of its own), but the top's mutant check still takes about 22
   minutes, against CI's aim of 20 for the whole run. No CI run has
