@@ -185,4 +185,6 @@ bench check, 12 runs                pass, 17.3 s          not run
 ==================================  ====================  ==========================
 
 Before the case was added, the invalidate run took 58,917 cycles at seed 1
-in the same kind of build.
+in the same kind of build. The B0 bench patch still applies with no fuzz,
+and the B0 bench passes the invalidate run with the case at seed 1, also
+outside the command. The B0 bench check was not run.
