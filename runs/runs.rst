@@ -7,8 +7,8 @@ Bannerfish-TLB runs
 ====================
 
 Every flow run that reached a stage is listed in the following table, in
-order. Times are UTC on 2026-12-25, or on 2026-12-26 or 2026-12-27 where
-the note says 26 Dec or 27 Dec. WNS and TNS are setup figures at the SS
+order. Times are UTC on 2026-12-25, or on 2026-12-26, 2026-12-27 or
+2026-12-28 where the note says 26 Dec, 27 Dec or 28 Dec. WNS and TNS are setup figures at the SS
 corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
 Hold, overflow and DRC are given once a run reaches the stage that reports
 them. Figures that involve the SRAMs rest on their typical-only views with a
@@ -128,6 +128,15 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 18:35   bannerfish_tlb  grt        409b19d       -       -         -       1,882     -       -        -          27 Dec; same probe with the edge-trunk hooks, 714 trunks rewritten; edge trunks record
 21:37   tlb_slice       b0 eco     bc54f20 + B0  -30.5   -0.306    -29.8   -         21      -        -          27 Dec; 13 spare gates and a spare flop on the slice of 09:28; DRC is sign-off's corner spacing; b0_eco_try record
 21:53   bannerfish_tlb  b0 eco     3949927 + B0  -309.9  -613.2    -35.5   -         2       -        -          27 Dec; 6 spare gates on the top of 26 Dec 05:47, B0 slice views of another outline; DRC is the router's two shorts
+22:50   tlb_slice       synth      aaa2ce8       -       -         -       -         -       30,546   -          27 Dec; lookup hold budget of 20 ps (5b62e42); build/s10
+23:00   tlb_slice       place      aaa2ce8       +0.3    0.0       -       -         -       -        55 %       27 Dec; 478 s
+23:08   tlb_slice       cts        aaa2ce8       -1.1    -         +4.7    -         -       -        58 %       27 Dec; 460 s
+23:13   tlb_slice       grt        aaa2ce8       -       -         -       -         -       -        -          27 Dec; 297 s
+00:07   tlb_slice       route      aaa2ce8       -       -         -       -         0       -        -          28 Dec; 2,686 s
+22:51   bannerfish_tlb  synth      5930167       -       -         -       -         -       100,001  -          27 Dec; routed slice views of 18:08; 234 s
+23:32   bannerfish_tlb  place      5930167       -12.5   -0.017    -       -         -       -        69 %       27 Dec; client pins east of the keep-out's column; 2,218 s; pins_east record
+00:09   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
+00:50   bannerfish_tlb  grt        5930167       -       -         -       1,155     -       -        -          28 Dec; congested cells at iteration 5 (920 before); stopped in iteration 9; pins_east record
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
