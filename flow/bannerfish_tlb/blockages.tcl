@@ -39,6 +39,17 @@ foreach {ymin ymax} [list $die_ymin $spine_ymin $spine_ymax $die_ymax] {
 }
 utl::info FLW 42 "spine from $spine_ymin to $spine_ymax um"
 
+# Edge bands
+# The slices' pins face the spine, and the client and walk trunks come down
+# from M7 along its edges. With the spine's cells at full density there,
+# global routing overflowed in the first 25 um above the south row, so the
+# bands take cells at 30 % of their area.
+set band 15.0
+foreach {ymin ymax} [list $spine_ymin [expr {$spine_ymin + $band}] [expr {$spine_ymax - $band}] $spine_ymax] {
+    set edge [odb::dbBlockage_create $block [um $die_xmin] [um $ymin] [um $die_xmax] [um $ymax]]
+    $edge setMaxDensity 30.0
+}
+
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------

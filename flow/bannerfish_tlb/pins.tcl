@@ -61,24 +61,13 @@ set south [pins_matching {client* clk_core rst_core_n}]
 set north [pins_matching {walk_* clk_walk rst_walk_n}]
 set west  [pins_matching {test_mode scan_*}]
 
-# The client group starts east of the keep-out's column. Its wires rise
-# through the spine's south half, and west of the column they met the hub's
-# wires that pass the keep-out (global routing overflow at x 225 to 250 um).
-set keep_xmax $die_xmin
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {![$blockage isSoft]} {
-        set keep_xmax [dbu_um [[$blockage getBBox] xMax]]
-    }
-}
 set half [expr {[group_length $south] / 2}]
-set south_start [expr {max($hub_x - $half, $keep_xmax + 5.0)}]
-set south_end [expr {$south_start + 2 * $half}]
-set_io_pin_constraint -region bottom:$south_start-$south_end -pin_names $south
+set_io_pin_constraint -region bottom:[expr {$hub_x - $half}]-[expr {$hub_x + $half}] -pin_names $south
 set half [expr {[group_length $north] / 2}]
 set_io_pin_constraint -region top:[expr {$hub_x - $half}]-[expr {$hub_x + $half}] -pin_names $north
 set centre [expr {($die_ymin + $die_ymax) / 2}]
 set_io_pin_constraint -region left:[expr {$centre - 10}]-[expr {$centre + 10}] -pin_names $west
-utl::info FLW 44 "pins: [llength $south] south from $south_start to $south_end um, [llength $north] north, [llength $west] west"
+utl::info FLW 44 "pins: [llength $south] south, [llength $north] north, [llength $west] west"
 
 set excluded {}
 foreach column [strap_columns M7 0.064] {

@@ -11,6 +11,9 @@ source flow/bannerfish_tlb/scan_order.tcl
 # Spares stand in the spine, outside the keep-out and the soft bands
 set keep_outs {}
 foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        continue
+    }
     set box [$blockage getBBox]
     lappend keep_outs [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
 }
