@@ -129,14 +129,14 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 21:37   tlb_slice       b0 eco     bc54f20 + B0  -30.5   -0.306    -29.8   -         21      -        -          27 Dec; 13 spare gates and a spare flop on the slice of 09:28; DRC is sign-off's corner spacing; b0_eco_try record
 21:53   bannerfish_tlb  b0 eco     3949927 + B0  -309.9  -613.2    -35.5   -         2       -        -          27 Dec; 6 spare gates on the top of 26 Dec 05:47, B0 slice views of another outline; DRC is the router's two shorts
 22:50   tlb_slice       synth      aaa2ce8       -       -         -       -         -       30,546   -          27 Dec; lookup hold budget of 20 ps (5b62e42); build/s10
-23:00   tlb_slice       place      aaa2ce8       +0.3    0.0       -       -         -       -        55 %       27 Dec; 478 s
-23:08   tlb_slice       cts        aaa2ce8       -1.1    -         +4.7    -         -       -        58 %       27 Dec; 460 s
-23:13   tlb_slice       grt        aaa2ce8       -       -         -       -         -       -        -          27 Dec; 297 s
-00:07   tlb_slice       route      aaa2ce8       -       -         -       -         0       -        -          28 Dec; 2,686 s
+22:59   tlb_slice       place      aaa2ce8       +0.3    0.0       -       -         -       -        55 %       27 Dec; 478 s
+23:07   tlb_slice       cts        aaa2ce8       -1.1    -         +4.7    -         -       -        58 %       27 Dec; 460 s
+23:12   tlb_slice       grt        aaa2ce8       -       -         -       -         -       -        -          27 Dec; 297 s
+23:57   tlb_slice       route      aaa2ce8       -       -         -       -         0       -        -          27 Dec; 2,686 s
 22:51   bannerfish_tlb  synth      5930167       -       -         -       -         -       100,001  -          27 Dec; routed slice views of 18:08; 234 s
 23:32   bannerfish_tlb  place      5930167       -12.5   -0.017    -       -         -       -        69 %       27 Dec; client pins east of the keep-out's column; 2,218 s; pins_east record
-00:09   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
-00:50   bannerfish_tlb  grt        5930167       -       -         -       1,155     -       -        -          28 Dec; congested cells at iteration 5 (920 before); stopped in iteration 9; pins_east record
+00:04   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
+00:21   bannerfish_tlb  grt        5930167       -       -         -       1,155     -       -        -          28 Dec; congested cells at iteration 5 (920 before); stopped in iteration 9; pins_east record
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
