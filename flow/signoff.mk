@@ -59,16 +59,19 @@ expect_failure = mkdir -p $(OWN_DIR)/cases; \
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level rebuilt to GDS, then per level the command and the own checks.
+# Every level and revision rebuilt to GDS, then per level the command and the
+# own checks.
 # Everything runs, and the verdict comes at the end.
-signoff: slice-final top-final
+signoff: slice-final top-final b0
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
 	$(call own_step,signoff.tlb_slice,$(call signoff_run,tlb_slice))
+	$(call own_step,signoff.tlb_slice_b0,$(call signoff_run,tlb_slice_b0))
 	$(call own_step,tlb_slice.floorplan,BLOCK=tlb_slice ODB=$(SLICE_PLACED_ODB) $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_step,tlb_slice.targets,BLOCK=tlb_slice ODB=$(SLICE_FINAL_ODB) $(OWN_OPENROAD) scripts/check_targets.tcl)
 	$(call own_step,tlb_slice.scan_shift,scripts/scan_shift.sh tlb_slice $(OWN_DIR)/scan-tlb_slice $(SLICE_NETLIST))
 	$(call own_step,signoff.bannerfish_tlb,$(call signoff_run,bannerfish_tlb))
+	$(call own_step,signoff.bannerfish_tlb_b0,$(call signoff_run,bannerfish_tlb_b0))
 	$(call own_step,bannerfish_tlb.floorplan,BLOCK=bannerfish_tlb ODB=$(TOP_PLACED_ODB) $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_step,bannerfish_tlb.targets,BLOCK=bannerfish_tlb ODB=$(TOP_FINAL_ODB) $(OWN_OPENROAD) scripts/check_targets.tcl)
 	$(call own_step,bannerfish_tlb.scan_shift,scripts/scan_shift.sh bannerfish_tlb $(OWN_DIR)/scan-bannerfish_tlb $(TOP_NETLIST) $(SLICE_NETLIST))
