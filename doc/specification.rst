@@ -983,14 +983,17 @@ cells, and equivalence with the resynthesised B0 RTL.
 It synthesises B0's RTL into ``build/b0/<level>/results/1_2_yosys.v`` for the
 equivalence proof and runs ``flow/tlb_slice/eco_b0.tcl`` and
 ``flow/bannerfish_tlb/eco_b0.tcl`` on A0's ``6_final.odb``. Each script
-wires the gates above from the nearest unused spares, routes again only the
-nets whose pins changed, and writes the fill stage's database, from which
-the flow's final report and GDS steps run as for A0. Every other net is
-held in place while the router works. The top reads the B0 slice's views,
-written as for A0. The scripts find registers and kept nets by name and
-every other net by its function: a candidate net's cone is simulated from
-the registers and ports that it depends on, and the net whose values equal
-the wanted signal in every pattern is taken. Each script checks its patch
+wires the gates above from the nearest unused spares, passing over a spare
+whose connected pins lie under another net's M2 wire while a clear one of
+its kind is left. It routes again only the nets whose pins changed, and
+writes the fill stage's database, from which the flow's final report and
+GDS steps run as for A0. Every other net is held in place while the router
+works, as an exact copy of its shapes where it lies within 5 um of a
+touched net. The top reads the B0 slice's views, written as for A0. The
+scripts find registers and kept nets by name and every other net by its
+function: a candidate net's cone is simulated from the registers and ports
+that it depends on, and the net whose values equal the wanted signal in
+every pattern is taken. Each script checks its patch
 against the B0 equations by simulation and stops if they differ, if a net is
 not found or if more than 30 gates are needed.
 

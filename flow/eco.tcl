@@ -276,6 +276,70 @@ proc eco_nearest_net {candidates x y} {
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# Spare pins (instance/pin) under another net's wire on the lowest routing
+# layer. The router picks each pin's access point before it sees the held
+# wires, and on A0's slice it left a short where a clock leaf's M2 wire
+# crossed a spare AO21's A2, so a spare is taken only if the pins that the
+# change connects are clear.
+proc eco_covered_pins {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findRoutingLayer 2]
+    set size [$block getDbUnitsPerMicron]
+    array set pins {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            for {set x [expr {[$box xMin] / $size}]} {$x <= [$box xMax] / $size} {incr x} {
+                for {set y [expr {[$box yMin] / $size}]} {$y <= [$box yMax] / $size} {incr y} {
+                    lappend pins($x,$y) $iterm
+                }
+            }
+        }
+    }
+
+    set covered {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes [odb::dbWirePathItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes getNextPath $path]} {
+            while {[$shapes getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+                    continue
+                }
+                for {set x [expr {[$shape xMin] / $size}]} {$x <= [$shape xMax] / $size} {incr x} {
+                    for {set y [expr {[$shape yMin] / $size}]} {$y <= [$shape yMax] / $size} {incr y} {
+                        if {![info exists pins($x,$y)]} {
+                            continue
+                        }
+                        foreach iterm $pins($x,$y) {
+                            set box [$iterm getBBox]
+                            if {[$iterm getNet] ne $net
+                                && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]
+                                && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+                                dict set covered [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $covered
+}
+
 # Unused spares by kind (nand, nor, inv, ao21, oa21, mux, oa22, flop): gates
 # with no output net, and flops whose D is still on their cluster's tie
 proc eco_spare_pool {} {
@@ -302,22 +366,49 @@ proc eco_spare_pool {} {
         }
         dict lappend pool $kind $inst
     }
+    set ::eco_covered [eco_covered_pins]
     return $pool
 }
 
-proc eco_take_spare {kind x y} {
+# The nearest spare of a kind whose outputs and the given input pins are
+# clear, or the nearest one if none is
+proc eco_take_spare {kind x y {inputs {}}} {
     if {![dict exists $::eco_pool $kind] || [llength [dict get $::eco_pool $kind]] == 0} {
         utl::error FLW 82 "eco: no unused spare $kind left"
     }
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     foreach inst [dict get $::eco_pool $kind] {
         lassign [eco_location $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+        set pins $inputs
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend pins [[$iterm getMTerm] getName]
+            }
+        }
+        set clear 1
+        foreach pin $pins {
+            if {[dict exists $::eco_covered [$inst getName]/$pin]} {
+                set clear 0
+            }
+        }
+        if {$clear && ($best eq "" || $distance < $best_distance)} {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 98 "eco: every unused spare $kind has a pin under another net's wire"
+        set best $nearest
+    } elseif {$best ne $nearest} {
+        utl::info FLW 99 "eco: [$nearest getName] passed over, a pin under another net's wire"
     }
     dict set ::eco_pool $kind [lsearch -all -inline -not -exact [dict get $::eco_pool $kind] $best]
     return $best
@@ -368,7 +459,7 @@ proc eco_gate {name kind inputs {x ""} {y ""}} {
             set y [expr {$y + [lindex $point 1] / double([llength $points])}]
         }
     }
-    set inst [eco_take_spare $kind $x $y]
+    set inst [eco_take_spare $kind $x $y [dict keys $inputs]]
     foreach {pin signal} $inputs {
         eco_connect [$inst findITerm $pin] [dict get $::eco_signal $signal]
     }
@@ -412,58 +503,132 @@ proc eco_signal_from {name candidates x y} {
     utl::info FLW 85 "eco: $name on [[dict get $::eco_signal $name] getName]"
 }
 
-# Nets that the change leaves alone are held as special wires, copies of
-# their own shapes, while the router works, so that it routes the touched
-# nets and nothing else. On A0's slice a plain detailed_route swept the
-# whole block for 25 minutes a pass at 13 GB, stopped on DRT-1231 at a scan
-# enable pin far from the patch, and once that net was routed again read
-# 7,010 violations half way. Leaving the nets near the patch to the router
-# met the same pin again.
-proc eco_hold {} {
-    set held {}
-    set ::eco_detached {}
+# Special shapes of a wire, exactly as drawn. The router extends a special
+# segment of shape type NONE by half its width at each end, which the boxes
+# of a routed wire already include, so the copies are IOWIRE, which it takes
+# as drawn. Patches (RECT) are not among a path's shapes and are read from
+# the raw wire after the decoder's point and layer.
+proc eco_special_copy {wire net} {
+    set swire [odb::dbSWire_create $net FIXED]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+        while {[$shapes getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] IOWIRE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] IOWIRE
+            }
+        }
+    }
+
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_RECT} {
+            lassign [$decoder getPoint] x y
+            set index [$decoder getJunctionId]
+            lassign [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}] x_low y_low x_high y_high
+            odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x_low}] [expr {$y + $y_low}] \
+                [expr {$x + $x_high}] [expr {$y + $y_high}] IOWIRE
+        }
+    }
+}
+
+# The region of the touched nets is kept as a set of 1 um cells, marked
+# around each guide and pin of theirs out to a margin
+proc eco_cell_range {box bloat} {
+    set size $::eco_cell
+    return [list [expr {([$box xMin] - $bloat) / $size}] [expr {([$box yMin] - $bloat) / $size}] \
+        [expr {([$box xMax] + $bloat) / $size}] [expr {([$box yMax] + $bloat) / $size}]]
+}
+
+proc eco_region {margin} {
+    array unset ::eco_region
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set ::eco_cell $units
+    set bloat [expr {round($margin * $units)}]
+    foreach net [dict values $::eco_touched] {
+        set boxes [lmap guide [$net getGuides] {$guide getBox}]
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        foreach box $boxes {
+            lassign [eco_cell_range $box $bloat] x_low y_low x_high y_high
+            for {set x $x_low} {$x <= $x_high} {incr x} {
+                for {set y $y_low} {$y <= $y_high} {incr y} {
+                    set ::eco_region($x,$y) 1
+                }
+            }
+        }
+    }
+    return [array size ::eco_region]
+}
+
+# Whether any segment or via of a wire, widened by bloat, lies in the region
+# (inside 1) or leaves it (inside 0)
+proc eco_wire_in_region {wire bloat inside} {
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+        while {[$shapes getNextShape $path_shape]} {
+            lassign [eco_cell_range [$path_shape cget -shape] $bloat] x_low y_low x_high y_high
+            for {set x $x_low} {$x <= $x_high} {incr x} {
+                for {set y $y_low} {$y <= $y_high} {incr y} {
+                    if {[info exists ::eco_region($x,$y)] == $inside} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Nets that the change leaves alone are held as special nets while the
+# router works, so that it routes the touched nets and nothing else. On
+# A0's slice a plain detailed_route swept the whole block for 25 minutes a
+# pass at 13 GB, stopped on DRT-1231 at a scan enable pin far from the
+# patch, and once that net was routed again read 7,010 violations half
+# way. Holding the nets as FIXED wires instead took 10 GB and 20 minutes a
+# pass. The router drops the wires of special nets, so each wire waits
+# detached from its net. In the region of the touched nets a held net gets
+# special copies of its shapes, and elsewhere none, so that the router's
+# passes over the rest of the block find nothing to do. The router reads
+# every net's guides, special or not, so a held net's guides go.
+proc eco_hold {} {
+    set held {}
+    set copied 0
+    set ::eco_detached {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
             continue
         }
-
-        # the router reads every net's guides, special or not
+        lappend held $net
         $net setSpecial
         $net clearGuides
-        lappend held $net
-
-        # nets without wires (pins that touch) are held too, with no shapes
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             continue
         }
-        set swire [odb::dbSWire_create $net FIXED]
-        set shapes [odb::dbWirePathItr]
-        $shapes begin $wire
-        while {[$shapes getNextPath $path]} {
-            while {[$shapes getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-            }
+        if {[eco_wire_in_region $wire 0 1]} {
+            eco_special_copy $wire $net
+            incr copied
         }
-
-        # the router dropped the wires of special nets, so each wire waits
-        # detached from its net
         $wire detach
         dict set ::eco_detached $net $wire
     }
-    utl::info FLW 88 "eco: [llength $held] nets held while the touched nets are routed"
+    utl::info FLW 88 "eco: [llength $held] nets held while the touched nets are routed, $copied of them as shapes"
     return $held
 }
 
@@ -507,11 +672,10 @@ proc eco_clear_pin_access {} {
 }
 
 # Routing again: wires of the touched nets go, then incremental global
-# routing, and detailed routing with every other net held. The router does
-# not judge corner spacing between its own wires and special ones, and the
-# touched nets' corner spacing to their neighbours on M2 and M3 is left to
-# sign-off: a non-default spacing on the touched nets, even of 0.02 um, left
-# about 500 violations at their pins that the router did not clear.
+# routing, and detailed routing with every other net held. The router sees
+# the held nets within 5 um of the touched nets' guides and pins, and every
+# new wire must stay 1 um inside that region, so that no net it did not see
+# lies within spacing of one.
 proc eco_route {drc_report} {
     foreach net [dict values $::eco_touched] {
         set wire [$net getWire]
@@ -522,8 +686,17 @@ proc eco_route {drc_report} {
     utl::info FLW 86 "eco: [dict size $::eco_touched] nets routed again"
     global_route -end_incremental
 
+    utl::info FLW 87 "eco: held nets fixed in [eco_region 5] um2 around the touched nets"
     set held [eco_hold]
     eco_clear_pin_access
     detailed_route -output_drc $drc_report -verbose 1
+
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net [dict values $::eco_touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [eco_wire_in_region $wire $units 0]} {
+            utl::error FLW 89 "eco: [$net getName] is routed outside the region of fixed nets"
+        }
+    }
     eco_release $held
 }

@@ -218,7 +218,10 @@ stage took 628 s, and no endpoint of the walk arbiter is among the worst:
   holding the untouched nets as special wires. A route of the touched nets
   in a session from the DEF, as a patch spliced back, or a router pass that
   is allowed to move the neighbours without meeting the scan enable pin of
-  ``u_tag_state.gen_pixel[35].sid[2]``, is still to be tried.
+  ``u_tag_state.gen_pixel[35].sid[2]``, is still to be tried. The run
+  record of the B0 ECO routing found the cause on the slice (held copies
+  without patches and with extended ends, and a spare pin under a held
+  wire) and gives its fix.
 - The top was tried on an old database whose slices have another outline,
   so its GDS, DRC and LVS were not judged, and the B0 slice's views that it
   read do not match its slice abstract.

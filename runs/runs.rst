@@ -7,8 +7,8 @@ Bannerfish-TLB runs
 ====================
 
 Every flow run that reached a stage is listed in the following table, in
-order. Times are UTC on 2026-12-25, or on 2026-12-26 or 2026-12-27 where
-the note says 26 Dec or 27 Dec. WNS and TNS are setup figures at the SS
+order. Times are UTC on 2026-12-25, or on 2026-12-26, 2026-12-27 or
+2026-12-28 where the note says 26 Dec, 27 Dec or 28 Dec. WNS and TNS are setup figures at the SS
 corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
 Hold, overflow and DRC are given once a run reaches the stage that reports
 them. Figures that involve the SRAMs rest on their typical-only views with a
@@ -128,6 +128,10 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 18:35   bannerfish_tlb  grt        409b19d       -       -         -       1,882     -       -        -          27 Dec; same probe with the edge-trunk hooks, 714 trunks rewritten; edge trunks record
 21:37   tlb_slice       b0 eco     bc54f20 + B0  -30.5   -0.306    -29.8   -         21      -        -          27 Dec; 13 spare gates and a spare flop on the slice of 09:28; DRC is sign-off's corner spacing; b0_eco_try record
 21:53   bannerfish_tlb  b0 eco     3949927 + B0  -309.9  -613.2    -35.5   -         2       -        -          27 Dec; 6 spare gates on the top of 26 Dec 05:47, B0 slice views of another outline; DRC is the router's two shorts
+23:05   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          27 Dec; the first try's held routing on the slice of 18:08; stopped in pass 16 on one M2 short; b0_eco_routing record
+23:45   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         -       -        -          27 Dec; held nets as FIXED wires, three ways; each stopped in the first pass at 8.3 to 10.1 GB; b0_eco_routing record
+00:14   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          28 Dec; exact copies of the held wires, nearest spares; the same kind of short through 64 passes; b0_eco_routing record
+00:35   tlb_slice       b0 final   50d0ac8 + B0  +0.2    0.0       -14.0   -         0       -        -          28 Dec; spares with clear pins, 41 nets routed again, router 0; frozen, equiv, lvs, routing and drc pass; b0_eco_routing record
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -152,6 +156,8 @@ The records of the runs that decided something are:
 * 2026-12-27_outline_and_reset.rst (the top on its new outline, the reset stages and the slices' clock branch)
 * 2026-12-27_mutant_survivors.rst (the mutant survivors of both levels, the walk rotation check and the reasons for the rest)
 * 2026-12-27_slice_hold_eco.rst (the hold ECO on the routed slice and its sign-off)
+* 2026-12-27_b0_eco_try.rst (the first try of the B0 ECO on both levels)
+* 2026-12-27_b0_eco_routing.rst (the B0 slice ECO's held wires copied exactly and its spares chosen with clear pins)
 
 RTL freeze
 ==========

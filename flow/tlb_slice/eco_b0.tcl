@@ -112,7 +112,7 @@ foreach half {pixel header} {
 
 # The flag is stored true, so that the flop matches B0's register, and
 # drives its QN into the chain as before
-set flag [eco_take_spare flop $x $y]
+set flag [eco_take_spare flop $x $y D]
 dict set ::eco_signal flag_n [eco_qn $flag]
 eco_touch [eco_qn $flag]
 lappend ::eco_gates [list flag [$flag getName] [[$flag getMaster] getName]]
