@@ -137,6 +137,10 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 23:32   bannerfish_tlb  place      5930167       -12.5   -0.017    -       -         -       -        69 %       27 Dec; client pins east of the keep-out's column; 2,218 s; pins_east record
 00:04   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
 00:21   bannerfish_tlb  grt        5930167       -       -         -       1,155     -       -        -          28 Dec; congested cells at iteration 5 (920 before); stopped in iteration 9; pins_east record
+23:05   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          27 Dec; the first try's held routing on the slice of 18:08; stopped in pass 16 on one M2 short; b0_eco_routing record
+23:45   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         -       -        -          27 Dec; held nets as FIXED wires, three ways; each stopped in the first pass at 8.3 to 10.1 GB; b0_eco_routing record
+00:14   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          28 Dec; exact copies of the held wires, nearest spares; the same kind of short through 64 passes; b0_eco_routing record
+00:35   tlb_slice       b0 final   50d0ac8 + B0  +0.2    0.0       -14.0   -         0       -        -          28 Dec; spares with clear pins, 41 nets routed again, router 0; frozen, equiv, lvs, routing and drc pass; b0_eco_routing record
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -161,6 +165,8 @@ The records of the runs that decided something are:
 * 2026-12-27_outline_and_reset.rst (the top on its new outline, the reset stages and the slices' clock branch)
 * 2026-12-27_mutant_survivors.rst (the mutant survivors of both levels, the walk rotation check, the stale-window case and the reasons for the rest)
 * 2026-12-27_slice_hold_eco.rst (the hold ECO on the routed slice and its sign-off)
+* 2026-12-27_b0_eco_try.rst (the first try of the B0 ECO on both levels)
+* 2026-12-27_b0_eco_routing.rst (the B0 slice ECO's held wires copied exactly and its spares chosen with clear pins)
 
 RTL freeze
 ==========
