@@ -8,12 +8,17 @@ source scripts/scan_stitch.tcl
 source flow/bannerfish_tlb/spare_gaps.tcl
 source flow/bannerfish_tlb/scan_order.tcl
 
+# The edge bands served global placement only. The detailed placer takes a
+# blockage with a density limit as a full one (DPL-0004 on the taps in it).
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Spares stand in the spine, outside the keep-out and the soft bands
 set keep_outs {}
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        continue
-    }
     set box [$blockage getBBox]
     lappend keep_outs [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
 }
