@@ -167,26 +167,31 @@ utl::info FLW 77 "hold eco: $total buffers, [dict size $touched] nets to route a
 global_route -end_incremental -allow_congestion
 
 # A pin that still loses its access point has its net routed again. The
-# error returns only its code, so the pin is read from the stage's log.
+# error returns only its code, so the pins are read from the stage's log,
+# every one so far in each attempt.
 for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_eco_drc.rpt -verbose 1} message]} {incr attempt} {
     set channel [open $::env(LOG_DIR)/5_5_hold_eco.log]
     set log [read $channel]
     close $channel
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    set pins {}
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        dict set pins $pin_name 1
+    }
+    if {$attempt >= 3 || [dict size $pins] == 0} {
         error $message
     }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} {
-        error $message
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    utl::warn FLW 78 "hold eco: $pin_name has no access point, [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach pin_name [dict keys $pins] {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error $message
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        utl::warn FLW 78 "hold eco: $pin_name has no access point, [$net getName] is routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
     global_route -allow_congestion
 }
