@@ -64,7 +64,7 @@ SETTINGS      = $(FLOW_THREADS) $(PAIR_ENTRIES) $(FLOW_DONT_USE)
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-    slice-repair slice-eco slice-picture slice-check slice-ci slice-abstract-cts
+    slice-repair slice-eco slice-swap slice-picture slice-check slice-ci slice-abstract-cts
 
 slice-synth:
 	$(STAGE) $(SLICE_BUILD) synth "" \
@@ -101,9 +101,15 @@ slice-eco: slice-repair
 	$(STAGE) $(SLICE_BUILD) eco repair "flow/eco_extract.tcl flow/hold_eco.tcl" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco
 
+# Threshold swaps for the setup that extraction still misses, written as
+# 5_route.odb
+slice-swap: slice-eco
+	$(STAGE) $(SLICE_BUILD) swap eco "flow/eco_extract.tcl flow/setup_swap.tcl" "" \
+	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) run RUN_SCRIPT=flow/setup_swap.tcl RUN_LOG_NAME_STEM=5_6_setup_swap
+
 # Extraction, timing at both corners, netlist and GDS
-slice-final: slice-eco
-	$(STAGE) $(SLICE_BUILD) final eco "$(call FINAL_INPUTS,tlb_slice)" "" \
+slice-final: slice-swap
+	$(STAGE) $(SLICE_BUILD) final swap "$(call FINAL_INPUTS,tlb_slice)" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-finish do-gds
 
 # Views of the routed slice for the top, one corner a session: LEF, Liberty
