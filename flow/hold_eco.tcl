@@ -167,14 +167,18 @@ utl::info FLW 77 "hold eco: $total buffers, [dict size $touched] nets to route a
 global_route -end_incremental -allow_congestion
 
 # A pin that still loses its access point has its net routed again. The
-# error returns only its code, so the pins are read from the stage's log,
-# every one so far in each attempt.
-for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_eco_drc.rpt -verbose 1} message]} {incr attempt} {
-    set channel [open $::env(LOG_DIR)/5_5_hold_eco.log]
-    set log [read $channel]
-    close $channel
-    set pins {}
-    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+# error returns only its code, so the router's messages are kept in a
+# string (the stage's log lags behind in the pipe's buffer), and every pin
+# named so far is taken in each attempt.
+set pins {}
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_eco_drc.rpt -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
         dict set pins $pin_name 1
     }
     if {$attempt >= 3 || [dict size $pins] == 0} {
@@ -184,7 +188,7 @@ for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_
         set slash [string last / $pin_name]
         set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
         if {$inst eq "NULL"} {
-            error $message
+            error "hold eco: no instance for $pin_name"
         }
         set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
         utl::warn FLW 78 "hold eco: $pin_name has no access point, [$net getName] is routed again"
