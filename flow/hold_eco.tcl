@@ -185,8 +185,13 @@ for {set attempt 0} {1} {incr attempt} {
         error $message
     }
     foreach pin_name [dict keys $pins] {
+        # Names keep the escapes of the netlist's brackets, as the router prints them
         set slash [string last / $pin_name]
-        set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "hold eco: no instance for $pin_name"
         }
