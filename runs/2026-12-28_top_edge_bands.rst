@@ -49,7 +49,19 @@ congested cells, iteration 5    1,155 (overflow 1,729) 363 (overflow 634)
 
 The bands cut the congestion at iteration 5 to a third. What is left sits
 at x 225 to 250 um and y 100 to 125 um (244 cells), the group's west end
-below the keep-out's column.
+below the keep-out's column. The router's later reports did not converge,
+as given in the following table, and the stage was stopped in its 17th
+iteration at 03:15.
+
+=========  ================  ========  ==================================================
+Iteration  Congested cells   Overflow  Where
+=========  ================  ========  ==================================================
+5          363               634       244 at x 225 to 250 um, y 100 to 125 um
+10         271               493       not read
+15         342               474       155 there, 119 at x 300 to 325 um on the die's
+                                       south edge, where the channel between
+                                       ``u_slice1`` and ``u_slice2`` meets the pins
+=========  ================  ========  ==================================================
 
 3 Timing after the tree
 =======================

@@ -139,7 +139,7 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 00:21   bannerfish_tlb  grt        5930167       -       -         -       1,155     -       -        -          28 Dec; congested cells at iteration 5 (920 before); stopped in iteration 9; pins_east record
 01:56   bannerfish_tlb  place      8d23176       -27.2   -0.043    -       -         -       -        69 %       28 Dec; client pins at the hub, 15 um edge bands at 30 %; build/exp20; edge_bands record
 02:33   bannerfish_tlb  cts        8d23176       -125.4  -         +9.8    -         -       -        -          28 Dec; 1,565 hold buffers; 4,169 failing endpoints; build/exp20; edge_bands record
-02:44   bannerfish_tlb  grt        8d23176       -       -         -       363       -       -        -          28 Dec; congested cells at iteration 5; build/exp20; edge_bands record
+02:44   bannerfish_tlb  grt        8d23176       -       -         -       363       -       -        -          28 Dec; congested cells at iteration 5 (342 at 15); stopped in iteration 17; build/exp20; edge_bands record
 23:05   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          27 Dec; the first try's held routing on the slice of 18:08; stopped in pass 16 on one M2 short; b0_eco_routing record
 23:45   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         -       -        -          27 Dec; held nets as FIXED wires, three ways; each stopped in the first pass at 8.3 to 10.1 GB; b0_eco_routing record
 00:14   tlb_slice       b0 eco     50d0ac8 + B0  -       -         -       -         1       -        -          28 Dec; exact copies of the held wires, nearest spares; the same kind of short through 64 passes; b0_eco_routing record
