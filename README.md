@@ -13,7 +13,7 @@ reservation and a header-fault flag) is kept as patches and scripts on A0.
 
 ![bannerfish_tlb](runs/bannerfish_tlb_small.png)
 
-The top as placed on 27 Dec 18:16 (f7409bb), on its 609.66 x 304.83 um
+The top as placed on 28 Dec 01:56 (8d23176), on its 609.66 x 304.83 um
 outline: eight slices (hatched) in two rows, the top's own logic in the
 spine around the keep-out, spare cells in orange, client pins on the south
 edge and walk pins on the north edge (red). Drawn by scripts/layout_picture.py.
@@ -40,10 +40,11 @@ are estimates.
 | Top outline | 2:1, at most 186,000 um2, channels at most 12 um | 609.66 x 304.83 um (185,844 um2), channels 10.81 um | own floorplan check on the placement of 27 Dec 11:10 | 1faeeaa |
 | Keep-out | 25 x 25 um at 40 % of the width, empty | empty | own floorplan check, 27 Dec 11:10 | 1faeeaa |
 | Top size | at most 1.5 times 95,000 cells | 100,150 cells at synthesis | `signoff run --only size`, 27 Dec | 1faeeaa |
-| Top setup at SS, placed | within about 5 % of the period | -42.1 ps | top placement, 27 Dec 18:16 (runs/2026-12-27_top_walk_write_and_client_wires.rst) | f7409bb |
-| Slices' clock against the top's | balanced | slices' flops within 8 ps of the registers' latency (650 ps) | top tree stage, 27 Dec 18:42 | f7409bb |
-| Top setup after the tree | met | -90.5 ps after repair, flow estimate | top tree stage, 27 Dec 18:42 | f7409bb |
-| Top hold after the tree | met | +9.9 ps with 1,520 hold buffers | top tree stage, 27 Dec 18:42 | f7409bb |
+| Top setup at SS, placed | within about 5 % of the period | -27.2 ps | top placement, 28 Dec 01:56 (runs/2026-12-28_top_edge_bands.rst) | 8d23176 |
+| Slices' clock against the top's | balanced | slices' flops within 4 ps of the registers' latency (587.4 ps) | top tree stage, 28 Dec 02:33 | 8d23176 |
+| Top setup after the tree | met | -125.4 ps after repair, flow estimate | top tree stage, 28 Dec 02:33 | 8d23176 |
+| Top hold after the tree | met | +9.8 ps with 1,565 hold buffers | top tree stage, 28 Dec 02:33 | 8d23176 |
+| Top global routing | no overflow | 363 congested cells at iteration 5, not converging | top global routing, 28 Dec 02:44 | 8d23176 |
 | Top routed timing, DRC, LVS, IR | met, clean, at most 2.0 % | not run on the current outline | - | - |
 | SLVT | at most 32 % of cells | slice 12.7 % (old outline) | own target check, 26 Dec | c1634af |
 | Spare cells | at least 2 % of cell area, spread evenly | slice 2.17 % (old outline) | own target check, 26 Dec | c1634af |
@@ -66,47 +67,33 @@ notes.
 
 Open, each in signoff/pending with its figure where a check measures it:
 
-- The slice's hold: -12.1 ps at FF on 10 endpoints (lk_valid to the header
-  SRAM's write enable) and -3.1 ps at SS on one scan input. Everything else
-  in the slice's complete sign-off of 27 Dec 18:16 passed. The routed repair
-  can no longer buffer for hold (it stopped with signal 11 whenever a move
-  called on the global router). A scripted hold ECO stage on the routed
-  database (flow/hold_eco.tcl) took hold at SS to +13.8 ps and at FF to
-  -4.3 ps on one endpoint, but cost 2.3 ps of setup at SS on three
-  (runs/2026-12-27_slice_hold_eco.rst); its setup reserve is to be
-  raised.
-- The top is placed (-42.1 ps) and has its tree (-90.5 ps after repair,
-  hold +9.9 ps) on the current outline, but is not routed. The global
-  router counted M7 as full over the slices, because it blocks its top
-  layer over a macro that obstructs the layer below, and left the client
-  trunks on M3 and M5. With M8 in its range without capacity and the edge
-  nets' trunks rewritten as straight M7 columns, the overflow of the probe
-  database fell from 83,045 to 1,882, and the client and walk nets alone
-  routed in detail without violations (runs/2026-12-27_edge_trunks.rst).
-  On the current placement the stage's overflow fell to 379 by its 20th
-  iteration, all of it at the spine's south edge beside the keep-out, and
-  the run was stopped. After the tree the worst paths
-  run from port registers that the tree clocks about 100 ps late to the
-  slices' lookup inputs.
+- The slice on its new lookup hold budget (20 ps, the crossbar's register
+  and grant mux) was routed again on 28 Dec; its hold ECO and the new
+  threshold-swap stage (SLVT twins for the setup that extraction misses)
+  ran on it, and its complete sign-off is given below where it ran.
+- The top is not routed on the current outline. Two placements on 28 Dec
+  (runs/2026-12-28_top_pins_east.rst, runs/2026-12-28_top_edge_bands.rst)
+  reached the tree stage at -87.1 and -125.4 ps. Density-limited bands
+  along the spine's edges cut global routing's congested cells at
+  iteration 5 from 1,155 to 363, but the router did not converge. The main
+  families after the tree are the slices' result outputs into the ports'
+  response buffers (about -85 ps on 2,000 endpoints, with the capturing
+  registers clocked about 30 ps early and the 5 % derates on clock paths
+  that the slices' branch and the register tree do not share) and the
+  crossbar's paths to the east slices.
 - The top's routed sign-off misses of the first full pass (setup, hold,
   slew, IR, clocks, the macro view, flat timing) stand until the next full
-  pass. The IR feed points are now those of the current floorplan.
+  pass.
+- B0: the slice's ECO routes clean and passes frozen, equiv, routing, DRC
+  and LVS on the slice of 27 Dec 18:08, and the XOR of A0 against B0 shows
+  no difference below M1 there (runs/2026-12-27_b0_eco_routing.rst). It
+  has not run on the current A0 slice, and the top's B0 waits for the
+  routed top.
 - Mutant survivors with written reasons (runs/2026-12-27_mutant_survivors.rst):
   slice 5, 17 and 108 and the top's 10 are equivalent, and the top's 107
   moves a fill across a walk reset by one cycle, which the specifications
-  leave free. The specification now gives the RTL's stale window (an
-  invalidation in a lookup's cycles 1 to 5). The invalidate run's
-  case_stale_entry fails on a copy of the RTL with the top's mutant 9, run
-  outside the command. The mutants check has not been run again since.
-- CI time: the bench now builds in 139 s instead of 1,255 s (each test in a
-  fork of its own), but the top's mutant check still takes about 22
-  minutes, against CI's aim of 20 for the whole run. No CI run has
-  measured the new total yet.
-- The B0 ECO scripts (make b0) were tried on earlier A0 databases
-  (runs/2026-12-27_b0_eco_try.rst): the slice kept 21 corner-spacing
-  misses on M2 and M3 beside its new wires and the top two router shorts
-  at its spares. They have not run on the current A0, so the XOR of A0
-  against B0 and B0's hand-off views wait for it.
+  leave free. The top's 9 fails the new case_stale_entry on a copy of the
+  RTL, run outside the command; the mutants check has not been run again.
 
 The design is not signed off.
 
@@ -125,12 +112,12 @@ It lints the RTL, runs `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, takes the slice through global placement with the
 constraint, placement, supply, floorplan and scan checks, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
-netlist. From a clean clone of 888df60 with an empty HOME it passed
-(exit 0) in 6,470 s on 27 Dec. The commits after it change the RTL, the
-bench, constraints and the flow, and have not yet had a CI run. `make signoff` rebuilds both levels to GDS and runs the command and
+netlist. CI passed in 1,362 s on the commits landed on 27 Dec (f5f2d2a).
+`make signoff` rebuilds both levels to GDS and runs the command and
 the project's own checks; it takes hours. `make b0-rtl` builds the B0 RTL
 and bench from rtl/, tb/ and the patches in eco/, and `make b0` builds the
-B0 layout of both levels from A0's routed databases by the ECO scripts.
+B0 layout of both levels from A0's routed databases by the ECO scripts, and
+`make signoff` includes it.
 `make xor` compares A0's GDS with B0's below M1 at both levels, and
 `make handoff` writes the hand-off views of both revisions into
 build/handoff. Other targets:
