@@ -148,9 +148,11 @@ foreach inst $added_cells {
             || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
             continue
         }
+        # Clock nets keep their wires. Routed again, the gated clocks beside
+        # the new buffers kept 254 spacing misses against the rails.
         foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
                 dict set touched [$net getName] $net
             }
         }
