@@ -136,6 +136,9 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 01:54   tlb_slice       repair     aaa2ce8       +0.3    0.0       +5.0    -         1,579   -        -          28 Dec; 6,987 s; 118 cells, 5,161 nets routed again, two DRT-1231 retries; violations left for the ECO
 02:24   tlb_slice       eco        aaa2ce8       -       -         -       -         -       -        -          28 Dec; 49 hold buffers; stopped on DRT-1231, the retry read no pin from the piped log
 03:03   tlb_slice       eco        7438928       -       -         -       -         -       -        -          28 Dec; the retry found no instance for the escaped name; fixed in the next commit
+03:56   tlb_slice       eco        58ac6f0       -2.1    -         +5.0    -         254     -        -          28 Dec; 3,161 s; 49 hold buffers; gated clock nets rerouted beside the rails, 254 violations left; slice_hold_budget record
+03:57   tlb_slice       swap       58ac6f0       +5.9    0.0       +0.7    -         254     -        -          28 Dec; 84 s; 49 cells to SLVT; slice_hold_budget record
+03:58   tlb_slice       final      58ac6f0       +3.3    0.0       +0.7    -         254     -        58 %       28 Dec; 240 s; views 93 s; slice_hold_budget record
 22:51   bannerfish_tlb  synth      5930167       -       -         -       -         -       100,001  -          27 Dec; routed slice views of 18:08; 234 s
 23:32   bannerfish_tlb  place      5930167       -12.5   -0.017    -       -         -       -        69 %       27 Dec; client pins east of the keep-out's column; 2,218 s; pins_east record
 00:04   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
