@@ -73,4 +73,27 @@ same two weaknesses and is not yet changed, since that reruns the repair.
 3 Sign-off
 ==========
 
-SIGNOFF_PLACEHOLDER
+The complete sign-off (``signoff run signoff/tlb_slice.toml -j 12 --record``)
+ran on the final database from 04:04. Its slack check passed every item
+and failed only on the pending row for the slice's slack, which had
+nothing left under it. The row was removed (66c13d6) and the run was
+started again from 04:17. Its timing reports give the worst slack in the
+following table.
+
+======  ======================  ======================
+Corner  Setup, func (shift)     Hold, func and shift
+======  ======================  ======================
+SS      +6.1 ps (+9,117 ps)     +8.0 ps
+TT      +35.8 ps (+9,147 ps)    +5.1 ps
+FF      +50.4 ps (+9,162 ps)    +0.7 ps
+======  ======================  ======================
+
+Before the budget (27 Dec 18:16) the figures were +1.1 ps of setup at SS
+and -12.1 ps of hold at FF on 10 endpoints.
+
+The run ended at 04:31 with ``SIGNOFF PASS tlb_slice: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. Static IR
+drop is 0.59 % on VDD and 0.55 % on VSS. The routing and DRC checks pass
+in spite of the router's 254 violations. runs/signoff.csv holds its
+figures. The project's own checks (scan shift, targets, floorplan) were
+not run on this slice.

@@ -139,6 +139,7 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 03:56   tlb_slice       eco        58ac6f0       -2.1    -         +5.0    -         254     -        -          28 Dec; 3,161 s; 49 hold buffers; gated clock nets rerouted beside the rails, 254 violations left; slice_hold_budget record
 03:57   tlb_slice       swap       58ac6f0       +5.9    0.0       +0.7    -         254     -        -          28 Dec; 84 s; 49 cells to SLVT; slice_hold_budget record
 03:58   tlb_slice       final      58ac6f0       +3.3    0.0       +0.7    -         254     -        58 %       28 Dec; 240 s; views 93 s; slice_hold_budget record
+04:31   tlb_slice       sign-off   66c13d6       +6.1    -         +0.7    -         -       30,543   -          28 Dec; SIGNOFF PASS, 28 checks; IR 0.59 %; --record; slice_hold_budget record
 22:51   bannerfish_tlb  synth      5930167       -       -         -       -         -       100,001  -          27 Dec; routed slice views of 18:08; 234 s
 23:32   bannerfish_tlb  place      5930167       -12.5   -0.017    -       -         -       -        69 %       27 Dec; client pins east of the keep-out's column; 2,218 s; pins_east record
 00:04   bannerfish_tlb  cts        5930167       -87.1   -33.3     -2.3    -         -       -        70 %       28 Dec; register latency 594.6 ps; 4,296 failing endpoints; 1,804 s; pins_east record
@@ -176,6 +177,9 @@ The records of the runs that decided something are:
 * 2026-12-27_slice_hold_eco.rst (the hold ECO on the routed slice and its sign-off)
 * 2026-12-27_b0_eco_try.rst (the first try of the B0 ECO on both levels)
 * 2026-12-27_b0_eco_routing.rst (the B0 slice ECO's held wires copied exactly and its spares chosen with clear pins)
+* 2026-12-28_top_pins_east.rst (the top with its client pins east of the keep-out, and the timing families after its tree)
+* 2026-12-28_top_edge_bands.rst (the top with density-limited bands along the spine's edges)
+* 2026-12-28_slice_hold_budget.rst (the slice on the lookup hold budget, its hold ECO and threshold swaps, and its SIGNOFF PASS)
 
 RTL freeze
 ==========

@@ -31,12 +31,13 @@ are estimates.
 | Hit-pair latency | at most 8 cycles | 5 cycles | same run | df4fb42 |
 | Mutants | 85 % of 30, 70 % of 20 in control | top 28 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | mutants at both levels, 27 Dec 18:07 (runs/2026-12-27_mutant_survivors.rst) | eb3188d |
 | Coverage | 90 % of lines and branches | slice 99.4 % and 99.0 % | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice setup at SS, routed | met | +1.1 ps | slice sign-off, 27 Dec 18:16 (runs/2026-12-27_top_walk_write_and_client_wires.rst) | df4fb42 |
-| Slice hold, routed | met | -12.1 ps at FF (10 endpoints) | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice slew, capacitance, port buffers | at most 0.32 ns | pass | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice static IR drop | at most 1.0 % | 0.59 % | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice DRC, LVS | clean | pass | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice outline | at most 14,000 um2, 54 % | 13,858 um2 | slice sign-off (goals), 27 Dec 18:16 | df4fb42 |
+| Slice setup at SS, routed | met | +6.1 ps | slice sign-off, 28 Dec 04:17 (runs/2026-12-28_slice_hold_budget.rst) | 66c13d6 |
+| Slice hold, routed | met | +0.7 ps at FF | slice sign-off, 28 Dec 04:17 | 66c13d6 |
+| Slice slew, capacitance, port buffers | at most 0.32 ns | pass | slice sign-off, 28 Dec 04:17 | 66c13d6 |
+| Slice static IR drop | at most 1.0 % | 0.59 % | slice sign-off, 28 Dec 04:17 | 66c13d6 |
+| Slice DRC, LVS | clean | pass | slice sign-off, 28 Dec 04:17 | 66c13d6 |
+| Slice outline | at most 14,000 um2, 54 % | 13,858 um2 | slice sign-off (goals), 28 Dec 04:17 | 66c13d6 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass) | `signoff run signoff/tlb_slice.toml --record`, 28 Dec 04:17 to 04:31 | 66c13d6 |
 | Top outline | 2:1, at most 186,000 um2, channels at most 12 um | 609.66 x 304.83 um (185,844 um2), channels 10.81 um | own floorplan check on the placement of 27 Dec 11:10 | 1faeeaa |
 | Keep-out | 25 x 25 um at 40 % of the width, empty | empty | own floorplan check, 27 Dec 11:10 | 1faeeaa |
 | Top size | at most 1.5 times 95,000 cells | 100,150 cells at synthesis | `signoff run --only size`, 27 Dec | 1faeeaa |
@@ -67,10 +68,12 @@ notes.
 
 Open, each in signoff/pending with its figure where a check measures it:
 
-- The slice on its new lookup hold budget (20 ps, the crossbar's register
-  and grant mux) was routed again on 28 Dec; its hold ECO and the new
-  threshold-swap stage (SLVT twins for the setup that extraction misses)
-  ran on it, and its complete sign-off is given below where it ran.
+- The slice signs off (SIGNOFF PASS, 28 Dec 04:31, layout of the flow of
+  58ac6f0 with its lookup hold budget, hold ECO and threshold swaps,
+  runs/2026-12-28_slice_hold_budget.rst). The project's own checks (scan
+  shift, targets, floorplan) were not run on this slice, and its hold ECO
+  left 254 router violations (the sign-off's routing and DRC checks pass);
+  the stage now leaves clock nets' wires alone, which has not run yet.
 - The top is not routed on the current outline. Two placements on 28 Dec
   (runs/2026-12-28_top_pins_east.rst, runs/2026-12-28_top_edge_bands.rst)
   reached the tree stage at -87.1 and -125.4 ps. Density-limited bands
