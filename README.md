@@ -60,8 +60,7 @@ both levels with the reset stages, the self-checking testbench at the new
 reset figures and the client pins' reset rule (finding D2, pins that change
 only after a clock edge), the B0 RTL and bench as patches in eco/ with
 their specification and sign-off configurations, the locked limits of
-27 Dec, the slice routed to GDS on its new outline with setup, slew, IR,
-clocks, DRC and LVS passing, the top's new outline, its pins on M7 clear of
+27 Dec, the slice signed off on its new outline (SIGNOFF PASS, 28 Dec), the top's new outline, its pins on M7 clear of
 the strap columns, the slices' clock branch, the scan chains ordered by
 clock leaf, the XOR check and the hand-off target, and the integration
 notes.
