@@ -142,9 +142,10 @@ Client ports               ready and valid low from the 1st    keep running, hit
 First request accepted     on the 6th ``clk_core`` edge after  ports keep accepting
                            the release, at every port
 ``walk_link_up`` low       by the 7th ``clk_walk`` edge after  from the 1st ``clk_walk`` edge
-                           the fall                            after the fall
+                           the fall, at the rated periods      after the fall
 ``walk_link_up`` high      by the 9th ``clk_walk`` edge after  by the 9th ``clk_walk`` edge after
-again                      the later release                   the later release
+again                      the later release, at the rated     the later release, at the rated
+                           periods                             periods
 =========================  ==================================  ==================================
 
 When both resets are low together, or one is asserted while the other is
@@ -154,9 +155,10 @@ block, so each client drops the requests that it has in flight. The
 release is taken to meet the recovery time of the reset synchroniser
 before the first counted edge.
 
-At power-up ``walk_link_up`` is unknown until ``clk_walk`` has run under
-reset, so the MMU must ignore the walk port until it has seen
-``walk_link_up`` low once. After it rises the MMU returns its initial
+At power-up ``walk_link_up`` and ``walk_req_valid`` are unknown until the
+first rising edge of ``clk_walk`` after ``rst_walk_n`` falls, or the seventh
+after ``rst_core_n`` falls, so the MMU must ignore the port until it has seen
+``walk_link_up`` low after that edge. After it rises the MMU returns its initial
 credits, at most 16 (the interface specification, section 5 Walk port).
 
 The bench of 27 Dec on 09a83d5 held the power-on reset for exactly the

@@ -64,6 +64,8 @@ Bits     Field      Meaning
 47:0     value      byte offset (lookup), field value (descriptor write)
 =======  =========  ============================================================
 
+Fields that an opcode does not use are ignored.
+
 A lookup of a descriptor that is not valid returns a response with both
 fault bits set and no lookup is made. Lookahead pairs are formed inside the
 block and return nothing.
@@ -108,6 +110,8 @@ Field  Value bits        Meaning
 2      7:4               lookahead distance in pages, 0 for none
 2      8                 descriptor valid
 =====  ================  ===================================================
+
+A write to fields 3 to 15 changes no descriptor.
 
 Reset clears every valid bit. A descriptor write clears the hold registers
 of every port at the end of its accepting cycle. It does not invalidate any
@@ -211,9 +215,10 @@ demand miss without end.
 
 ``walk_link_up`` is low while the link is being cleared, which starts a few
 cycles after either reset is asserted (section 7.4 gives the edges), and
-until the link comes up again. At power-up it is unknown until the first
-rising edges of ``clk_walk`` under reset, so the MMU must ignore the port
-until ``walk_link_up`` has been seen low once. While it is low the MMU must send no fill and no credit, and when it
+until the link comes up again. At power-up ``walk_link_up`` and ``walk_req_valid`` are unknown until the
+first rising edge of ``clk_walk`` after ``rst_walk_n`` falls, or the seventh
+after ``rst_core_n`` falls, so the MMU must ignore the port until it has seen
+``walk_link_up`` low after that edge. While ``walk_link_up`` is low the MMU must send no fill and no credit, and when it
 falls the MMU drops every walk of the block, sends no fill for it, and
 starts again from no credits. The block sends every walk again that had no
 fill when the link went down.
@@ -268,8 +273,7 @@ A miss with the miss table full        the demand pair is replayed until an
                                        dropped
 A demand miss with no pair-tracking    replayed
 entry free
-A fill for a page with no walk         captured by entries that wait on the
-                                       page, written into no SRAM
+A fill for a page with no walk         not allowed (section 5)
 =====================================  =======================================
 
 7 Reset
@@ -323,8 +327,8 @@ rst_walk_n     12                   8
 =============  ===================  ===================
 
 ``walk_link_up`` falls on the first rising edge of ``clk_walk`` after
-``rst_walk_n`` falls, and by the seventh after ``rst_core_n`` falls. It rises
-by the ninth rising edge of ``clk_walk`` after the later release, provided
-both clocks run. Both bounds allow the full core cycle that the constraints
+``rst_walk_n`` falls, and by the seventh after ``rst_core_n`` falls at the
+rated periods. It rises by the ninth rising edge of ``clk_walk`` after the
+later release, provided both clocks run at the rated periods. Both bounds allow the full core cycle that the constraints
 give a wire between the clock domains and one late resolution of a
 synchroniser.

@@ -69,6 +69,8 @@ adding page numbers.
 * pixel VPN = pixel base VPN + offset[47:12]
 * header VPN = header base VPN + (offset >> (ratio + 12))
 
+Both sums, and the lookahead page V + distance, wrap to 36 bits.
+
 Both pages are spread over the slices by the same hash, slice =
 VPN[2:0] XOR VPN[5:3]. A lookup that a slice performs carries the pixel
 half, the header half, or both halves of a pair when both pages hash to
@@ -152,7 +154,10 @@ cycle neither follows nor leads but looks up both halves.
 --------------------
 
 Priority rotates every cycle over the four ports: port (cycle mod 4) has top
-priority. In each cycle the crossbar offers every slice to at most one
+priority, and the other ports follow the top port in ascending order,
+modulo 4. Port 1 has top priority in the first cycle in which a port can
+accept after a core reset, the one that ends on the sixth rising edge of
+``clk_core`` after the release. In each cycle the crossbar offers every slice to at most one
 lookup. It visits the ports' demand candidates in priority order, and grants
 a candidate only if every slice that it needs is still free. It then visits
 the ports' lookahead candidates in the same order, and grants one only if no
@@ -184,6 +189,8 @@ term is computed from the state at the end of cycle c-1, so
 * A response place is free for every pair in flight and for the new one. A
   pair holds its place from acceptance to its join cycle, where a paired miss
   gives it back. A completion takes a free place when the join accepts it.
+  The output register holds a ninth response, so a port whose ``rsp_ready``
+  stays low accepts nine hit pairs.
 * The wait rule holds. Let X be the pair in the candidate register and Y the
   pair in the decode register during cycle c. If Y is absent, X must need no
   slot, or the port must be at top priority in cycle c or c+1. If Y is

@@ -42,11 +42,11 @@ are estimates.
 | B0 slice XOR below M1 | no difference | none (36 layers identical; 3,191 shapes differ from M1 up) | `make xor-tlb_slice`, 28 Dec 08:00 | 0fdf12c |
 | Top outline | 2:1, at most 186,000 um2, channels at most 12 um | 609.66 x 304.83 um (185,844 um2), channels 10.81 um | own floorplan check on the placement of 28 Dec 08:44 | db53a9b |
 | Keep-out | 25 x 25 um at 40 % of the width, empty | empty | own floorplan check, 28 Dec 08:44 | db53a9b |
-| Top size | at most 1.5 times 95,000 cells | 100,150 cells at synthesis | `signoff run --only size`, 27 Dec | 1faeeaa |
+| Top size | at most 1.5 times the locked setting of 190,000 cells | 100,150 cells at synthesis | `signoff run --only size`, 27 Dec | 1faeeaa |
 | Top setup at SS, placed | within about 5 % of the period | -45.0 ps | top placement of the committed flow, 28 Dec 08:44 (runs/2026-12-28_top_density.rst) | db53a9b |
-| Slices' clock against the top's | balanced | slices' flops within 3 ps of the registers' latency (588.9 ps) | top tree stage, 28 Dec 07:32, build/exp23 | db53a9b's tree on that placement |
+| Slices' clock against the top's | balanced | register latency 596.4 ps (7 root delay buffers); the slices' clock pins were not read in this run | top tree stage of the committed flow, 28 Dec 09:42 (runs/2026-12-28_top_density.rst) | db53a9b |
 | Top setup after the tree | met | -127.0 ps after repair, flow estimate | top tree stage of the committed flow, 28 Dec 09:42 | db53a9b |
-| Top hold after the tree | met | -100.4 ps on 6 spare flops' scan enable pins, which the flow's SDC leaves free; met elsewhere | top tree stage, 28 Dec 07:32, build/exp23 | db53a9b's tree on that placement |
+| Top hold after the tree | met | +9.8 ps after repair (1,491 hold buffers), flow estimate | top tree stage of the committed flow, 28 Dec 09:42 | db53a9b |
 | Top global routing | no overflow | 252 congested cells at iteration 20, not converged | top global routing of the committed flow, 28 Dec 10:40 (runs/2026-12-28_top_density.rst) | db53a9b |
 | Top routed timing, DRC, LVS, IR | met, clean, at most 2.0 % | not run on the current outline | - | - |
 | SLVT | at most 32 % of cells | slice 11.7 % of 35,843 cells | own target check on the signed-off slice, 28 Dec 05:00 | bc52fad |
