@@ -67,15 +67,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_slice",
+      "+test=one_slice +then=replay_pages",
       "+test=backpressure",
       "+test=slow_walks",
       "+test=walk_reset",
       "+test=core_reset",
       "+test=reset_sweep",
       "+test=invalidate",
-      "+test=fill_stall",
-      "+test=fast_walks",
+      "+test=fill_stall +then=hold_clear_latency",
+      "+test=fast_walks +then=lookahead_starvation",
       "+test=config",
       "+test=mixed"
     ],

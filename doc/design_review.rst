@@ -44,7 +44,7 @@ R6    A one-sided reset cleared a     medium    Both sides held by the other's  
       Gray pointer while the other              synchronised reset before the
       side sampled it                           pointers clear; minimum lengths
 R7    The throughput estimate left    high      Fills and lookahead take only     ``make -C model estimate``
-      out fills and lookahead                   free slots; the cycle model       (mean 3.999, worst 3.951); the
+      out fills and lookahead                   free slots; the cycle model       (mean 3.907, worst 3.610); the
                                                 counts them over 200 placements   workload run
 R8    Slice area was underestimated   medium    Outlines derived from the first   the first synthesis and placement
                                                 synthesis                         records; the floorplan check in CI

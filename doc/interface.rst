@@ -113,9 +113,11 @@ Field  Value bits        Meaning
 
 A write to fields 3 to 15 changes no descriptor.
 
-Reset clears every valid bit. A descriptor write clears the hold registers
-of every port at the end of its accepting cycle. It does not invalidate any
-translation, so software invalidates the surface when a mapping changes.
+Reset clears every valid bit. A descriptor write applies to lookups
+accepted after its accepting cycle (section 6), and a lookup accepted
+earlier, replays included, keeps the pages formed from the old value. A
+write does not invalidate any translation, so software invalidates the
+surface when a mapping changes.
 
 4.2 Status words
 ----------------
@@ -208,10 +210,9 @@ B0        demand with at least one unused credit, lookahead with at
 ========  ==========================================================
 
 In B0 an MMU that returns fewer than three initial credits never receives a
-lookahead walk. Lookahead must then be off (distance 0 in every descriptor),
-because each lookahead miss waits in its slice until a demand miss on its
-page, and a slice whose miss table holds only such misses replays every
-demand miss without end.
+lookahead walk, so each lookahead miss waits in its slice until a demand
+miss on its page raises its class, and such misses hold at most half of each
+miss table.
 
 ``walk_link_up`` is low while the link is being cleared, which starts a few
 cycles after either reset is asserted (section 7.4 gives the edges), and
@@ -269,8 +270,13 @@ its home slice                         response was transferred returns the
                                        returned it; a read accepted before
                                        may return it set or clear
 A miss with the miss table full        the demand pair is replayed until an
-                                       entry frees; the lookahead pair is
-                                       dropped
+                                       entry frees, and its walk is sent
+                                       within a bound that other slices'
+                                       misses do not lengthen; the lookahead
+                                       pair is dropped
+A lookahead miss in a slice whose      not recorded; the lookahead pair is
+lookahead misses hold four of its      dropped
+eight miss-table entries
 A demand miss with no pair-tracking    replayed
 entry free
 A fill for a page with no walk         not allowed (section 5)

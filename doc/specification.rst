@@ -127,11 +127,12 @@ match. The tag is set to the leader's page at
 acceptance, the generation advances, and the data of the new generation is
 marked absent. The data of the last eight generations is kept, one slot for
 each value of the generation, because followers of earlier pages are still in
-flight when the next page's leader is accepted. A port has at most eight
-pairs in flight, so a slot is never reused while a follower of it waits. The leader's own lookup result loads the data in its
-join cycle, provided that the result is a fresh hit without a fault and the
-generation still matches. If it is not, the data stays absent, and the tag is
-cleared if the generation still matches.
+flight when the next page's leader is accepted. Only a leader advances the
+generation, and a port has at most eight pairs in flight, so a slot is never
+reused while its leader or a follower of it waits. The leader's own lookup
+result loads the data in its join cycle, provided that the result is a fresh
+hit without a fault. If it is not, the data stays absent, and the tag is
+cleared if the generation has not advanced since.
 
 A pair that matched the tag (a follower) carries the generation that it
 matched, and takes the data of that generation in its own join cycle. The join cycle comes after its leader's because pairs leave a
@@ -143,12 +144,26 @@ A replayed pair looks up both of its halves and neither uses nor sets the
 hold registers. Otherwise the replay of an old page would take the tag back
 from the current page's leader, and replays would cascade.
 
-An invalidation, and any descriptor write, clears both tags and the data of
-both generations in every port and advances the generations. The descriptor
-write does so at the end of its accepting cycle. In a cycle in which an
-invalidation or descriptor write clears a hold register, the clear wins over
-a data load and over a tag set at acceptance, and a lookup accepted in that
-cycle neither follows nor leads but looks up both halves.
+An invalidation, and a descriptor write of any port, clears both tags in
+every port at the end of its cycle (the invalidation's cycle I of section
+3.5, the write's accepting cycle). The clear touches neither the data nor
+the generation. Every pair accepted up to and including that cycle was
+compared with the old tags and keeps the data that it matched, so a hit pair
+in flight is neither replayed nor delayed by a clear. A pair accepted after
+the clear finds no tag and leads. A leader accepted in the clear cycle takes
+no tag and no generation, and looks up its half as any pair that does not
+match.
+
+When an invalidation clears the tags, the data of every generation is marked
+old, and so is data that a leader still in flight loads later. Old data answers the followers that matched it, but never reaches a
+pair-tracking entry, because a follower granted two or more cycles after
+cycle I makes a fresh entry that later pairs can merge into. The join
+therefore gives the home slice a not-recorded outcome for an old half. If
+the other half missed, the home slice replays the pair. If it hit, the join
+has already answered the pair, and the port discards the replay that the
+home slice returns two cycles later. Lookahead pairs treat old data as
+absent. A descriptor write marks no data old, since it changes no
+translation of a page.
 
 2.4 Request crossbar
 --------------------
@@ -214,10 +229,16 @@ a pair-tracking entry, allocates one, returns the pair for replay, or drops
 it (section 3.6).
 
 A replayed pair is re-entered into its port's decode register from the
-port's replay table, which holds the descriptor and offset bits 47:12 of
-each outstanding demand tag. Replays take the decode register ahead of new
-requests, but wait while a slice reports a fill stall, so that the stall can
-clear.
+port's replay table, which holds the surface id and the pixel and header
+VPNs that the pair's own decode cycle formed, one entry for each demand tag.
+The entry is written from the candidate register when the pair arrives
+there. A replay reads no descriptor: its descriptor select is empty, so the
+table reads zero, and the two adders pass the stored VPNs, from which the
+slice hash is formed as for a new pair. Every replay, whatever its cause,
+is therefore translated for the pages of its own acceptance, and a
+descriptor write after that acceptance does not change them. Replays take
+the decode register ahead of new requests, but wait while a slice reports a
+fill stall, so that the stall can clear.
 
 A pair-tracking entry with both halves sends one completion a cycle, one for
 each tag in its mask, through the join. The response buffer has a second
@@ -297,6 +318,22 @@ or header), VPN, surface id, class (demand or lookahead), a stale flag and a
 state: waiting, sent or filled. A demand miss that merges into a lookahead
 entry raises its class to demand.
 
+Lookahead entries may hold at most MISS_ENTRIES/2 entries. A lookahead half
+that needs a new entry beyond this cap is not recorded. The cap is checked
+against the count of lookahead entries registered in the previous cycle plus
+the entries being written in this cycle, so the count stays off the cycle-3
+compare path. An entry that leaves the lookahead class or frees itself is
+therefore still counted for one cycle. When both halves of one lookahead
+lookup need an entry and one place remains under the cap, the pixel half
+takes it, and the header half takes it only if the pixel half hits in the
+SRAM. A demand miss takes any free entry.
+
+At least half of the table is therefore free or holds demand entries. A
+demand miss is replayed only while that half is taken by demand walks of
+its own slice. Each of them is offered ahead of every lookahead entry, is
+granted within the bound of section 5.1 and frees itself at its SRAM write,
+so the load of other slices never holds a demand miss back without bound.
+
 In cycle 3 each half that the slice looks up is compared with the SRAM, the
 miss table and the fill bus at once. A fill on the bus counts as a hit only
 if the page's miss-table entry is fresh, because the fill of a stale walk
@@ -362,8 +399,9 @@ Stale entries take no new pairs, so they answer only the pairs that predate
 the invalidation. A later pair of the same port and pages never merges into
 a stale entry, so it takes another entry, or is replayed or dropped by the
 rules of section 3.6. A fill of a stale walk reaches the entries that wait
-on it but is not written into the SRAM. Translations of stale origin never
-load a hold register. No lookup accepted after the invalidation is
+on it but is not written into the SRAM. Hold data loaded across an
+invalidation is marked old (section 2.3), so it answers only followers that
+matched the tag before the invalidation. No lookup accepted after the invalidation is
 acknowledged returns a translation walked before it.
 
 3.6 Allocation in the home slice
@@ -382,6 +420,12 @@ and the surface id                           demand pair raises the class
 free entry (lookahead: below the cap)        allocate
 otherwise                                    demand: replay; lookahead: drop
 ===========================================  ===============================
+
+A lookahead half that the miss table's cap refused (section 3.3) is not
+recorded, so its pair is dropped. An entry that the other half of the
+dropped pair took in cycle 3 stays in the miss table as a lookahead entry
+and counts against the cap until it frees itself or a demand miss raises its
+class.
 
 3.7 Status
 ----------
@@ -531,6 +575,14 @@ walk needs a credit above zero and a lookahead walk a credit count above
 LOOKAHEAD_RESERVE. No walk is granted while the link is down or the request
 FIFO is full, since the core side can grant faster than the walk side sends.
 
+A slice keeps offering its oldest waiting demand entry until it is granted,
+and between two demand grants to one slice every other slice receives at
+most one. A waiting demand entry with k older waiting demand entries in its
+slice is thus granted within 8(k + 1) demand grants, whatever the other
+slices offer. Lookahead walks wait while any slice offers a demand walk,
+and the cap of section 3.3 keeps such waiting entries to half of each miss
+table.
+
 The walk port has no fill ready, so a fill must never find the fill FIFO
 full. Every walk reserves a fill place at its grant, and the place is
 released when its fill leaves the fill FIFO, so at most FILL_FIFO_DEPTH
@@ -675,7 +727,7 @@ utilisation.
 Item                           Value
 =============================  ================================================
 Slice cells at synthesis       30,500 and 3 SRAMs (PAIR_ENTRIES = 8)
-Top's own cells at synthesis   95,000, of which about 17,000 flops of specified
+Top's own cells at synthesis   95,000, of which about 19,500 flops of specified
                                storage (hold generations, replay table,
                                response buffers, fill FIFO, descriptors)
 Slice outline                  142.182 x 97.47 um (13,858 um2), 54 %
@@ -775,10 +827,10 @@ Workload                   4 ports, one surface each, 256 B per lookup,
 Walk latency               48 core cycles, grant to fill bus (assumed)
 Distances, ratios          4 to 15 pages, 2 to 8, random base pages
 Placements                 200, of 5000 cycles after 2000 of warm-up
-Pairs per cycle            mean 3.999, standard deviation 0.005
-Worst placement            3.951 (seed 174)
+Pairs per cycle            mean 3.907, standard deviation 0.082
+Worst placement            3.610 (seed 22)
 Below 3.0                  none
-Hit-pair latency           at most 5 cycles
+Hit-pair latency           at most 7 cycles
 =========================  ==================================================
 
 A page lasts 16 lookups, a multiple of the priority rotation, so each port's
@@ -786,9 +838,9 @@ leaders fall into its top-priority cycle and the wait rule costs little. The
 estimate holds only with the hold-register rules of section 2.3: with a
 single generation of hold data, followers of the previous page are replayed
 at every page change and the mean falls to 2.66. It also needs lookahead
-distances that cover the walk latency. The worst placement, which the
-testbench replays, is given in the following table (offsets start at 0 and
-port P uses descriptor P).
+distances that cover the walk latency. The testbench's workload replays the
+placement of seed 174, at 3.789 pairs per cycle in the model, given in the
+following table (offsets start at 0 and port P uses descriptor P).
 
 ====  ===============  ===============  =====  ========
 Port  Pixel base VPN   Header base VPN  Ratio  Distance
@@ -881,19 +933,17 @@ top's tight paths, so B0's timing sign-off covers it.
 
 The cycle model with the reservation (``bannerfish_model.py estimate
 --revision b0``) gives the same figures as without it at walk latencies of
-48, 64 and 96 core cycles (means of 3.999, 3.688 and 2.465 pairs per cycle
+48, 64 and 96 core cycles (means of 3.907, 3.513 and 2.334 pairs per cycle
 in one run of the current model for both). Its MMU returns each credit 8
 cycles after the request, so the reservation never holds back a lookahead
 walk there. It matters only when the MMU holds its queue.
 
 With fewer than three credits in all, a B0 block sends no lookahead walk.
 A lookahead miss-table entry then leaves only when a demand miss on its page
-raises its class, and nothing limits how many entries lookahead misses take,
-so a slice can fill its miss table with them and replay every demand miss
-without end. The interface specification therefore requires lookahead to be
-off with such an MMU. The testbench's one-credit case (``+test=fast_walks``)
-keeps lookahead on, which B0 does not allow, and on B0 it ends with
-lookahead entries still waiting.
+raises its class. Such entries fill the cap of section 3.3 and later
+lookahead pairs are dropped, while demand misses keep the other half of the
+table. The testbench's one-credit case (``+test=fast_walks``) keeps
+lookahead on, and on B0 it ends with lookahead entries still waiting.
 
 11.2 Header-fault flag
 ----------------------

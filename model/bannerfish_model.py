@@ -393,6 +393,7 @@ def estimate(placements, seed, walk_latency, threads):
               f"pairs_per_cycle min    {min(rates):.3f}",
               f"pairs_per_cycle max    {max(rates):.3f}",
               f"below 3.0              {sum(rate < 3.0 for rate in rates)} of {placements}",
+              f"hit_latency_max        {max(result[2]['hit_latency_max'] for result in results)}",
               "",
               "Distribution:"]
     low = 0.0

@@ -409,7 +409,8 @@ class CycleModel:
                 half.outcome = "recorded"
                 if not pair.lookahead:
                     entry.lookahead = False
-            elif len(slice_.misses) < MISS_ENTRIES:
+            elif len(slice_.misses) < MISS_ENTRIES and not (
+                    pair.lookahead and sum(m.lookahead for m in slice_.misses) >= MISS_ENTRIES // 2):
                 slice_.misses.append(MissEntry(half.kind, half.vpn, pair.lookahead))
                 half.outcome = "recorded"
             else:

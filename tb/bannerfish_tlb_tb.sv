@@ -42,6 +42,13 @@ module bannerfish_tlb_tb;
   localparam int REPLAY_BOUND     = WALK_ROUND_TRIP + MISS_ENTRIES * (FILL_AGE_LIMIT + 8);
   localparam int MISS_TABLE_BOUND = 30000;
 
+  // A serial MMU at 30 walk cycles a walk serves one walk in about 45 core
+  // cycles. A demand walk then waits at most a rotation over the slices and
+  // a full request queue, 24 services or about 1,100 cycles. The two halves
+  // of a pair and one entry freed between them take three such waits.
+  localparam int SERIAL_WALK_CYCLES = 30;
+  localparam int DEMAND_BOUND       = 5000;
+
   // A fill counts towards a hit pair only once it has surely crossed the fill
   // FIFO. The FIFO drains faster than fills arrive, so sync delay dominates.
   localparam int SETTLE_CYCLES  = 16;
@@ -160,6 +167,7 @@ module bannerfish_tlb_tb;
   // Run settings and random numbers
   // ==========================================================================
   string           test_name;
+  string           then_name;
   int              seed;
   real             core_period;
   real             walk_period;
@@ -281,6 +289,16 @@ module bannerfish_tlb_tb;
   logic [3:0]  desc_dist   [16];
   logic        desc_valid  [16];
 
+  // each descriptor's value after each of its last writes
+  typedef struct packed {
+    longint      cycle;
+    logic [35:0] pixel;
+    logic [35:0] header;
+    logic [3:0]  ratio;
+  } desc_write_t;
+
+  desc_write_t desc_history [16][$];
+
   function automatic void clear_descriptors();
     for (int d = 0; d < 16; d++) desc_valid[d] = 1'b0;
   endfunction
@@ -296,6 +314,8 @@ module bannerfish_tlb_tb;
       end
       default: ;
     endcase
+    desc_history[d].push_back('{core_cycle, desc_pixel[d], desc_header[d], desc_ratio[d]});
+    if (desc_history[d].size() > 16) void'(desc_history[d].pop_front());
   endfunction
 
   function automatic logic [35:0] pixel_vpn_of(int d, logic [47:0] offset);
@@ -498,6 +518,7 @@ module bannerfish_tlb_tb;
   int          mmu_fill_prob;
   int          mmu_credit_delay;
   bit          mmu_in_order;
+  bit          mmu_serial;
   longint      mmu_requests;
   longint      mmu_fills;
   bit          initial_credits_done;
@@ -835,12 +856,37 @@ module bannerfish_tlb_tb;
     return 1'b0;
   endfunction
 
+  // The write, accepted in the lookup's cycle or later, whose descriptor
+  // value gives the pages that a response carries, or -1
+  function automatic int later_write(int p, int t, logic [95:0] data, output logic [35:0] pixel,
+                                     output logic [35:0] header);
+    request_t    r;
+    int          d;
+    logic [47:0] shifted;
+    r = tag_request[p][t];
+    d = int'(r.select);
+    for (int i = 0; i < desc_history[d].size(); i++) begin
+      if (desc_history[d][i].cycle < tag_cycle[p][t]) continue;
+      shifted = r.value >> (int'(desc_history[d][i].ratio) + 12);
+      pixel = desc_history[d][i].pixel + r.value[47:12];
+      header = desc_history[d][i].header + shifted[35:0];
+      if (pixel == tag_pixel[p][t] && header == tag_header[p][t]) continue;
+      if (epoch_match(1'b0, pixel, tag_pfloor[p][t], data[89:62], data[33:0]) &&
+          epoch_match(1'b1, header, tag_hfloor[p][t], data[61:34], 34'd0))
+        return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void check_lookup(int p, int t, logic [95:0] data, int latency);
     logic [35:0] pv;
     logic [35:0] hv;
     bit          pf;
     bit          hf;
     bit          hit;
+    int          written;
+    logic [35:0] written_pixel;
+    logic [35:0] written_header;
     request_t    r;
     r = tag_request[p][t];
     pv = tag_pixel[p][t];
@@ -874,6 +920,15 @@ module bannerfish_tlb_tb;
                      describe(p, t), latency, PIPE_CYCLES));
     if (data[91] != pf || data[90] != hf)
       fail($sformatf("%s: fault bits %b%b, expected %b%b", describe(p, t), data[91], data[90], pf, hf));
+
+    // pages of a descriptor write accepted after the lookup
+    written = (!pf && !hf) ? later_write(p, t, data, written_pixel, written_header) : -1;
+    if (written >= 0) begin
+      fail($sformatf("%s: returned pixel %h header %h, the pages of descriptor %0d as written in cycle %0d after the lookup; a lookup sees only writes accepted in earlier cycles",
+                     describe(p, t), written_pixel, written_header, r.select,
+                     desc_history[int'(r.select)][written].cycle));
+      return;
+    end
     if (pf) begin
       if (data[89:62] != 28'd0 || data[33:0] != 34'd0)
         fail($sformatf("%s: faulted pixel half returned PPN %h state %h", describe(p, t),
@@ -930,10 +985,12 @@ module bannerfish_tlb_tb;
                        latency, HIT_LIMIT));
     end
     if (r.flags[F_EXPECT_HIT] &&
-        !(page_settled(1'b0, pv, tag_time[p][t], 1'b1) && page_settled(1'b1, hv, tag_time[p][t], 1'b1) &&
-          latency <= HIT_LIMIT))
+        !(page_settled(1'b0, pv, tag_time[p][t], 1'b1) && page_settled(1'b1, hv, tag_time[p][t], 1'b1)))
       fail($sformatf("%s: expected a hit at %0.3fns, but a walk was needed or the page was not settled (%s, %s)",
                      describe(p, t), tag_time[p][t], page_history(1'b0, pv), page_history(1'b1, hv)));
+    else if (r.flags[F_EXPECT_HIT] && latency > HIT_LIMIT)
+      fail($sformatf("%s: both pages loaded, but the hit pair returned after %0d cycles, limit %0d",
+                     describe(p, t), latency, HIT_LIMIT));
     if (r.flags[F_EXPECT_MISS] &&
         !walked_since(1'b0, pv, tag_time[p][t]) && !walked_since(1'b1, hv, tag_time[p][t]))
       fail($sformatf("%s: expected a miss, but no walk was sent", describe(p, t)));
@@ -1265,7 +1322,7 @@ module bannerfish_tlb_tb;
       mmu_link = 1'b1;
 
       // take one request from the queue
-      if (mmu_queue.size() > 0 && chance(mmu_take_prob)) begin
+      if (mmu_queue.size() > 0 && (!mmu_serial || mmu_busy.size() == 0) && chance(mmu_take_prob)) begin
         w = mmu_queue.pop_front();
         w.ready = 32'(walk_cycle + longint'(rand_range(mmu_latency_min, mmu_latency_max)));
         mmu_busy.push_back(w);
@@ -1653,6 +1710,7 @@ module bannerfish_tlb_tb;
     mmu_fill_prob = 256;
     mmu_credit_delay = 0;
     mmu_in_order = 1'b0;
+    mmu_serial = 1'b0;
   endtask
 
   task automatic mmu_latency(int low, int high);
@@ -3565,6 +3623,300 @@ module bannerfish_tlb_tb;
   endtask
 
   // ==========================================================================
+  // Descriptor writes, hold clears and starved misses
+  // ==========================================================================
+  // Descriptor 0 switches between two pixel bases and two header bases, and
+  // its first four pages are loaded under both.
+  logic [35:0] order_pixel  [2];
+  logic [35:0] order_header [2];
+  int          order_page;
+  bit          starve_load;
+  int          miss_page;
+
+  task automatic order_setup();
+    for (int k = 0; k < 2; k++) begin
+      order_pixel[k] = pixel_base(0, 27'(rand64()));
+      order_header[k] = header_base(0, 27'(rand64()));
+    end
+    for (int k = 0; k < 2; k++) begin
+      configure(0, 0, order_pixel[k], order_header[k], 4, 0, 1'b1);
+      for (int j = 0; j < 4; j++) push(0, lookup(0, {24'd0, 12'(j), 12'd0}, 8'd0));
+      wait_quiet(3000, "descriptor order setup");
+    end
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    order_page = 64;
+  endtask
+
+  // the base of descriptor 0 that the field does not hold now
+  function automatic logic [47:0] other_base(int field);
+    if (field == 0) return base_value((desc_pixel[0] == order_pixel[0]) ? order_pixel[1] : order_pixel[0]);
+    return base_value((desc_header[0] == order_header[0]) ? order_header[1] : order_header[0]);
+  endfunction
+
+  // Followers of port 0 are in flight when a write of descriptor 0 is
+  // accepted on port 0 right behind them, or on another port a few cycles
+  // later. The first follower trails its leader by three cycles.
+  task automatic case_write_behind_followers();
+    int          writer;
+    int          field;
+    int          behind;
+    logic [47:0] page;
+    case_label = "pixel base written right behind a follower of its port";
+    push(0, lookup(0, 48'h0dd, 8'd0));
+    wait_sent(0, 200, "write behind followers");
+    cycles(2);
+    push(0, lookup(0, 48'h164, 8'd0));
+    push(0, write(0, 0, other_base(0)));
+    wait_quiet(3000, "write behind followers");
+
+    for (int i = 0; i < 24; i++) begin
+      writer = i % 3;
+      field = (i / 3) % 2;
+      behind = 1 + i % 8;
+      page = {24'd0, 12'(i % 4), 12'd0};
+      case_label = $sformatf("field %0d written by port %0d behind %0d followers of port 0", field, writer, behind);
+      push(0, lookup(0, page, 8'd0));
+      for (int j = 1; j <= behind; j++) push(0, lookup(0, page + {36'd0, 4'(j), 8'h40}, 8'd0));
+      if (writer == 0) begin
+        push(0, write(0, field, other_base(field)));
+      end else begin
+        wait_sent(0, 200, "write behind followers");
+        cycles(rand_range(0, 2));
+        push(writer, write(0, field, other_base(field)));
+      end
+      for (int j = 9; j < 13; j++) push(0, lookup(0, page + {36'd0, 4'(j), 8'h80}, 8'd0));
+      wait_quiet(3000, "write behind followers");
+    end
+    case_label = "";
+  endtask
+
+  // Ports 0, 2 and 3 stream runs of lookups over the four pages while port
+  // 1 writes one base of descriptor 0 every 3 to 25 cycles.
+  task automatic case_write_under_streams();
+    int          run;
+    int          writes;
+    int          field;
+    logic [47:0] page;
+    case_label = "descriptor 0 written under three streams";
+    for (int q = 0; q < PORTS; q++) begin
+      if (q == 1) continue;
+      run = 0;
+      page = 48'd0;
+      for (int n = 0; n < 600; n++) begin
+        if (run == 0) begin
+          page = {24'd0, 12'(rand_below(4)), 12'd0};
+          run = rand_range(1, 8);
+        end
+        push(q, lookup(0, page + {36'd0, 4'(rand64()), 8'h00}, 8'd0));
+        run--;
+      end
+    end
+    writes = 0;
+    while (script[0].size() > 0 || script[2].size() > 0 || script[3].size() > 0) begin
+      cycles(rand_range(3, 25));
+      field = rand_below(2);
+      push(1, write(0, field, other_base(field)));
+      wait_sent(1, 200, "write under streams");
+      writes++;
+    end
+    wait_quiet(5000, "write under streams");
+    case_label = "";
+    $display("CASE write_under_streams writes %0d", writes);
+  endtask
+
+  // A demand pair of descriptor 0 is replayed because its pixel slice has
+  // no miss-table entry or no pair-tracking entry free, and port 1 writes
+  // the pixel base while it waits. The written base's page is loaded, so a
+  // replay that formed its pages again would hit at once.
+  task automatic case_replay_behind_write(bit pair_full);
+    logic [35:0] current;
+    logic [35:0] written;
+    logic [47:0] probe;
+    logic [47:0] offset;
+    logic [35:0] held [$];
+    logic [26:0] low;
+    int          slice;
+    int          d;
+    string       full;
+    slice = rand_below(SLICES);
+    full = "miss table";
+    if (pair_full) full = "pair tracking";
+    case_label = $sformatf("replay behind a pixel base write, %s full in slice %0d", full, slice);
+
+    // probe page in the slice, fresh under the present base
+    current = desc_pixel[0];
+    written = (current == order_pixel[0]) ? order_pixel[1] : order_pixel[0];
+    do begin
+      probe = {24'd0, 12'(order_page), 12'd0};
+      order_page++;
+    end while (slice_of(current + probe[47:12]) != slice ||
+               walk_count.exists(page_key(1'b0, current + probe[47:12])) ||
+               walk_count.exists(page_key(1'b0, written + probe[47:12])));
+    push(0, write(0, 0, base_value(written)));
+    push(0, lookup(0, probe, 8'd0));
+    push(0, write(0, 0, base_value(current)));
+    wait_quiet(3000, "replay behind write warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+
+    // Header bases 8 pages above the pixel bases at ratio 0 put the two
+    // pages of every pair in different slices.
+    d = pair_full ? 12 : 13;
+    low = 27'(rand64()) & 27'h3FF_FFC0;
+    configure(2, d, pixel_base(d, low), header_base(d, low + 27'd8), 0, 0, 1'b1);
+    wait_quiet(2000, "replay behind write setup");
+    held.delete();
+    if (pair_full) begin
+      // pixel pages loaded in the slice, their header pages moved and held
+      for (int k = 0; k < 1024 && held.size() < PAIR_ENTRIES; k++) begin
+        offset = {24'd0, 12'(k), 12'd0};
+        if (slice_of(pixel_vpn_of(d, offset)) == slice) begin
+          push(2, lookup(d, offset, 8'd0));
+          held.push_back(36'(k));
+        end
+      end
+      wait_quiet(3000, "replay behind write warm-up");
+      settle_walks(3000);
+      cycles(SETTLE_CYCLES);
+      push(2, write(d, 1, base_value(desc_header[d] + 36'h1_0000)));
+      wait_quiet(2000, "replay behind write setup");
+      foreach (held[i]) begin
+        offset = {24'd0, 12'(held[i]), 12'd0};
+        held[i] = header_vpn_of(d, offset);
+        hold_page(1'b1, held[i]);
+        push(2 + i % 2, lookup(d, offset, 8'd0));
+        wait_walk(1'b1, held[i], 2000, "replay behind write fill-up");
+      end
+      cycles(40);
+      push(1, status(slice, 8'(1 << F_ENTRIES), 64'(2 * PAIR_ENTRIES)));
+      wait_port(1, 2000, "replay behind write status");
+    end else begin
+      // header walks held in the slice, their pairs homed elsewhere
+      for (int k = 0; k < 1024 && held.size() < MISS_ENTRIES; k++) begin
+        offset = {24'd0, 12'(k), 12'd0};
+        if (slice_of(header_vpn_of(d, offset)) == slice) begin
+          held.push_back(header_vpn_of(d, offset));
+          hold_page(1'b1, held[$]);
+          push(2 + k % 2, lookup(d, offset, 8'd0));
+          wait_walk(1'b1, held[$], 2000, "replay behind write fill-up");
+        end
+      end
+      cycles(40);
+    end
+
+    // the probe waits, then the base changes under it
+    held.push_back(pixel_vpn_of(0, probe));
+    hold_page(1'b0, held[$]);
+    push(0, lookup(0, probe + 48'h40, 8'd0));
+    wait_sent(0, 200, "replay behind write probe");
+    cycles(60);
+    if (port_quiet(0))
+      fail($sformatf("replay behind a write: the probe on pixel %h was answered while slice %0d was full",
+                     pixel_vpn_of(0, probe), slice));
+    push(1, write(0, 0, base_value(written)));
+    wait_sent(1, 200, "replay behind write");
+    cycles(60);
+    foreach (held[i]) release_page((i == held.size() - 1) ? 1'b0 : 1'b1, held[i]);
+    wait_quiet(5000, "replay behind write");
+    case_label = "";
+  endtask
+
+  // a fresh demand miss of descriptor 1, both pages outside the slice
+  function automatic logic [47:0] starve_miss(int slice);
+    logic [47:0] offset;
+    do begin
+      offset = {12'd0, 24'(miss_page), 12'd0};
+      miss_page++;
+    end while (slice_of(pixel_vpn_of(1, offset)) == slice);
+    return offset;
+  endfunction
+
+  task automatic starve_traffic(int slice);
+    while (starve_load) begin
+      for (int q = 1; q < PORTS; q++)
+        if (script[q].size() == 0) push(q, lookup(1, starve_miss(slice), 8'd0));
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Lookahead misses take the miss table of one slice while the MMU holds
+  // its queue. The MMU then serves one walk at a time, ports 1 to 3 keep
+  // missing elsewhere, and a demand pair of port 0 with both pages in the
+  // slice must still be answered within DEMAND_BOUND.
+  task automatic case_starved_demand(int credits, int slice, inout int page);
+    logic [47:0] warm [$];
+    logic [47:0] offset;
+    logic [47:0] probe;
+    longint      start;
+    longint      fills;
+    int          waited;
+    case_label = $sformatf("demand pair in slice %0d behind lookahead misses, %0d credits", slice, credits);
+
+    // twelve pages outside the slice whose pages 8 ahead lie in it
+    warm.delete();
+    while (warm.size() < 12) begin
+      offset = {12'd0, 24'(page), 12'd0};
+      page++;
+      if (slice_of(pixel_vpn_of(0, offset)) != slice && slice_of(pixel_vpn_of(0, offset + 48'h8000)) == slice &&
+          !walk_count.exists(page_key(1'b0, pixel_vpn_of(0, offset + 48'h8000))))
+        warm.push_back(offset);
+    end
+    push(0, write(0, 2, control_value(0, 0, 1'b1)));
+    foreach (warm[k]) push(0, lookup(0, warm[k], 8'd0));
+    wait_quiet(3000, "starved demand warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+    restart_link(credits);
+    push(0, write(0, 2, control_value(0, 8, 1'b1)));
+    wait_quiet(2000, "starved demand lookahead on");
+
+    // port 1's misses take every credit, then the lookahead misses wait
+    mmu_take_prob = 0;
+    for (int k = 0; k < 12; k++) push(1, lookup(1, starve_miss(slice), 8'd0));
+    wait_sent(1, 2000, "starved demand misses");
+    cycles(100);
+    foreach (warm[k]) begin
+      push(0, lookup(0, warm[k] + 48'h80, 8'(1 << F_EXPECT_HIT)));
+      cycles(30);
+    end
+    cycles(100);
+
+    // serial MMU under demand misses of ports 1 to 3
+    mmu_serial = 1'b1;
+    mmu_latency(SERIAL_WALK_CYCLES, SERIAL_WALK_CYCLES);
+    mmu_take_prob = 256;
+    starve_load = 1'b1;
+    fork
+      starve_traffic(slice);
+    join_none
+    cycles(300);
+    page += 16;
+    do begin
+      probe = {12'd0, 24'(page), 12'd0};
+      page++;
+    end while (slice_of(pixel_vpn_of(0, probe)) != slice ||
+               walk_count.exists(page_key(1'b0, pixel_vpn_of(0, probe))) ||
+               walk_count.exists(page_key(1'b1, header_vpn_of(0, probe))));
+    fills = mmu_fills;
+    push(0, lookup(0, probe, 8'd0));
+    wait_sent(0, 2000, "starved demand probe");
+    start = core_cycle;
+    while (!port_quiet(0) && core_cycle - start < DEMAND_BOUND) @(posedge clk_core);
+    waited = int'(core_cycle - start);
+    if (!port_quiet(0))
+      fail($sformatf("demand pair on pixel %h header %h of slice %0d unanswered %0d cycles after acceptance, while the MMU answered %0d walks; a demand pair that finds the miss table full may be replayed only until an entry frees",
+                     pixel_vpn_of(0, probe), header_vpn_of(0, probe), slice, waited, mmu_fills - fills));
+    starve_load = 1'b0;
+    mmu_serial = 1'b0;
+    mmu_latency(6, 16);
+    wait_quiet(20000, "starved demand");
+    $display("CASE starved_demand credits %0d slice %0d waited %0d bound %0d fills %0d",
+             credits, slice, waited, DEMAND_BOUND, mmu_fills - fills);
+    case_label = "";
+  endtask
+
+  // ==========================================================================
   // Acceptance and grant cases
   // ==========================================================================
   // Pages A and B of each port share one header page and neither half
@@ -4560,6 +4912,122 @@ module bannerfish_tlb_tb;
     check_idle("mixed");
   endtask
 
+  task automatic test_replay_pages();
+    mmu_latency(6, 16);
+    order_setup();
+    case_write_behind_followers();
+    check_idle("replay_pages behind followers");
+
+    case_write_under_streams();
+    check_idle("replay_pages under streams");
+
+    for (int round = 0; round < 2; round++) begin
+      case_replay_behind_write(1'b0);
+      case_replay_behind_write(1'b1);
+    end
+    check_idle("replay_pages replays");
+  endtask
+
+  // Three ports stream pairs on loaded pages while port 3 writes or
+  // invalidates descriptor 5, which no lookup uses. Every pair must be a hit
+  // within HIT_LIMIT.
+  task automatic test_hold_clear_latency();
+    int writes;
+    int invalidations;
+    mmu_latency(6, 16);
+    for (int q = 0; q < 3; q++)
+      configure(q, q, pixel_base(q, 27'(rand64())), header_base(q, 27'(rand64())), 2, 0, 1'b1);
+    configure(3, 5, pixel_base(5, 27'(rand64())), header_base(5, 27'(rand64())), 0, 0, 1'b1);
+    wait_quiet(2000, "hold_clear_latency setup");
+    for (int q = 0; q < 3; q++)
+      for (int k = 0; k < 8; k++) push(q, lookup(q, {24'd0, 12'(k), 12'd0}, 8'd0));
+    wait_quiet(3000, "hold_clear_latency warm-up");
+    settle_walks(3000);
+    cycles(SETTLE_CYCLES);
+
+    case_reset_figures();
+    case_label = "hits beside writes and invalidations of descriptor 5";
+    for (int q = 0; q < 3; q++)
+      for (int n = 0; n < 1200; n++)
+        push(q, lookup(q, {24'd0, 12'((n / 16) % 8), 4'(n), 8'(rand64())},
+                       8'((1 << F_EXPECT_HIT) | (1 << F_CASE))));
+    writes = 0;
+    invalidations = 0;
+    while (script[0].size() > 0 || script[1].size() > 0 || script[2].size() > 0) begin
+      cycles(rand_range(10, 30));
+      if (chance(128)) begin
+        case (rand_below(3))
+          0: push(3, write(5, 0, base_value(pixel_base(5, 27'(rand64())))));
+          1: push(3, write(5, 1, base_value(header_base(5, 27'(rand64())))));
+          default: push(3, write(5, 2, control_value(0, 0, 1'b1)));
+        endcase
+        writes++;
+      end else begin
+        push(3, invalidate(1'b1, 5));
+        invalidations++;
+      end
+      wait_sent(3, 200, "hold_clear_latency");
+    end
+    wait_quiet(3000, "hold_clear_latency");
+    case_label = "";
+    $display("CASE hold_clear_latency pairs %0d worst_latency %0d limit %0d writes %0d invalidations %0d",
+             case_pairs, case_latency_max, HIT_LIMIT, writes, invalidations);
+    check_idle("hold_clear_latency");
+  endtask
+
+  task automatic test_lookahead_starvation();
+    int          slice;
+    int          page;
+    int          credits [3];
+    logic [26:0] low;
+    credits = '{4, 8, 16};
+    slice = rand_below(SLICES);
+    mmu_latency(6, 16);
+
+    // With ratio 0 and equal base bits 5:0, both pages of a pair share a slice
+    low = 27'(rand64());
+    configure(0, 0, pixel_base(0, low), header_base(0, (27'(rand64()) & 27'h7FF_FFC0) | (low & 27'h3F)), 0, 0, 1'b1);
+    low = 27'(rand64());
+    configure(1, 1, pixel_base(1, low), header_base(1, (27'(rand64()) & 27'h7FF_FFC0) | (low & 27'h3F)), 0, 0, 1'b1);
+    wait_quiet(2000, "lookahead_starvation setup");
+    page = 0;
+    miss_page = 0;
+    foreach (credits[i]) begin
+      case_starved_demand(credits[i], slice, page);
+      check_idle("lookahead_starvation");
+    end
+    restart_link(MAX_CREDITS);
+  endtask
+
+  // ==========================================================================
+  // Test dispatch
+  // ==========================================================================
+
+  // Each test runs in a process of its own, which Verilator builds as a
+  // coroutine of its own. Inlined into this one block, the tests made a
+  // single coroutine of 310,000 lines of C++ that took over 20 minutes to
+  // compile, since a coroutine cannot be split across files.
+  task automatic run_test(string name);
+    case (name)
+      "workload":             fork test_workload();             join
+      "one_slice":            fork test_one_slice();            join
+      "backpressure":         fork test_backpressure();         join
+      "slow_walks":           fork test_slow_walks();           join
+      "walk_reset":           fork test_walk_reset();           join
+      "core_reset":           fork test_core_reset();           join
+      "reset_sweep":          fork test_reset_sweep();          join
+      "invalidate":           fork test_invalidate();           join
+      "fill_stall":           fork test_fill_stall();           join
+      "fast_walks":           fork test_fast_walks();           join
+      "config":               fork test_config();               join
+      "mixed":                fork test_mixed();                join
+      "replay_pages":         fork test_replay_pages();         join
+      "hold_clear_latency":   fork test_hold_clear_latency();   join
+      "lookahead_starvation": fork test_lookahead_starvation(); join
+      default:                fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -4572,6 +5040,8 @@ module bannerfish_tlb_tb;
     seed = 1;
     period = 0.8888;
     void'($value$plusargs("test=%s", test_name));
+    then_name = "";
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     trace = $test$plusargs("trace");
@@ -4593,6 +5063,7 @@ module bannerfish_tlb_tb;
       desc_ratio[d] = '0;
       desc_dist[d] = '0;
       desc_valid[d] = 1'b0;
+      desc_history[d].delete();
     end
     for (int p = 0; p < PORTS; p++) begin
       free_tags[p].delete();
@@ -4717,6 +5188,7 @@ module bannerfish_tlb_tb;
       "slow_walks":  watchdog_cycles = 100000;
       default:       watchdog_cycles = 60000;
     endcase
+    if (then_name != "") watchdog_cycles += 60000;
     if (test_name == "config") fault_rate = 8192;
     if (test_name == "mixed" || test_name == "backpressure") fault_rate = 1024;
 
@@ -4742,25 +5214,19 @@ module bannerfish_tlb_tb;
     check_first_cycle("power-on reset");
     wait_link(2000);
 
-    // Each test runs in a process of its own, which Verilator builds as a
-    // coroutine of its own. Inlined into this one block, the tests made a
-    // single coroutine of 310,000 lines of C++ that took over 20 minutes to
-    // compile, since a coroutine cannot be split across files.
-    case (test_name)
-      "workload":     fork test_workload();     join
-      "one_slice":    fork test_one_slice();    join
-      "backpressure": fork test_backpressure(); join
-      "slow_walks":   fork test_slow_walks();   join
-      "walk_reset":   fork test_walk_reset();   join
-      "core_reset":   fork test_core_reset();   join
-      "reset_sweep":  fork test_reset_sweep();  join
-      "invalidate":   fork test_invalidate();   join
-      "fill_stall":   fork test_fill_stall();   join
-      "fast_walks":   fork test_fast_walks();   join
-      "config":       fork test_config();       join
-      "mixed":        fork test_mixed();        join
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // A second test after a reset of both domains, so that the run count
+    // stays within the bench's limit of twelve
+    if (then_name != "") begin
+      mmu_defaults();
+      min_reset(1'b1, 1'b1);
+      first_accesses();
+      wait_quiet(2000, "first accesses before the second test");
+      wait_link(2000);
+      test_name = then_name;
+      run_test(then_name);
+    end
 
     $display("BENCH INFO test=%s seed=%0d cycles=%0d lookups=%0d hit_pairs=%0d hit_latency_max=%0d walks=%0d fills=%0d resets=%0d",
              test_name, seed, core_cycle, lookups_done, hit_pairs, hit_latency_max, mmu_requests,

@@ -93,12 +93,17 @@ proc sram_clock_taps {root reach} {
     estimate_parasitics -placement
 }
 
-# The scan port buffers were kept from placement's repair. Hold repair must
-# now pad between them and their ports, which a dont-touch load refuses
-# (RSZ-3009).
+# The scan port buffers' pin nets were kept from placement's repair. Hold
+# repair must now pad between the buffers and their ports, which a dont-touch
+# net refuses.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^scan_(in|out)_\d+_buffer$} [$inst getName]]} {
-        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
+        }
     }
 }
 

@@ -17,11 +17,14 @@ scan_stitch {{clk_core 4}}
 # meet flops directly. Such a port gets a buffer of its own at its pin. An
 # input keeps its net, and the flops move to the buffer's output. An output
 # moves to a net of its own, since the last flop also has functional loads.
-# The buffers are kept from timing repair, which would otherwise remove them.
+# The nets between the buffers and their pins are kept from timing repair,
+# which would otherwise remove the buffers. The buffers themselves stay free,
+# because a dont-touch load stops repair from buffering the last flop's net
+# (RSZ-3006).
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 lassign [core_box] core_xmin core_ymin core_xmax core_ymax
-set port_buffers {}
+set port_nets {}
 
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} {
@@ -51,7 +54,7 @@ foreach bterm [$block getBTerms] {
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $port_net
     }
-    lappend port_buffers $inst
+    lappend port_nets [expr {$direction eq "in" ? $net : $port_net}]
 
     set box [$bterm getBBox]
     set x [expr {min(max([dbu_um [$box xMin]], $core_xmin), $core_xmax - 1.0)}]
@@ -61,10 +64,9 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 26 "scan port buffer [$inst getName] at $x $y"
 }
 
-# global_connect skips cells marked do-not-touch, so they are marked after it
 global_connect
-foreach inst $port_buffers {
-    $inst setDoNotTouch 1
+foreach net $port_nets {
+    $net setDoNotTouch 1
 }
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -74,6 +74,8 @@ module slice_miss_table #(
 
     localparam AGE_WIDTH = 6;
 
+    localparam [INDEX_WIDTH:0] LOOKAHEAD_CAP = ENTRIES / 2;
+
     integer i;
     genvar  e;
     genvar  j;
@@ -125,6 +127,8 @@ module slice_miss_table #(
     wire               write_header_match;
     wire               write_fill_pixel;
     wire               write_fill_header;
+    wire               write_lookahead_one;
+    wire               write_lookahead_two;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -144,6 +148,9 @@ module slice_miss_table #(
     assign write_header_match = lookup_header & write_header_any & (write_header_vpn == lookup_header_vpn);
     assign write_fill_pixel   = fill_valid & ~fill_header & (write_pixel_vpn == fill_vpn);
     assign write_fill_header  = fill_valid & fill_header & (write_header_vpn == fill_vpn);
+
+    assign write_lookahead_two = write_lookahead & write_pixel_any & write_header_any;
+    assign write_lookahead_one = write_lookahead & (write_pixel_any ^ write_header_any);
 
     // ------------------------------------------------------------------------
     // Stage-3 compare against every entry
@@ -189,16 +196,56 @@ module slice_miss_table #(
     assign header_ppn = header_filled ? header_entry_ppn : fill_ppn;
 
     // ------------------------------------------------------------------------
+    // Lookahead cap
+    // ------------------------------------------------------------------------
+
+    // Bit k of lookahead_room is set when k + 1 more lookahead entries fit
+    // under the cap in the previous cycle's table, and the entries being
+    // written now are taken off it here. An entry that leaves the class or
+    // frees itself is counted for one cycle more, which keeps the count off
+    // the cycle-3 path.
+    reg  [INDEX_WIDTH:0] lookahead_used;
+    reg  [3:0]           lookahead_room;
+    wire                 lookahead_one;
+    wire                 lookahead_two;
+
+    always @(*) begin
+        lookahead_used = {(INDEX_WIDTH+1){1'b0}};
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            lookahead_used = lookahead_used + {{INDEX_WIDTH{1'b0}}, (entry_valid[i] & entry_lookahead[i]) | (write_entry[i] & write_lookahead)};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookahead_room <= 4'b1111;
+        end else begin
+            lookahead_room[0] <= (lookahead_used < LOOKAHEAD_CAP);
+            lookahead_room[1] <= (lookahead_used + {{(INDEX_WIDTH-1){1'b0}}, 2'd1} < LOOKAHEAD_CAP);
+            lookahead_room[2] <= (lookahead_used + {{(INDEX_WIDTH-1){1'b0}}, 2'd2} < LOOKAHEAD_CAP);
+            lookahead_room[3] <= (lookahead_used + {{(INDEX_WIDTH-1){1'b0}}, 2'd3} < LOOKAHEAD_CAP);
+        end
+    end
+
+    assign lookahead_one = write_lookahead_two ? lookahead_room[2] : write_lookahead_one ? lookahead_room[1] : lookahead_room[0];
+    assign lookahead_two = write_lookahead_two ? lookahead_room[3] : write_lookahead_one ? lookahead_room[2] : lookahead_room[1];
+
+    // ------------------------------------------------------------------------
     // Allocation of up to two entries
     // ------------------------------------------------------------------------
 
     // The SRAM hits arrive last, so every choice is formed without them and
-    // the hits only cancel it.
+    // the hits only cancel it. A lookahead lookup takes a new entry only
+    // under the cap, so a half refused by it is not recorded.
     wire [ENTRIES-1:0]     free;
     wire                   first_found;
     wire [ENTRIES-1:0]     first_free;
     wire                   second_found;
     wire [ENTRIES-1:0]     second_free;
+    wire                   first_allowed;
+    wire                   second_allowed;
+    wire [ENTRIES-1:0]     first_place;
+    wire [ENTRIES-1:0]     second_place;
     wire                   pixel_unrecorded;
     wire                   header_unrecorded;
     wire [ENTRIES-1:0]     pixel_slot;
@@ -226,12 +273,17 @@ module slice_miss_table #(
 
     assign second_found = |(free & ~first_free);
 
+    assign first_allowed  = first_found & (~lookup_lookahead | lookahead_one);
+    assign second_allowed = second_found & (~lookup_lookahead | lookahead_two);
+    assign first_place    = first_free & {ENTRIES{first_allowed}};
+    assign second_place   = second_free & {ENTRIES{second_allowed}};
+
     assign pixel_unrecorded  = lookup_pixel & ~pixel_any;
     assign header_unrecorded = lookup_header & ~header_any;
 
-    assign pixel_slot         = pixel_unrecorded ? first_free : {ENTRIES{1'b0}};
-    assign header_first_slot  = header_unrecorded ? first_free : {ENTRIES{1'b0}};
-    assign header_second_slot = header_unrecorded ? second_free : {ENTRIES{1'b0}};
+    assign pixel_slot         = pixel_unrecorded ? first_place : {ENTRIES{1'b0}};
+    assign header_first_slot  = header_unrecorded ? first_place : {ENTRIES{1'b0}};
+    assign header_second_slot = header_unrecorded ? second_place : {ENTRIES{1'b0}};
 
     // the header takes the second free entry when the pixel half takes one
     assign header_slot = pixel_unrecorded ? header_second_slot : header_first_slot;
@@ -245,11 +297,12 @@ module slice_miss_table #(
 
     // Both outcomes are those of an SRAM miss of both halves. The slice
     // replaces them by a hit after its result registers, and records the
-    // header half in the last free entry when the pixel half hit there.
+    // header half in the last entry that it may take when the pixel half
+    // hit there.
     wire       header_gets_entry;
 
-    assign header_gets_entry = header_unrecorded & (pixel_unrecorded ? second_found : first_found);
-    assign header_last_entry = header_unrecorded & pixel_unrecorded & first_found & ~second_found;
+    assign header_gets_entry = header_unrecorded & (pixel_unrecorded ? second_allowed : first_allowed);
+    assign header_last_entry = header_unrecorded & pixel_unrecorded & first_allowed & ~second_allowed;
 
     always @(*) begin
         pixel_table_fault = 1'b0;
@@ -258,7 +311,7 @@ module slice_miss_table #(
         end else if (pixel_pending & fill_on_pixel) begin
             pixel_table_state = STATE_HIT;
             pixel_table_fault = fill_fault;
-        end else if (pixel_pending | (pixel_unrecorded & first_found)) begin
+        end else if (pixel_pending | (pixel_unrecorded & first_allowed)) begin
             pixel_table_state = STATE_RECORDED;
         end else begin
             pixel_table_state = STATE_NOT_RECORDED;

@@ -25,11 +25,6 @@ module tlb_hold_match (
     input  wire [35:0] header_page_now,
     input  wire [14:0] header_mask_now,
 
-    // clears: descriptor writes accepted by the four ports in this cycle,
-    // and an invalidation
-    input  wire [3:0]  desc_accepts,
-    input  wire        hold_clear_inv,
-
     // roles kept while no request is accepted, {follow, leader}
     input  wire [1:0]  pixel_role_kept,
     input  wire [1:0]  header_role_kept,
@@ -48,7 +43,6 @@ module tlb_hold_match (
 );
 
     wire req_lookup = (req_opcode == 2'd0);
-    wire hold_clear = (|desc_accepts) | hold_clear_inv;
 
     assign accept = req_valid & req_ready;
     assign desc_write_accept = accept & (req_opcode == 2'd1);
@@ -95,11 +89,6 @@ module tlb_hold_match (
     // Ready
     // ------------------------------------------------------------------------
 
-    // A lookup accepted while the tags clear neither follows nor becomes a
-    // leader, so it needs a slot even when both tags match. The stored
-    // flags leave the clear out and are dropped in the next cycle.
-    wire ready_held = hold_clear ? ready_need : ready_free;
-
     reg ready_other;
 
     always @* begin
@@ -112,9 +101,9 @@ module tlb_hold_match (
 
     // The reset is taken into both outcomes, so that the compare results
     // meet them in the last gate before the register. ready_need implies
-    // ready_held, so ready_if_not implies ready_if_held, and the select by
+    // ready_free, so ready_if_not implies ready_if_held, and the select by
     // the pair's hold result is an OR term that both tag compares enable.
-    wire ready_if_held = rst_n & (accept ? (req_lookup ? ready_held : ready_other) : ready_idle);
+    wire ready_if_held = rst_n & (accept ? (req_lookup ? ready_free : ready_other) : ready_idle);
     wire ready_if_not = rst_n & (accept ? (req_lookup ? ready_need : ready_other) : ready_idle);
     wire ready_next;
 

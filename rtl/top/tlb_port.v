@@ -126,7 +126,7 @@ module tlb_port #(
     reg  [3:0]  pixel_tag_sid;
     reg  [35:0] pixel_tag_page;
     reg  [2:0]  pixel_gen;
-    reg  [7:0]  pixel_live;
+    reg  [7:0]  pixel_current;
     reg  [7:0]  pixel_present;
     wire [495:0] pixel_slots;
     reg         header_tag_valid;
@@ -134,7 +134,7 @@ module tlb_port #(
     reg  [35:0] header_tag_page;
     reg  [14:0] header_tag_mask;
     reg  [2:0]  header_gen;
-    reg  [7:0]  header_live;
+    reg  [7:0]  header_current;
     reg  [7:0]  header_present;
     wire [223:0] header_slots;
 
@@ -146,6 +146,8 @@ module tlb_port #(
     reg  [15:0] d_select_onehot;
     reg  [3:0]  d_field;
     reg  [47:0] d_value;
+    reg         d_replay;
+    reg  [35:0] d_replay_header;
     wire        d_follow_pixel;
     wire        d_follow_header;
     wire        d_leader_pixel;
@@ -234,7 +236,8 @@ module tlb_port #(
     reg  [15:0] replay_pending;
     reg  [3:0]  busy;
     reg  [1:0]  release_count;
-    wire [639:0] replay_words;
+    reg         c_record;
+    wire [1215:0] replay_words;
 
     // ------------------------------------------------------------------------
     // Hold state as seen in this cycle
@@ -247,27 +250,32 @@ module tlb_port #(
     reg         d_fresh;
     reg         clear_late;
 
+    // A clear invalidates the tags only. Followers already accepted keep
+    // the data that they matched, and a leader accepted in the clear cycle
+    // gives up its role, so that no later pair follows a page formed before
+    // the clear.
     wire        hold_clear = (|desc_accepts) | hold_clear_inv;
-    wire        pixel_lead_late = d_fresh & d_leader_pixel;
-    wire        header_lead_late = d_fresh & d_leader_header;
+    wire        d_lead_dropped = d_fresh & clear_late;
+    wire        pixel_lead_late = d_fresh & d_leader_pixel & ~clear_late;
+    wire        header_lead_late = d_fresh & d_leader_header & ~clear_late;
     wire [7:0]  pixel_lead_slot = pixel_lead_late ? (8'd1 << d_gen_pixel) : 8'd0;
     wire [7:0]  header_lead_slot = header_lead_late ? (8'd1 << d_gen_header) : 8'd0;
 
     wire        pixel_valid_now = ~clear_late & (pixel_lead_late | pixel_tag_valid);
     wire [3:0]  pixel_sid_now = pixel_lead_late ? d_select : pixel_tag_sid;
     wire [35:0] pixel_page_now = pixel_lead_late ? d_value[47:12] : pixel_tag_page;
-    wire [2:0]  pixel_gen_now = pixel_gen + {2'd0, clear_late | pixel_lead_late};
-    wire [7:0]  pixel_live_now = clear_late ? 8'd0 : (pixel_live | pixel_lead_slot);
-    wire [7:0]  pixel_present_now = clear_late ? 8'd0 : (pixel_present & ~pixel_lead_slot);
+    wire [2:0]  pixel_gen_now = pixel_gen + {2'd0, pixel_lead_late};
+    wire [7:0]  pixel_current_now = pixel_current | pixel_lead_slot;
+    wire [7:0]  pixel_present_now = pixel_present & ~pixel_lead_slot;
 
     wire        header_valid_now = ~clear_late & (header_lead_late | header_tag_valid);
     wire [3:0]  header_sid_now = header_lead_late ? d_select : header_tag_sid;
     wire [35:0] header_page_now = header_lead_late ? d_value[47:12] : header_tag_page;
     wire [14:0] ratio_mask;
     wire [14:0] header_mask_now = header_lead_late ? ratio_mask : header_tag_mask;
-    wire [2:0]  header_gen_now = header_gen + {2'd0, clear_late | header_lead_late};
-    wire [7:0]  header_live_now = clear_late ? 8'd0 : (header_live | header_lead_slot);
-    wire [7:0]  header_present_now = clear_late ? 8'd0 : (header_present & ~header_lead_slot);
+    wire [2:0]  header_gen_now = header_gen + {2'd0, header_lead_late};
+    wire [7:0]  header_current_now = header_current | header_lead_slot;
+    wire [7:0]  header_present_now = header_present & ~header_lead_slot;
 
     // ------------------------------------------------------------------------
     // Request and hold-tag compare (cycle 0)
@@ -298,8 +306,6 @@ module tlb_port #(
         .header_sid_now    (header_sid_now),
         .header_page_now   (header_page_now),
         .header_mask_now   (header_mask_now),
-        .desc_accepts      (desc_accepts),
-        .hold_clear_inv    (hold_clear_inv),
         .pixel_role_kept   (pixel_role_kept),
         .header_role_kept  (header_role_kept),
         .ready_idle        (ready_idle),
@@ -327,8 +333,13 @@ module tlb_port #(
     // Decode (cycle 1)
     // ------------------------------------------------------------------------
 
+    // A replay reads no descriptor. Its select is empty, so the table reads
+    // zero, and the adders pass the pages that its acceptance formed: the
+    // pixel VPN in d_value and the header VPN through the shifter, whose
+    // ratio then reads zero.
     wire [35:0] d_page = d_value[47:12];
-    wire [35:0] d_page_shifted = d_page >> desc_ratio;
+    wire [35:0] d_header_source = d_replay ? d_replay_header : d_page;
+    wire [35:0] d_page_shifted = d_header_source >> desc_ratio;
     wire [35:0] decode_pixel_vpn;
     wire [35:0] decode_header_vpn;
 
@@ -354,14 +365,12 @@ module tlb_port #(
     wire [7:0]  decode_header_onehot = 8'd1 << decode_header_slice;
     wire [7:0]  decode_status_onehot = 8'd1 << d_select[2:0];
     wire        d_lookup = (d_opcode == 2'd0);
-    wire        d_translate = d_lookup & desc_valid;
-    wire        d_dropped = d_fresh & clear_late;
-    wire        d_follow_pixel_now = d_follow_pixel & ~d_dropped;
-    wire        d_follow_header_now = d_follow_header & ~d_dropped;
-    wire        d_leader_pixel_now = d_leader_pixel & ~d_dropped;
-    wire        d_leader_header_now = d_leader_header & ~d_dropped;
-    wire        decode_need_pixel = d_translate & ~d_follow_pixel_now;
-    wire        decode_need_header = d_translate & ~d_follow_header_now;
+    wire        d_described = desc_valid | d_replay;
+    wire        d_translate = d_lookup & d_described;
+    wire        d_leader_pixel_now = d_leader_pixel & ~d_lead_dropped;
+    wire        d_leader_header_now = d_leader_header & ~d_lead_dropped;
+    wire        decode_need_pixel = d_translate & ~d_follow_pixel;
+    wire        decode_need_header = d_translate & ~d_follow_header;
     wire        decode_status_slice = (d_opcode == 2'd3) & ~d_select[3];
     wire [7:0]  decode_pixel_mask = decode_need_pixel ? decode_pixel_onehot : 8'd0;
     wire [7:0]  decode_header_mask = decode_need_header ? decode_header_onehot : 8'd0;
@@ -375,7 +384,7 @@ module tlb_port #(
 
     always @* begin
         case (d_opcode)
-            2'd0:    decode_kind = desc_valid ? KIND_LOOKUP : KIND_FAULT;
+            2'd0:    decode_kind = d_described ? KIND_LOOKUP : KIND_FAULT;
             2'd1:    decode_kind = KIND_DESC;
             2'd2:    decode_kind = KIND_INV;
             default: decode_kind = d_select[3] ? ((d_select == 4'd8) ? KIND_STATUS_TOP : KIND_STATUS_NONE) : KIND_STATUS_SLICE;
@@ -432,12 +441,12 @@ module tlb_port #(
         end
     end
 
-    reg  [39:0] replay_word;
+    reg  [75:0] replay_word;
 
     always @* begin
-        replay_word = 40'd0;
+        replay_word = 76'd0;
         for (s = 0; s < 16; s = s + 1) begin
-            replay_word = replay_word | ({40{replay_pick[s]}} & replay_words[40*s +: 40]);
+            replay_word = replay_word | ({76{replay_pick[s]}} & replay_words[76*s +: 76]);
         end
     end
 
@@ -463,22 +472,25 @@ module tlb_port #(
             d_select_onehot <= 16'd1 << req_select;
             d_field <= req_data[51:48];
             d_value <= req_data[47:0];
+            d_replay <= 1'b0;
             d_gen_pixel_base <= pixel_gen_now;
             d_gen_header_base <= header_gen_now;
         end else if (d_free) begin
             d_opcode <= 2'd0;
             d_tag <= replay_tag;
-            d_select <= replay_word[39:36];
-            d_select_onehot <= 16'd1 << replay_word[39:36];
+            d_select <= replay_word[75:72];
+            d_select_onehot <= 16'd0;
             d_field <= 4'd0;
-            d_value <= {replay_word[35:0], 12'd0};
+            d_value <= {replay_word[71:36], 12'd0};
+            d_replay <= 1'b1;
+            d_replay_header <= replay_word[35:0];
         end
     end
 
-    // Follow and leader bits are set in u_hold_match. A replay or a drop
-    // clears them.
-    assign pixel_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_pixel, d_leader_pixel};
-    assign header_role_kept = (d_free | d_dropped) ? 2'b00 : {d_follow_header, d_leader_header};
+    // Follow and leader bits are set in u_hold_match. A replay clears them,
+    // and a clear in the accepting cycle clears the leader bits.
+    assign pixel_role_kept = d_free ? 2'b00 : {d_follow_pixel, d_leader_pixel_now};
+    assign header_role_kept = d_free ? 2'b00 : {d_follow_header, d_leader_header_now};
 
     // candidate register (cycle 2)
     assign dem_need_next = d_move ? decode_need : dem_need;
@@ -486,10 +498,14 @@ module tlb_port #(
     always @(posedge clk) begin
         if (!rst_n) begin
             dem_valid <= 1'b0;
-        end else if (d_move) begin
-            dem_valid <= 1'b1;
-        end else if (c_leave) begin
-            dem_valid <= 1'b0;
+            c_record <= 1'b0;
+        end else begin
+            c_record <= d_move & d_lookup & ~d_replay;
+            if (d_move) begin
+                dem_valid <= 1'b1;
+            end else if (c_leave) begin
+                dem_valid <= 1'b0;
+            end
         end
     end
 
@@ -608,6 +624,8 @@ module tlb_port #(
     // demand halves, hold data of the follower's own generation
     wire        pixel_hold_ok = pixel_present_now[s4_gen_pixel];
     wire        header_hold_ok = header_present_now[s4_gen_header];
+    wire        pixel_hold_current = pixel_current_now[s4_gen_pixel];
+    wire        header_hold_current = header_current_now[s4_gen_header];
     wire [27:0] pixel_hold_ppn = s4_hold_word[61:34];
     wire [33:0] pixel_hold_comp = s4_hold_word[33:0];
     wire [27:0] header_hold_ppn = s4_need_pixel ? s4_hold_word[61:34] : s4_header_hold;
@@ -644,10 +662,19 @@ module tlb_port #(
         la_slice_sel = l3_header_sel;
     end
 
+    // Hold data loaded before an invalidation still answers its followers,
+    // but reaches no pair-tracking entry: a follower granted after the
+    // invalidation would make a fresh entry that later pairs can merge
+    // into. The home slice is told that the half is not recorded, and
+    // when the join has answered the pair, the replay that the slice then
+    // returns is discarded two cycles later.
     wire dem_peer_pixel = (s4_peer == PEER_PIXEL);
+    wire dem_hold_ok = dem_peer_pixel ? pixel_hold_ok : header_hold_ok;
+    wire dem_hold_current = dem_peer_pixel ? pixel_hold_current : header_hold_current;
+    wire replay_discard = join_lookup & s4_hold_peer & ~hold_only & ~dem_hold_current & full_hit;
 
     assign dem_hold_home = (s4_valid & s4_hold_peer) ? s4_home : 8'd0;
-    assign dem_hold_state = (dem_peer_pixel ? pixel_hold_ok : header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
+    assign dem_hold_state = (dem_hold_ok & dem_hold_current) ? STATE_HIT : STATE_NOT_RECORDED;
     assign dem_hold_ppn = s4_hold_word[61:34];
     assign dem_hold_comp = s4_hold_word[33:0];
 
@@ -657,16 +684,20 @@ module tlb_port #(
     wire        la_peer_pixel = (l4_peer == PEER_PIXEL);
     wire        la_hold_peer = la_peer_pixel | ((l4_peer == PEER_HEADER) & ~(|l4_header_sel));
 
+    wire        la_pixel_hold_current = pixel_current_now[l4_gen_pixel];
+    wire        la_header_hold_current = header_current_now[l4_gen_header];
+    wire        la_hold_ok = la_peer_pixel ? (la_pixel_hold_ok & la_pixel_hold_current) : (la_header_hold_ok & la_header_hold_current);
+
     assign la_hold_home = (l4_valid & la_hold_peer) ? l4_home : 8'd0;
-    assign la_hold_state = (la_peer_pixel ? la_pixel_hold_ok : la_header_hold_ok) ? STATE_HIT : STATE_NOT_RECORDED;
+    assign la_hold_state = la_hold_ok ? STATE_HIT : STATE_NOT_RECORDED;
     assign la_hold_ppn = l4_hold[61:34];
     assign la_hold_comp = l4_hold[33:0];
 
-    // Leader results. The slot is written whenever the leader's generation
-    // is live, so its clock gate sees registers only, and the data counts
-    // only once the present bit is set for a fresh hit.
-    wire pixel_write = s4_valid & s4_leader_pixel & s4_lookup & pixel_live_now[s4_gen_pixel];
-    wire header_write = s4_valid & s4_leader_header & s4_lookup & header_live_now[s4_gen_header];
+    // Leader results. The slot is written in every leader's join, so its
+    // clock gate sees registers only, and the data counts only once the
+    // present bit is set for a fresh hit.
+    wire pixel_write = s4_valid & s4_leader_pixel & s4_lookup;
+    wire header_write = s4_valid & s4_leader_header & s4_lookup;
     // a hit without a fault, taken per slice before the select
     wire pixel_load = pixel_write & sp_good;
     wire header_load = header_write & sh_good;
@@ -679,11 +710,11 @@ module tlb_port #(
 
     // Hold data is read in cycle 3 for the join of cycle 4, to keep the
     // generation select off the join and peer-outcome paths. A word that a
-    // leader writes in this cycle is passed through, whether or not its
-    // generation is still live, because a generation that is not live has
-    // no present data. The first word holds the half taken from hold data,
-    // which is also the peer outcome when the other half is looked up. The
-    // second holds the header half of a pair that takes both from hold data.
+    // leader writes in this cycle is passed through, and counts only once
+    // its present bit is set. The first word holds the half taken from hold
+    // data, which is also the peer outcome when the other half is looked
+    // up. The second holds the header half of a pair that takes both from
+    // hold data.
     wire [61:0] pixel_write_word = {sp_ppn, sp_comp};
     wire        pixel_leader_join = s4_valid & s4_leader_pixel & s4_lookup;
     wire        header_leader_join = s4_valid & s4_leader_header & s4_lookup;
@@ -703,27 +734,27 @@ module tlb_port #(
     // ------------------------------------------------------------------------
 
     // Each generation keeps its own data, so that followers still in flight
-    // when the next leader is accepted are not replayed. A generation is
-    // reused only after eight advances, which takes longer than any pair
-    // needs from acceptance to its join.
+    // when the next leader is accepted are not replayed. Only a leader
+    // advances the generation, and a port holds at most eight pairs, so a
+    // slot is never reused while its leader or a follower is in flight.
     always @(posedge clk) begin
         if (!rst_n) begin
             pixel_tag_valid <= 1'b0;
             pixel_gen <= 3'd0;
-            pixel_live <= 8'd0;
+            pixel_current <= 8'd0;
             pixel_present <= 8'd0;
             header_tag_valid <= 1'b0;
             header_gen <= 3'd0;
-            header_live <= 8'd0;
+            header_current <= 8'd0;
             header_present <= 8'd0;
         end else begin
             pixel_tag_valid <= pixel_valid_now & ~pixel_drop;
             pixel_gen <= pixel_gen_now;
-            pixel_live <= pixel_live_now;
+            pixel_current <= pixel_current_now & ~{8{hold_clear_inv}};
             pixel_present <= pixel_present_now | pixel_load_slot;
             header_tag_valid <= header_valid_now & ~header_drop;
             header_gen <= header_gen_now;
-            header_live <= header_live_now;
+            header_current <= header_current_now & ~{8{hold_clear_inv}};
             header_present <= header_present_now | header_load_slot;
         end
     end
@@ -930,31 +961,53 @@ module tlb_port #(
     // Replay table
     // ------------------------------------------------------------------------
 
-    // written from the decode register, a cycle after acceptance and long
-    // before the slice can ask for a replay
-    wire replay_write = d_fresh & d_lookup;
-
+    // Each entry holds the surface id and both VPNs that the pair's own
+    // decode formed. It is written from the candidate register in the
+    // cycle after an accepted lookup leaves decode, long before a slice can
+    // ask for its replay.
     generate
         for (t = 0; t < 16; t = t + 1) begin : g_replay
             wire       entry_clk;
-            reg [39:0] word;
+            reg [75:0] word;
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (replay_write & (d_tag == t)),
+                .enable      (c_record & (dem_tag == t)),
                 .test_enable (test_mode),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                word <= {d_select, d_value[47:12]};
+                word <= {dem_sid, dem_pixel_vpn, dem_header_vpn};
             end
 
-            assign replay_words[40*t +: 40] = word;
+            assign replay_words[76*t +: 76] = word;
         end
     endgenerate
 
-    wire [15:0] replay_next = (replay_pending & ~(replay_in ? replay_pick : 16'd0)) | replay_set | top_replay;
+    // replays of pairs that the join answered from old hold data
+    reg        discard_valid;
+    reg        discard_due;
+    reg  [3:0] discard_tag;
+    reg  [3:0] discard_due_tag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            discard_valid <= 1'b0;
+            discard_due <= 1'b0;
+        end else begin
+            discard_valid <= replay_discard;
+            discard_due <= discard_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        discard_tag <= s4_tag;
+        discard_due_tag <= discard_tag;
+    end
+
+    wire [15:0] replay_kept = discard_due ? (replay_set & ~(16'd1 << discard_due_tag)) : replay_set;
+    wire [15:0] replay_next = (replay_pending & ~(replay_in ? replay_pick : 16'd0)) | replay_kept | top_replay;
 
     always @(posedge clk) begin
         if (!rst_n) begin
