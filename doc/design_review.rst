@@ -217,9 +217,56 @@ D2    The client pins' ready and      medium    Gated with the port's first and 
                                                                                   first two at seeds 1 to 20
 D3    walk_link_up stays high for a   low       The interface specification       none needed
       few walk edges after a core               refers to its reset section and
-      reset, and is unknown at                  asks the MMU to wait for it to
-      power-up                                  fall once
+      reset, and is unknown at                  asks the MMU to ignore the port
+      power-up                                  until it has seen the pin low
+                                                after the first walk edge after
+                                                the walk reset falls, or the
+                                                seventh after the core reset
+                                                falls
 D4    A crossing delay near the       low       The bounds are the seventh and    the bench's link-up checks
       constraint's 888.8 ps moves               ninth walk edges
       link-up by one walk edge
 ====  ==============================  ========  ================================  ===================================
+
+1.7 Defects at the client ports
+-------------------------------
+
+Three defects were found at the client ports of the laid-out A0 design with
+legal input. Their mends change the replay table, the hold registers' clear
+and the miss table's allocation (sections 2.3, 2.6 and 3.3 of the
+specification), and the changed plan was reviewed again from the
+requirements, the specification and the RTL, with about 250 bench runs
+beyond the project's own (tag reuse at once, invalidations every 1 to 6
+cycles, descriptor writes that change every field, B0 with one credit). The
+findings are given in the following table.
+
+====  ==============================  ========  ================================  ===================================
+Id    Failing case                    Severity  Fix                               Covered by
+====  ==============================  ========  ================================  ===================================
+P1    A lookup accepted before a      high      The replay table holds the        ``+test=one_slice
+      descriptor write is replayed              pages that the pair's own         +then=replay_pages``
+      and answered for the new                  decode formed
+      value's pages
+P2    A write or invalidation on      high      A clear clears the tags only;     ``+test=fill_stall
+      any port delays other ports'              old data answers its followers    +then=hold_clear_latency``
+      hit pairs to 10 to 22 cycles              and is reported as not recorded
+                                                to the home slice
+P3    Lookahead misses fill a         high      Lookahead entries capped at       ``+test=fast_walks
+      slice's miss table, and its               half of the miss table            +then=lookahead_starvation``
+      demand misses wait while
+      other slices miss
+P4    Held data from before an        high      The old-data mark of P2           a scratch bench outside the
+      invalidation reaches a fresh                                                repository (10 old translations
+      pair-tracking entry that                                                    after the acknowledgement without
+      later pairs merge into                                                      the mark, none of 1,444 with it);
+                                                                                  no run of the project's bench is
+                                                                                  known to fail without the mark
+P5    The pipeline model still        medium    The pipeline model keeps old      ``make model``: four models pass;
+      clears the hold data on an                data, reports it as not           variants that hand old data to an
+      invalidation, so the new                  recorded and discards the         entry, leave it current, keep the
+      clear rule is not model                   replay; the protocol model        tags or keep the replay each fail
+      checked                                   refuses lookahead halves at the   one invariant
+                                                cap, with a run of two
+                                                lookahead pairs
+====  ==============================  ========  ================================  ===================================
+

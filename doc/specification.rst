@@ -857,27 +857,43 @@ Port  Pixel base VPN   Header base VPN  Ratio  Distance
 Two Murphi models are checked with Rumur by ``make model``, outside CI. The
 pair-tracking and walk-link model (``model/pair_protocol.m``) works at
 message level, and the slice pipeline model (``model/slice_pipeline.m``)
-cycle by cycle. Their sizes and results are given in the following table.
+cycle by cycle. Two smaller runs are cut from the protocol model. Their sizes
+and results, with three checker threads, are given in the following table.
 
 ===============  =================================================  ==========  =====
 Model            Sizes                                              States      Time
 ===============  =================================================  ==========  =====
-pair_protocol    2 ports, 1 tag, 1 page of each kind, 2 slices,     1,563,670   78 s
+pair_protocol    2 ports, 1 tag, 1 page of each kind, 2 slices,     1,563,670   82 s
                  2 pair and 2 miss entries, 1 credit, 1 remap,
                  invalidation, walk reset, lookahead pair
-pair_merge       the same with 2 tags and no lookahead, safety      10,483,778  224 s
+pair_merge       the same with 2 tags and no lookahead, safety      10,483,778  251 s
                  only
-slice_pipeline   1 port, 2 tags, 2 slices, 2 pair entries per       2,734,588   109 s
-                 slice, 4 generations, 2 remaps, 2 invalidations
+pair_lookahead   1 port, 1 tag, 2 pages of each kind, 2 lookahead   5,349,633   136 s
+                 pairs, invalidation, no remap or walk reset,
+                 safety only
+slice_pipeline   1 port, 2 tags, 2 slices, 2 pair entries per       2,729,864   108 s
+                 slice, 2 hold data slots, 2 remaps,
+                 2 invalidations
 ===============  =================================================  ==========  =====
 
 They check one walk per page, a current translation in every response, TLB,
-hold register and fresh pair entry after an invalidation, no fault in a TLB,
-no unexpected fill, completion or credit, and that every demand pair
-completes. The protocol model leaves out cycle timing, hold registers, SRAM
-slots, surface ids, a full miss table and the core reset. The pipeline model
-leaves out other ports and the crossbar, lookahead pairs, the walk link, way
-choice, surface ids, status reads and the response buffer.
+current hold data and fresh pair entry after an invalidation, no fault in a
+TLB, no unexpected fill, completion, answer or credit, and that every demand
+pair completes. The pipeline model also checks that no pair accepted after an
+invalidation takes old hold data, and that no hold slot is reused while a
+follower of it waits. It keeps one slot for each tag, as the RTL keeps one
+for each response place.
+
+The protocol model leaves out cycle timing, hold registers, SRAM slots,
+surface ids, descriptor writes, a full miss table and the core reset. With
+one page of each kind, a slice owns one page, so the lookahead cap of the
+miss table (section 3.3) refuses a half only in the pair_lookahead run. The
+cap is checked against the live count there, not the registered one. The
+pipeline model leaves out other ports and the crossbar, lookahead pairs, the
+walk link, way choice, surface ids, descriptor writes, status reads and the
+response buffer. Neither model has descriptor writes, and in both a replay
+keeps the pages of its own acceptance, so the replay table of section 2.6 is
+covered by the testbench alone.
 
 The models decided four rules of this specification. A fill on the bus hits
 only a fresh miss-table entry (section 3.3), because otherwise a stale walk's
@@ -888,6 +904,17 @@ cycle captured an old fill and later took a fresh tag by merging. An
 invalidation wins over a fill's valid-bit write in the same cycle (section
 3.5). Removing the capture of the fill held from the previous cycle (section
 3.4) makes the models hang. Each of these is a test of the testbench.
+
+The pipeline model also checks the rules for old hold data (section 2.3).
+When the join reports an old half to the home slice as a hit, a follower
+accepted in the invalidation's cycle, whose other half missed, places the
+PPN from before the remap in a fresh pair-tracking entry. When the port keeps
+the home slice's replay of a pair that the join answered from old data, the
+pair is answered twice. An invalidation that leaves the hold data current,
+or leaves the tags set, fails the checks on current hold data and on old
+data after the invalidation. The testbench's header-hold invalidation case
+sweeps the invalidation across a header leader, with the pixel walk held and
+with full hits.
 
 11 B0 revision
 ==============

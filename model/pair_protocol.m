@@ -132,6 +132,18 @@ begin
   return n;
 end;
 
+function lookahead_misses(kind : Kind; vpn : Vpn) : Count;
+var n : Count;
+begin
+  n := 0;
+  for k : Kind do for v : Vpn do
+    if owner(k, v) = owner(kind, vpn) & miss[k][v].state != FREE & miss[k][v].lookahead then
+      n := n + 1;
+    endif;
+  endfor; endfor;
+  return n;
+end;
+
 function walks_for(kind : Kind; vpn : Vpn) : Count;
 var n : Count;
 begin
@@ -250,6 +262,8 @@ begin
       if !is_lookahead then miss[kind][vpn].lookahead := false; endif;
     endif;
   elsif entries_in(kind, vpn) >= MISS_ENTRIES then
+    half.outcome := NOT_RECORDED;
+  elsif is_lookahead & lookahead_misses(kind, vpn) >= MISS_ENTRIES / 2 then
     half.outcome := NOT_RECORDED;
   else
     half.outcome := RECORDED;

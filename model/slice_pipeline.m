@@ -9,7 +9,7 @@
 const
   TAGS              : 2;      -- demand tags of the one modelled port
   PAIR_ENTRIES      : 2;      -- pair-tracking entries per slice
-  GENERATIONS       : 4;      -- hold-register generation count
+  GENERATIONS       : 2;      -- hold data slots, one per tag
   MAX_REMAPS        : 2;
   MAX_INVALIDATIONS : 2;
   FAULT             : 0;      -- page-table value that is a walk fault
@@ -20,6 +20,8 @@ const
   BUS_HIT_FRESH     : true;
   -- An invalidation wins over a fill write in the same cycle
   INVALIDATE_WINS   : true;
+  -- The join reports an old hold half to the home slice as not recorded
+  OLD_NOT_RECORDED  : true;
 
 type
   Tag       : 0..TAGS-1;
@@ -33,6 +35,7 @@ type
   Outcome   : enum { HIT, RECORDED, NOT_RECORDED, FROM_HOLD };
   MissState : enum { FREE, SENT, FILLED };
 
+  -- A half that is looked up leads when its generation is defined
   Half : record
     lookup    : boolean;
     generation: Gen;
@@ -45,14 +48,21 @@ type
     tag       : Tag;
     replay    : boolean;
     stale     : boolean;
+    early     : boolean;      -- accepted before the last invalidation
+    answered  : boolean;      -- answered by the join, replay discarded
     halves    : array [Kind] of Half;
+  end;
+
+  HoldSlot : record
+    present   : boolean;
+    current   : boolean;      -- cleared by an invalidation, so the data is old
+    value     : Value;
   end;
 
   Hold : record
     tag       : boolean;      -- one page of each kind, so the tag is a match bit
     generation: Gen;
-    present   : boolean;
-    value     : Value;
+    slots     : array [Gen] of HoldSlot;
   end;
 
   MissEntry : record
@@ -106,6 +116,8 @@ begin
   undefine pair.tag;
   undefine pair.replay;
   undefine pair.stale;
+  undefine pair.early;
+  undefine pair.answered;
   undefine pair.halves;
 end;
 
@@ -133,6 +145,32 @@ begin
     assert pixel = page_table[0] "pixel translation older than the invalidation";
     assert header = page_table[1] "header translation older than the invalidation";
   endif;
+end;
+
+-- A follower accepted after the last invalidation that sees old data
+function takes_old(pair : Pair) : boolean;
+var gen : Gen;
+begin
+  if !pair.valid then return false; endif;
+  if pair.replay | pair.early then return false; endif;
+  for k : Kind do
+    if !pair.halves[k].lookup then
+      gen := pair.halves[k].generation;
+      if holds[k].slots[gen].present & !holds[k].slots[gen].current then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A leader's slot still needed by a follower that has not joined
+function slot_waited(kind : Kind; gen : Gen) : boolean;
+begin
+  return (decode.valid & !decode.replay & !decode.halves[kind].lookup &
+          decode.halves[kind].generation = gen) |
+         (candidate.valid & !candidate.replay & !candidate.halves[kind].lookup &
+          candidate.halves[kind].generation = gen) |
+         (stage3.valid & !stage3.replay & !stage3.halves[kind].lookup &
+          stage3.halves[kind].generation = gen);
 end;
 
 function fill_possible(bus : FillKind) : boolean;
@@ -196,6 +234,11 @@ var home : Kind;
 begin
   tracked := false;
   if pair.halves[0].lookup then home := 0; else home := 1; endif;
+  if (pair.halves[0].outcome = HIT | pair.halves[0].outcome = FROM_HOLD) &
+     (pair.halves[1].outcome = HIT | pair.halves[1].outcome = FROM_HOLD) then
+    tracked := true;
+    return;
+  endif;
   if pair.halves[0].outcome = NOT_RECORDED | pair.halves[1].outcome = NOT_RECORDED then
     return;
   endif;
@@ -250,8 +293,11 @@ begin
     free_miss(k);
     holds[k].tag := false;
     holds[k].generation := 0;
-    holds[k].present := false;
-    undefine holds[k].value;
+    for g : Gen do
+      holds[k].slots[g].present := false;
+      holds[k].slots[g].current := false;
+      undefine holds[k].slots[g].value;
+    endfor;
     for e : Entry do clear_entry(pairs[k][e]); endfor;
   endfor;
   remap_pending := false;
@@ -291,6 +337,8 @@ ruleset accept : boolean; bus : FillKind; invalidate : boolean do
       new_tag   : Tag;
       slot_used : array [Kind] of boolean;
       written   : array [Kind] of boolean;
+      old       : array [Kind] of boolean;
+      gen       : Gen;
   begin
     if bus != 2 then bus_value := walk_value[bus]; else undefine bus_value; endif;
     ready := !waiting() & !completion_ready();
@@ -298,7 +346,8 @@ ruleset accept : boolean; bus : FillKind; invalidate : boolean do
     -- Cycle 5: allocation
     if stage5.valid then
       allocate(stage5, bus, bus_value, tracked);
-      if !tracked then replay_wait[stage5.tag] := true; endif;
+      assert !(tracked & stage5.answered) "answered pair tracked again";
+      if !tracked & !stage5.answered then replay_wait[stage5.tag] := true; endif;
       clear_pair(stage5);
     endif;
 
@@ -325,36 +374,65 @@ ruleset accept : boolean; bus : FillKind; invalidate : boolean do
     -- Cycle 4: join and hold registers
     if stage4.valid then
       for k : Kind do
+        old[k] := false;
         if stage4.halves[k].lookup then
-          if !stage4.replay & holds[k].generation = stage4.halves[k].generation then
-            if stage4.halves[k].outcome = HIT & !stage4.stale &
-               stage4.halves[k].value != FAULT then
-              holds[k].present := true;
-              holds[k].value := stage4.halves[k].value;
-            else
+          if !isundefined(stage4.halves[k].generation) then
+            gen := stage4.halves[k].generation;
+            if stage4.halves[k].outcome = HIT & stage4.halves[k].value != FAULT then
+              holds[k].slots[gen].present := true;
+              holds[k].slots[gen].value := stage4.halves[k].value;
+            elsif holds[k].generation = gen then
               holds[k].tag := false;
-              holds[k].present := false;
-              undefine holds[k].value;
             endif;
           endif;
-        elsif holds[k].present & holds[k].generation = stage4.halves[k].generation then
-          stage4.halves[k].outcome := FROM_HOLD;
-          stage4.halves[k].value := holds[k].value;
         else
-          stage4.halves[k].outcome := NOT_RECORDED;
+          gen := stage4.halves[k].generation;
+          if holds[k].slots[gen].present then
+            stage4.halves[k].outcome := FROM_HOLD;
+            stage4.halves[k].value := holds[k].slots[gen].value;
+            old[k] := !holds[k].slots[gen].current;
+          else
+            stage4.halves[k].outcome := NOT_RECORDED;
+          endif;
         endif;
+        undefine stage4.halves[k].generation;
       endfor;
+      undefine stage4.early;
+
       if (!stage4.halves[0].lookup & stage4.halves[0].outcome = NOT_RECORDED) |
          (!stage4.halves[1].lookup & stage4.halves[1].outcome = NOT_RECORDED) then
         -- follower without data
         replay_wait[stage4.tag] := true;
         clear_pair(stage4);
-      elsif (stage4.halves[0].outcome = HIT | stage4.halves[0].outcome = FROM_HOLD) &
-            (stage4.halves[1].outcome = HIT | stage4.halves[1].outcome = FROM_HOLD) then
-        check(tag_checked[stage4.tag], stage4.halves[0].value, stage4.halves[1].value);
-        tag_busy[stage4.tag] := false;
-        undefine tag_checked[stage4.tag];
-        clear_pair(stage4);
+      else
+        if (stage4.halves[0].outcome = HIT | stage4.halves[0].outcome = FROM_HOLD) &
+           (stage4.halves[1].outcome = HIT | stage4.halves[1].outcome = FROM_HOLD) then
+          assert tag_busy[stage4.tag] "answer for a tag that is not waiting";
+          check(tag_checked[stage4.tag], stage4.halves[0].value, stage4.halves[1].value);
+          tag_busy[stage4.tag] := false;
+          undefine tag_checked[stage4.tag];
+          stage4.answered := true;
+        else
+          stage4.answered := false;
+        endif;
+
+        -- Old halves go to the home slice as not recorded
+        if OLD_NOT_RECORDED then
+          for k : Kind do
+            if old[k] then
+              stage4.halves[k].outcome := NOT_RECORDED;
+              undefine stage4.halves[k].value;
+            endif;
+          endfor;
+        endif;
+
+        if stage4.answered &
+           !(stage4.halves[0].outcome = NOT_RECORDED | stage4.halves[1].outcome = NOT_RECORDED) then
+          clear_pair(stage4);
+        elsif !stage4.halves[0].lookup & !stage4.halves[1].lookup then
+          -- no home slice
+          clear_pair(stage4);
+        endif;
       endif;
     endif;
 
@@ -429,17 +507,26 @@ ruleset accept : boolean; bus : FillKind; invalidate : boolean do
       next.valid := true;
       next.tag := new_tag;
       next.replay := false;
+      next.early := false;
       tag_busy[new_tag] := true;
       tag_checked[new_tag] := !remap_pending;
       for k : Kind do
         next.halves[k].lookup := !holds[k].tag;
-        if !holds[k].tag then
+        if holds[k].tag then
+          next.halves[k].generation := holds[k].generation;
+        elsif invalidate then
+          -- A leader in the clear cycle takes no tag and no generation
+          undefine next.halves[k].generation;
+        else
+          gen := (holds[k].generation + 1) % GENERATIONS;
+          assert !slot_waited(k, gen) "hold slot reused while a follower waits";
           holds[k].tag := true;
-          holds[k].generation := (holds[k].generation + 1) % GENERATIONS;
-          holds[k].present := false;
-          undefine holds[k].value;
+          holds[k].generation := gen;
+          holds[k].slots[gen].present := false;
+          holds[k].slots[gen].current := true;
+          undefine holds[k].slots[gen].value;
+          next.halves[k].generation := gen;
         endif;
-        next.halves[k].generation := holds[k].generation;
       endfor;
     endif;
 
@@ -458,14 +545,16 @@ ruleset accept : boolean; bus : FillKind; invalidate : boolean do
           miss[k].stale := true;
         endif;
         holds[k].tag := false;
-        holds[k].present := false;
-        undefine holds[k].value;
-        holds[k].generation := (holds[k].generation + 1) % GENERATIONS;
+        for g : Gen do holds[k].slots[g].current := false; endfor;
         for e : Entry do
           if pairs[k][e].used then pairs[k][e].stale := true; endif;
         endfor;
       endfor;
       if STALE_AT_JOIN & stage4.valid then stage4.stale := true; endif;
+      if next.valid & !next.replay then next.early := true; endif;
+      if decode.valid & !decode.replay then decode.early := true; endif;
+      if candidate.valid & !candidate.replay then candidate.early := true; endif;
+      if stage3.valid & !stage3.replay then stage3.early := true; endif;
       since_inv := 1;
     elsif since_inv < 3 then
       since_inv := since_inv + 1;
@@ -504,8 +593,14 @@ invariant "no fault in a TLB"
 invariant "no stale translation after the invalidation"
   !remap_pending -> forall k : Kind do
     (sram_valid[k] -> sram_value[k] = page_table[k]) &
-    (holds[k].present -> holds[k].value = page_table[k])
+    forall g : Gen do
+      (holds[k].slots[g].present & holds[k].slots[g].current) ->
+        holds[k].slots[g].value = page_table[k]
+    endforall
   endforall;
+
+invariant "no pair accepted after the invalidation takes old data"
+  !takes_old(decode) & !takes_old(candidate) & !takes_old(stage3) & !takes_old(stage4);
 
 invariant "fresh pair entries hold current translations"
   !remap_pending -> forall s : Kind do forall e : Entry do forall k : Kind do
