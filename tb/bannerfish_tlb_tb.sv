@@ -2464,9 +2464,13 @@ module bannerfish_tlb_tb;
 
   // Demand entries do not count against the lookahead cap. Four held demand
   // pairs and four lookahead pairs fill two slices. Once the demand pairs
-  // complete, further lookahead pairs are still dropped.
+  // complete, further lookahead pairs are still dropped. Among them, other
+  // ports launch pairs onto the held lookahead pages, whose waiting pixel
+  // walks record them without a new miss-table entry, so that only the
+  // pair-tracking cap can drop them.
   task automatic lookahead_after_demand(int d_demand);
     logic [47:0] offset;
+    logic [47:0] launch [$];
     logic [35:0] ahead  [$];
     logic [35:0] demand [$];
     int          distance;
@@ -2491,6 +2495,7 @@ module bannerfish_tlb_tb;
     for (int group = 0; group < 4; group++) begin
       case_label = $sformatf("lookahead cap after demand in slices %0d and %0d", 2 * group, 2 * group + 1);
       ahead.delete();
+      launch.delete();
       demand.delete();
       for (int j = 0; j < 2; j++)
         for (int k = 0; k < LOOKAHEAD_CAP; k++) begin
@@ -2524,11 +2529,23 @@ module bannerfish_tlb_tb;
               placed[k]++;
               ahead.push_back(pixel_vpn_of(9, offset + {32'd0, 4'(distance), 12'd0}));
               hold_page(1'b0, ahead[$]);
+              if (phase == 0) launch.push_back(offset);
               push(ahead.size() % PORTS, lookup(9, offset, 8'd0));
               wait_sent(ahead.size() % PORTS, 2000, "lookahead after demand");
               cycles(10);
             end
         end
+
+        // The held pages again, each from the three other ports. The offers
+        // of a page are spaced 10 and 11 cycles apart, so that they do not
+        // all reach the slice in cycles of one parity.
+        if (phase == 1)
+          foreach (launch[i])
+            for (int k = 0; k < 3 + loop_pad; k++) begin
+              push((i + 2 + k) % PORTS, lookup(9, launch[i], 8'd0));
+              wait_sent((i + 2 + k) % PORTS, 2000, "lookahead after demand on held pages");
+              cycles(10 + k);
+            end
         cycles(60);
         for (int k = 0; k < 2; k++)
           push(k, status(2 * group + k, 8'(1 << F_ENTRIES),
