@@ -255,12 +255,12 @@ P3    Lookahead misses fill a         high      Lookahead entries capped at     
       slice's miss table, and its               half of the miss table            +then=lookahead_starvation``
       demand misses wait while
       other slices miss
-P4    Held data from before an        high      The old-data mark of P2           a scratch bench outside the
-      invalidation reaches a fresh                                                repository (10 old translations
-      pair-tracking entry that                                                    after the acknowledgement without
-      later pairs merge into                                                      the mark, none of 1,444 with it);
-                                                                                  no run of the project's bench is
-                                                                                  known to fail without the mark
+P4    Held data from before an        high      The old-data mark of P2           ``+test=invalidate``
+      invalidation reaches a fresh                                                (case_invalidation_merge: 1,423
+      pair-tracking entry that                                                    pairs accepted after the
+      later pairs merge into                                                      acknowledgement; fails in its
+                                                                                  first round on a variant of the
+                                                                                  port without the mark)
 P5    The pipeline model still        medium    The pipeline model keeps old      ``make model``: four models pass;
       clears the hold data on an                data, reports it as not           variants that hand old data to an
       invalidation, so the new                  recorded and discards the         entry, leave it current, keep the

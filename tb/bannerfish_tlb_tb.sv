@@ -3094,6 +3094,42 @@ module bannerfish_tlb_tb;
     if (remapped_checked == 0) fail("header hold invalidation: no pair on H was accepted after the acknowledgement");
   endtask
 
+  // Port 0 streams pairs on one header page H, two to each of eight pixel
+  // pages, while port 3 invalidates the surface at a step that sweeps 24
+  // cycles. H is remapped just before each invalidation, so hold data loaded
+  // before it is old. A follower of that data granted two or more cycles
+  // after the invalidation makes a fresh pair-tracking entry, and pairs
+  // accepted after the acknowledgement merge into it, so the old data must
+  // not be recorded there.
+  task automatic case_invalidation_merge();
+    logic [47:0] offset;
+    case_setup(11, 11, 11, 4);
+    case_reset_figures();
+    for (int k = 0; k < 8; k++) push(0, lookup(11, {24'd0, 12'(k), 12'd0}, 8'd0));
+    wait_quiet(2000, "invalidation merge warm-up");
+    remapped_header = header_vpn_of(11, 48'd0);
+    remapped_checked = 0;
+    remapped_gap_min = 1000000;
+    for (int i = 0; i < 60; i++) begin
+      case_label = $sformatf("invalidation merge %0d, invalidation %0d cycles into the stream", i, i % 24);
+      for (int k = 0; k < 32; k++) begin
+        offset = {24'd0, 12'((k / 2) % 8), 12'(k * 8)};
+        push(0, lookup(11, offset, 8'(1 << F_CASE)));
+      end
+      cycles(i % 24);
+      remap_region(11);
+      remapped_on = 1'b1;
+      push(3, invalidate(1'b1, 11));
+      wait_quiet(3000, "invalidation merge");
+      remapped_on = 1'b0;
+      cycles(20);
+    end
+    case_label = "";
+    $display("CASE invalidation_merge rounds 60 pairs %0d after_ack %0d first_after_ack %0d",
+             case_pairs, remapped_checked, remapped_gap_min);
+    if (remapped_checked == 0) fail("invalidation merge: no pair on H was accepted after the acknowledgement");
+  endtask
+
   // Hits keep one slice busy while another port misses into it. The miss
   // must complete within MISS_BOUND. Then the slice's pair-tracking entries
   // and miss table are filled with held walks, so that a further miss is
@@ -4661,6 +4697,11 @@ module bannerfish_tlb_tb;
     tlb_sweep();
     surface_sweep();
     check_idle("invalidate sweep");
+
+    // old hold data against fresh pair-tracking entries
+    mmu_latency(12, 12);
+    case_invalidation_merge();
+    check_idle("invalidate merge");
   endtask
 
   task automatic test_fill_stall();
