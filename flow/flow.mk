@@ -64,7 +64,7 @@ SETTINGS      = $(FLOW_THREADS) $(PAIR_ENTRIES) $(FLOW_DONT_USE)
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-    slice-repair slice-eco slice-swap slice-picture slice-check slice-ci slice-abstract-cts
+    slice-repair slice-eco slice-swap slice-resize slice-picture slice-check slice-ci slice-abstract-cts
 
 slice-synth:
 	$(STAGE) $(SLICE_BUILD) synth "" \
@@ -107,9 +107,15 @@ slice-swap: slice-eco
 	$(STAGE) $(SLICE_BUILD) swap eco "flow/eco_extract.tcl flow/setup_swap.tcl" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) run RUN_SCRIPT=flow/setup_swap.tcl RUN_LOG_NAME_STEM=5_6_setup_swap
 
+# Cell sizes for the setup that the swaps leave, with the resized cells'
+# nets routed again, written as 5_route.odb
+slice-resize: slice-swap
+	$(STAGE) $(SLICE_BUILD) resize swap "flow/eco_extract.tcl flow/setup_resize.tcl" "" \
+	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) run RUN_SCRIPT=flow/setup_resize.tcl RUN_LOG_NAME_STEM=5_7_setup_resize
+
 # Extraction, timing at both corners, netlist and GDS
-slice-final: slice-swap
-	$(STAGE) $(SLICE_BUILD) final swap "$(call FINAL_INPUTS,tlb_slice)" "" \
+slice-final: slice-resize
+	$(STAGE) $(SLICE_BUILD) final resize "$(call FINAL_INPUTS,tlb_slice)" "" \
 	    $(ORFS) $(call orfs_args,tlb_slice,$(SLICE_BUILD)) do-finish do-gds
 
 # Views of the routed slice for the top, one corner a session: LEF, Liberty

@@ -175,6 +175,10 @@ for {set attempt 0} {1} {incr attempt} {
     if {$attempt >= 3 || [dict size $pins] == 0} {
         error $message
     }
+    # The other nets keep their guides and wires: a full global route here
+    # gave every net new guides under its old wires, and the router then
+    # stood at 916 violations through its last iterations.
+    global_route -start_incremental
     foreach pin_name [dict keys $pins] {
         # Names keep the escapes of the netlist's brackets, as the router prints them
         set slash [string last / $pin_name]
@@ -193,7 +197,7 @@ for {set attempt 0} {1} {incr attempt} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -allow_congestion
+    global_route -end_incremental -allow_congestion
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

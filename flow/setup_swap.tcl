@@ -45,6 +45,7 @@ set margin       5.0
 set slow         [lindex $::env(CORNERS) 0]
 set fast         [lindex $::env(CORNERS) end]
 set swapped      {}
+set gates        {}
 set db           [ord::get_db]
 
 proc slvt_master {master_name} {
@@ -72,6 +73,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 continue
             }
             dict set cells [$inst getName] $inst
+        }
+        # A clock gate's enable setup is the gate's own: its SLVT twin
+        # needs less, and passes the clock sooner to its registers
+        set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+        if {![catch {sta::sta_to_db_inst [$end_pin instance]} inst] && $inst ne "NULL"
+            && [string match ICG* [[$inst getMaster] getName]]} {
+            dict set cells [$inst getName] $inst
+            dict set gates [$inst getName] 1
         }
     }
     set count 0
@@ -108,7 +117,25 @@ foreach path_end $paths {
         }
     }
 }
-utl::info FLW 122 "setup swap: [dict size $swapped] cells to SLVT, $restored taken back for hold"
+# A swapped clock gate moves its registers' clock, which no data path above
+# shows: if fast hold still fails, every swapped gate goes back
+if {[worst_slack $fast min] < $hold_margin} {
+    foreach name [dict keys $gates] {
+        if {[dict exists $swapped $name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            $inst swapMaster [$db findMaster [dict get $swapped $name]]
+            dict unset swapped $name
+            incr restored
+        }
+    }
+}
+set gate_count 0
+foreach name [dict keys $gates] {
+    if {[dict exists $swapped $name]} {
+        incr gate_count
+    }
+}
+utl::info FLW 122 "setup swap: [dict size $swapped] cells to SLVT ($gate_count clock gates), $restored taken back for hold"
 report_slack after
 
 orfs_write_db $::env(RESULTS_DIR)/5_6_setup_swap.odb

@@ -140,20 +140,25 @@ global_route -start_incremental
 eco_gate status_read   nor   {A s3_valid_n B s3_status_n}
 eco_gate flag_kept     nor   {A flag_n B status_read}
 
-# completion taken with a faulted header half and a good pixel half
-eco_gate taken_n       nand  {A cp_valid B cp_ready}
-eco_gate taken_good    nor   {A taken_n B cp_pixel_fault}
-eco_gate completed     ao21  {A1 taken_good A2 cp_header_fault B flag_kept}
+# Two inputs come late: cp_ready from the join (450 ps into the cycle) and
+# the hit nets, which follow pr_state from the other slice. Each passes
+# three gates to the flag's D. With either as the first gate of five, the
+# flag's D was 24 to 69 ps late on the slice of 29 Dec.
 
-# answered demand pair with the same faults
-eco_gate hits_n        nand  {A pixel_hit B header_hit}
-eco_gate pair_resolved nor   {A hits_n B s5_valid_n}
+# completion with a faulted header half and a good pixel half, which sets
+# the flag when cp_ready takes it, or the flag kept; with the reset
+eco_gate faults_n      nand  {A cp_valid B cp_header_fault}
+eco_gate completion    nor   {A faults_n B cp_pixel_fault}
+eco_gate taken_or_kept ao21  {A1 completion A2 cp_ready B flag_kept}
+eco_gate kept_next     ao21  {A1 reset_n A2 taken_or_kept}
+
+# answered demand pair with the same faults, with the reset
 eco_gate header_n      nand  {A demand B header_fault}
 eco_gate header_only   nor   {A header_n B pixel_fault}
-eco_gate flag_set      ao21  {A1 pair_resolved A2 header_only B completed}
-
-# reset, with B left on the tie
-eco_gate flag_next     ao21  {A1 reset_n A2 flag_set}
+eco_gate header_reset  ao21  {A1 header_only A2 reset_n}
+eco_gate hits_n        nand  {A pixel_hit B header_hit}
+eco_gate pair_resolved nor   {A hits_n B s5_valid_n}
+eco_gate flag_next     ao21  {A1 pair_resolved A2 header_reset B kept_next}
 eco_connect [$flag findITerm D] [dict get $::eco_signal flag_next]
 
 # bit 0 of the status word: the flag in a status read, A0's D otherwise
