@@ -1021,7 +1021,7 @@ registered core reset, so a core reset clears it. The slices have no walk
 reset, so a walk reset alone leaves the flag as it is, and pairs that
 complete after the link is up again set it as usual.
 
-The flag takes one spare SDFH and 13 spare gates, as given in the following
+The flag takes one spare SDFH and 14 spare gates, as given in the following
 table. The SDFH stores the flag itself, as B0's register does, and keeps its
 place in the scan chain and on the ``clk_core`` leaf that A0's tree gave it.
 ``pair_resolved`` and ``completion_taken`` have no load in A0, so the layout
@@ -1029,22 +1029,26 @@ flow removes their gates, and the change forms both again from the hit nets
 of the two halves, ``s5_valid``, ``cp_valid`` and ``cp_ready``. A0's
 synthesis turned the status word's constant 0 into a synchronous clear of
 ``ppn_bypass[0]`` by ``s3_status``, so the flag joins bit 0 by an OR after
-that register's A0 input, which reads 0 in every status read.
+that register's A0 input, which reads 0 in every status read. ``cp_ready``
+(from the join) and the hit nets (which follow ``pr_state`` from the other
+slice) arrive late in the cycle, so each passes three gates to the flag's
+input, and the reset is applied to the other terms before they join.
 
 ==============  =====  =======================================================
 Gate            Cell   Output
 ==============  =====  =======================================================
 status_read     NOR2   ``s3_valid & s3_status``
 flag_kept       NOR2   flag and no status read
-taken_n         NAND2  ``~(cp_valid & cp_ready)``
-taken_good      NOR2   completion taken with ``cp_pixel_fault`` clear
-completed       AO21   ``taken_good & cp_header_fault``, or ``flag_kept``
-hits_n          NAND2  not both halves hit
-pair_resolved   NOR2   ``s5_valid`` and both halves hit
+faults_n        NAND2  ``~(cp_valid & cp_header_fault)``
+completion      NOR2   ``faults_n`` false and ``cp_pixel_fault`` clear
+taken_or_kept   AO21   ``completion & cp_ready``, or ``flag_kept``
+kept_next       AO21   ``rst_n & taken_or_kept``, with B on the cluster's tie
 header_n        NAND2  ``~(demand & resolve_header_fault)``
 header_only     NOR2   ``header_n`` false and ``resolve_pixel_fault`` clear
-flag_set        AO21   ``pair_resolved & header_only``, or ``completed``
-flag_next       AO21   ``rst_n & flag_set``, with B on the cluster's tie
+header_reset    AO21   ``header_only & rst_n``, with B on the cluster's tie
+hits_n          NAND2  not both halves hit
+pair_resolved   NOR2   ``s5_valid`` and both halves hit
+flag_next       AO21   ``pair_resolved & header_reset``, or ``kept_next``
 status_select   NOR2   ``s3_status & flag``
 status_bit0     AO21   ``status_select``, or A0's input of ``ppn_bypass[0]``
 ==============  =====  =======================================================

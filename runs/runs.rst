@@ -8,7 +8,7 @@ Bannerfish-TLB runs
 
 Every flow run that reached a stage is listed in the following table, in
 order. Times are UTC on 2026-12-25, or on 2026-12-26, 2026-12-27 or
-2026-12-28 where the note says 26 Dec, 27 Dec or 28 Dec. WNS and TNS are setup figures at the SS
+2026-12-28 or 2026-12-29 where the note says 26 Dec, 27 Dec, 28 Dec or 29 Dec. WNS and TNS are setup figures at the SS
 corner with the flow's SDC (ideal clocks before the tree), in ps and ns.
 Hold, overflow and DRC are given once a run reaches the stage that reports
 them. Figures that involve the SRAMs rest on their typical-only views with a
@@ -163,6 +163,32 @@ Time    Block           Stage      RTL           WNS     TNS       Hold    Overf
 06:38   bannerfish_tlb  cts        working       -91.2   -         -129.3  -         -       -        70 %       28 Dec; slices' pins at 404 ps, register latency 666.5 ps; 1,937 s; hold on 7 spare SE pins; density record
 07:26   bannerfish_tlb  grt        working       -       -         -       1,561     -       -        -          28 Dec; congested cells at iteration 5 (559 at 10); stopped in iteration 11; density record
 07:32   bannerfish_tlb  cts        db53a9b       -81.0   -         -100.4  -         -       -        -          28 Dec; root chain at the port; register latency 588.9 ps; 2,819 failing endpoints; 2,604 s; build/exp23; density record
+07:30   tlb_slice       synth      97e7358       -       -         -       -         -       30,474   -          29 Dec; mended RTL (the cap); 55 s; port_defects record
+07:45   tlb_slice       place      97e7358       -6.8    -0.014    -       -         -       -        55 %       29 Dec; scan port nets kept in place of the buffers (RSZ-3006 on the first try); port_defects record
+07:52   tlb_slice       cts        97e7358       -30.9   -         +4.6    -         -       -        -          29 Dec; 405 s; port_defects record
+07:58   tlb_slice       grt        97e7358       -48.1   -         -       -         -       -        58 %       29 Dec; 369 s; port_defects record
+08:48   tlb_slice       route      97e7358       -       -         -       -         0       -        -          29 Dec; 2,966 s; port_defects record
+09:55   tlb_slice       repair     97e7358       -22.8   -0.051    +5.0    -         916     -        -          29 Dec; 67 cells, 3,334 nets routed again; one DRT-1231 retry with a full global route left 916 violations through 64 passes; stopped in the ECO; port_defects record
+09:46   bannerfish_tlb  place      97e7358       -48.1   -5.216    -       -         -       94,019   70 %       29 Dec; slice views of the tree stage (TOP_EARLY); 581 failing endpoints, worst port 1's release count; 2,953 s; port_defects record
+11:22   tlb_slice       repair     97e7358       -       -         -       -         916     -        -          29 Dec; second run, the retry inside an incremental global route; 916 violations through 64 passes again; 4,571 s; port_defects record
+11:52   tlb_slice       eco        97e7358       -33.9   -         +5.0    -         0       -        -          29 Dec; 14 hold buffers, 92 nets; router 359 to 0; 1,776 s; port_defects record
+11:53   tlb_slice       swap       97e7358       -35.0   -         +4.1    -         0       -        -          29 Dec; 108 cells to SLVT; the pair-tracking clock gates' enables unchanged; port_defects record
+11:57   tlb_slice       final      97e7358       -39.8   -0.136    +4.1    -         0       -        -          29 Dec; flow's final report; pr_state[0] to six clock-gate enables; port_defects record
+15:31   tlb_slice       swap       93e09d4       -0.6    -         +0.4    -         0       -        -          29 Dec; 117 cells to SLVT, 9 clock gates; 53 s; port_defects record
+15:34   tlb_slice       final      93e09d4       -4.1    -0.004    +0.4    -         0       -        -          29 Dec; flow's final report; 164 s; port_defects record
+16:00   bannerfish_tlb  cts        93e09d4       -132.5  -         -114.6  -         -       -        -          29 Dec; routed slice views of 15:35; 174 hold buffers; 1,366 s; port_defects record
+16:13   tlb_slice       b0 eco     93e09d4 + B0  -69.1   -0.076    +0.3    -         0       -        -          29 Dec; script of 0fdf12c; cp_ready through five spares; port_defects record
+16:16   tlb_slice       sign-off   93e09d4       -1.9    -         -       -         -       30,471   -          29 Dec; FAIL on slack only (walk_granted to wr_vpn[2]); 27 checks pass; --record; port_defects record
+16:34   tlb_slice       b0 eco     93e09d4 + B0  -24.0   -0.028    +0.3    -         0       -        -          29 Dec; cp_ready in the last gate; pr_state[0] through a hit net and five spares; port_defects record
+16:50   tlb_slice       resize     93e09d4       +1.8    -         +0.4    -         0       -        -          29 Dec; 6 cells sized, 27 nets; 1,229 s; port_defects record
+16:55   tlb_slice       final      93e09d4       -4.8    -0.005    +1.2    -         0       -        58 %       29 Dec; flow's final report; 204 s; port_defects record
+17:10   tlb_slice       b0 eco     93e09d4 + B0  -5.5    -0.006    +1.1    -         0       -        -          29 Dec; late inputs three gates from the flag; 14 spare gates; port_defects record
+17:22   bannerfish_tlb  cts        93e09d4       -134.4  -         -114.6  -         -       -        -          29 Dec; routed slice views of 16:55; register latency 594.2 ps; 174 hold buffers; 1,568 s; port_defects record
+17:31   tlb_slice       sign-off   93e09d4       +1.4    -         +1.2    -         -       30,471   -          29 Dec; SIGNOFF PASS, 28 checks; IR 0.59 %; --record; port_defects record
+18:10   tlb_slice       sign-off   93e09d4 + B0  -1.0    -         -       -         -       -        -          29 Dec; tlb_slice_b0 on the B0 slice of 17:10; slack failed; stopped, run again at 18:41; port_defects record
+18:38   tlb_slice       resize     working       +1.8    -         +0.4    -         -       -        -          29 Dec; buffers allowed: none added, 10 cells sized; stopped in routing, not adopted; port_defects record
+19:15   tlb_slice       sign-off   93e09d4 + B0  -1.0    -         +1.1    -         -       30,471   -          29 Dec; tlb_slice_b0 FAIL on slack only (pr_state[0] to entry 7's pixel gate); 28 checks pass; --record; port_defects record
+19:16   bannerfish_tlb  grt        93e09d4       -       -         -       804       -       -        -          29 Dec; tree of 17:22; 2,865 congested cells at iteration 5, 1,047 at 15, 804 at 20, at the keep-out's south-west; stopped in iteration 22; port_defects record
 ======  ==============  =========  ============  ======  ========  ======  ========  ======  =======  =========  ======================================
 
 The records of the runs that decided something are:
@@ -194,6 +220,7 @@ The records of the runs that decided something are:
 * 2026-12-28_slice_hold_budget.rst (the slice on the lookup hold budget, its hold ECO and threshold swaps, and its SIGNOFF PASS)
 * 2026-12-28_b0_slice.rst (the B0 slice on the signed-off A0 slice: spare and signal choice, SIGNOFF PASS, XOR, mutants of both B0 levels)
 * 2026-12-28_top_density.rst (the top's logic by module, client pin segments, placement density 0.70, the root chain at the clock port, and global routing at that density)
+* 2026-12-29_port_defects.rst (three defects at the client ports, their mends and tests, and both levels laid out again)
 
 RTL freeze
 ==========

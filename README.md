@@ -13,92 +13,121 @@ reservation and a header-fault flag) is kept as patches and scripts on A0.
 
 ![bannerfish_tlb](runs/bannerfish_tlb_small.png)
 
-The top as placed on 28 Dec 08:44 by the committed flow (db53a9b), on its 609.66 x 304.83 um
-outline: eight slices (hatched) in two rows, the top's own logic in the
-spine around the keep-out, spare cells in orange, client pins on the south
-edge and walk pins on the north edge (red). Drawn by scripts/layout_picture.py.
+The top as placed on 29 Dec 09:46 by the committed flow on the mended RTL
+(97e7358), on its 609.66 x 304.83 um outline: eight slices (hatched) in two
+rows, the top's own logic in the spine around the keep-out, spare cells in
+orange, client pins on the south edge and walk pins on the north edge (red).
+Drawn by scripts/layout_picture.py (`make top-picture`).
 
 ## Targets and results
 
 The design is not signed off. Each row gives one figure, the run that made
-it (records in runs/, times UTC on 27 Dec 2026 unless marked) and its
-commit. Figures that involve the SRAMs rest on their typical-only views and
-are estimates.
+it (records in runs/, times UTC) and its commit. Three defects at the client
+ports were mended on 29 Dec (97e7358), so rows of earlier commits describe
+the RTL before the mends and stand only as the last figures of their kind.
+Figures that involve the SRAMs rest on their typical-only views and are
+estimates.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput | at least 3.0 pairs a cycle | 4.0 pairs a cycle | bench in `signoff run --only design,bench`, 27 Dec 18:16 (slice sign-off) | df4fb42 |
-| Hit-pair latency | at most 8 cycles | 5 cycles | same run | df4fb42 |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 29 of 30 and 19 of 20 (A0 and B0), slice 28 of 30 and 19 of 20 (B0, 28 Dec 07:50) | `signoff run --only lock,design,bench,mutants` on the top's A0 and B0, 28 Dec 05:00 and 05:20 (runs/2026-12-28_b0_slice.rst) | bc52fad |
-| Coverage | 90 % of lines and branches | slice 99.4 % and 99.0 % | slice sign-off, 27 Dec 18:16 | df4fb42 |
-| Slice setup at SS, routed | met | +6.1 ps | slice sign-off, 28 Dec 04:17 (runs/2026-12-28_slice_hold_budget.rst) | 66c13d6 |
-| Slice hold, routed | met | +0.7 ps at FF | slice sign-off, 28 Dec 04:17 | 66c13d6 |
-| Slice slew, capacitance, port buffers | at most 0.32 ns | pass | slice sign-off, 28 Dec 04:17 | 66c13d6 |
-| Slice static IR drop | at most 1.0 % | 0.59 % | slice sign-off, 28 Dec 04:17 | 66c13d6 |
-| Slice DRC, LVS | clean | pass | slice sign-off, 28 Dec 04:17 | 66c13d6 |
-| Slice outline | at most 14,000 um2, 54 % | 13,858 um2 | slice sign-off (goals), 28 Dec 04:17 | 66c13d6 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass) | `signoff run signoff/tlb_slice.toml --record`, 28 Dec 04:17 to 04:31 | 66c13d6 |
-| B0 slice sign-off | SIGNOFF PASS, no cell added or moved | SIGNOFF PASS (29 checks pass), setup +5.0 ps at SS, 13 spare gates and a flop | `signoff run signoff/tlb_slice_b0.toml --record`, 28 Dec 07:20 to 07:50 (runs/2026-12-28_b0_slice.rst) | 0fdf12c |
-| B0 slice XOR below M1 | no difference | none (36 layers identical; 3,191 shapes differ from M1 up) | `make xor-tlb_slice`, 28 Dec 08:00 | 0fdf12c |
+| Sustained throughput | at least 3.0 pairs a cycle | 3.935 pairs a cycle (cycle model: mean 3.907, worst 3.610 of 200 placements) | bench of `make check-bannerfish_tlb`, 29 Dec 08:28 (runs/2026-12-29_port_defects.rst) | 97e7358 |
+| Hit-pair latency | at most 8 cycles | 6 cycles in the workload; every hit pair of the bench within 8 | same run | 97e7358 |
+| Mutants | 85 % of 30, 70 % of 20 in control | slice 28 of 30 and 19 of 20 (A0 and B0); top 29 of 30 and 19 of 20 (A0 and B0) | slice: `make check-tlb_slice` and the B0 slice's, 29 Dec 08:28 and 09:09; top: `signoff run --only mutants`, 29 Dec 10:04 to 10:29 (A0) and 17:41 to 17:59 (B0) (runs/2026-12-29_port_defects.rst) | 97e7358, top bench 63aee8a |
+| Coverage | 90 % of lines and branches | slice 99.46 % and 99.04 %, top 100 % and 99.79 % | same runs | 97e7358 |
+| Slice setup at SS, routed | met | +1.4 ps (pr_state[0] to a pair-tracking entry's clock gate) | slice sign-off, 29 Dec 16:56 to 17:31 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
+| Slice hold, routed | met | +1.2 ps at FF | same run | 93e09d4 |
+| Slice slew, capacitance, port buffers | at most 0.32 ns | pass | same run | 93e09d4 |
+| Slice static IR drop | at most 1.0 % | 0.59 % (VDD), 0.55 % (VSS) | same run | 93e09d4 |
+| Slice DRC, LVS | clean | pass | same run | 93e09d4 |
+| Slice outline | at most 14,000 um2, 54 % | 13,858 um2 | same run (goals) | 93e09d4 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass) | `signoff run signoff/tlb_slice.toml --record`, 29 Dec 16:56 to 17:31 | 93e09d4 |
+| B0 slice sign-off | SIGNOFF PASS, no cell added or moved | FAIL on slack only: -1.0 ps at SS (pr_state[0] to pair-tracking entry 7's clock gate); 28 checks pass; 14 spare gates and a flop, router 0 violations | `signoff run signoff/tlb_slice_b0.toml --record`, 29 Dec 18:41 to 19:15 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
+| B0 slice XOR below M1 | no difference | none (36 layers identical; 3,089 shapes differ from M1 up) | `make xor-tlb_slice`, 29 Dec 17:40 | 93e09d4 |
 | Top outline | 2:1, at most 186,000 um2, channels at most 12 um | 609.66 x 304.83 um (185,844 um2), channels 10.81 um | own floorplan check on the placement of 28 Dec 08:44 | db53a9b |
 | Keep-out | 25 x 25 um at 40 % of the width, empty | empty | own floorplan check, 28 Dec 08:44 | db53a9b |
 | Top size | at most 1.5 times the locked setting of 190,000 cells | 100,150 cells at synthesis | `signoff run --only size`, 27 Dec | 1faeeaa |
-| Top setup at SS, placed | within about 5 % of the period | -45.0 ps | top placement of the committed flow, 28 Dec 08:44 (runs/2026-12-28_top_density.rst) | db53a9b |
-| Slices' clock against the top's | balanced | register latency 596.4 ps (7 root delay buffers); the slices' clock pins were not read in this run | top tree stage of the committed flow, 28 Dec 09:42 (runs/2026-12-28_top_density.rst) | db53a9b |
-| Top setup after the tree | met | -127.0 ps after repair, flow estimate | top tree stage of the committed flow, 28 Dec 09:42 | db53a9b |
-| Top hold after the tree | met | +9.8 ps after repair (1,491 hold buffers), flow estimate | top tree stage of the committed flow, 28 Dec 09:42 | db53a9b |
-| Top global routing | no overflow | 252 congested cells at iteration 20, not converged | top global routing of the committed flow, 28 Dec 10:40 (runs/2026-12-28_top_density.rst) | db53a9b |
+| Top setup at SS, placed | within about 5 % of the period | -48.1 ps, 581 failing endpoints, on the slice's tree-stage views | top placement, 29 Dec 09:46 (runs/2026-12-29_port_defects.rst) | 97e7358 |
+| Slices' clock against the top's | balanced | slices' clock pins at 341.6 to 346.3 ps against a target of 352.8 ps, their flops at about 583 to 588 ps against a register latency of 594.2 ps (4 root delay buffers) | top tree stage on the routed mended slice's views, 29 Dec 16:56 to 17:22 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
+| Top setup after the tree | met | -134.4 ps after repair (5,314 endpoints failing before it), flow estimate | same run | 93e09d4 |
+| Top hold after the tree | met | -114.6 ps after repair (174 hold buffers for 1,793 failing endpoints; RSZ-0064), flow estimate; worst at scan-in pins of the ports' replay entries and at spare flops' scan enables | same run | 93e09d4 |
+| Top global routing | no overflow | 804 congested cells at iteration 20; at 15, 679 of 1,047 at the keep-out's south-west corner; stopped in iteration 22 | top global routing on the tree of 29 Dec 17:22, 17:43 to 19:16 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
 | Top routed timing, DRC, LVS, IR | met, clean, at most 2.0 % | not run on the current outline | - | - |
-| SLVT | at most 32 % of cells | slice 11.7 % of 35,843 cells | own target check on the signed-off slice, 28 Dec 05:00 | bc52fad |
-| Spare cells | at least 2 % of cell area, spread evenly | slice 2.35 % in 121 clusters, every logic cell within 7.2 um of one | own target check, 28 Dec 05:00 | bc52fad |
-| Scan shift | every chain shifts | slice: 4 chains, 5,957 flops | own scan shift on the signed-off slice's netlist, 28 Dec 05:00 | bc52fad |
+| SLVT | at most 32 % of cells | slice 12.7 % of 35,669 cells | own target check (`make targets-slice`) on the signed-off slice, 29 Dec 17:40 | 93e09d4 |
+| Spare cells | at least 2 % of cell area, spread evenly | slice 2.35 % in 121 clusters, every logic cell within 7.2 um of one | same run | 93e09d4 |
+| Scan shift | every chain shifts | slice: 4 chains, 5,961 flops | own scan shift (`make scan-shift-slice`) on the signed-off slice's netlist, 29 Dec 17:42 | 93e09d4 |
 
 ## Closed and open
 
 Closed: the specification, interface specification and design review
-(three reviews of the plan, the protocol models' cases, and the reviews of
-the first full pass, the new outline and the reset stages), the reference
-model and its throughput estimate, the Murphi models, the full-size RTL of
-both levels with the reset stages, the self-checking testbench at the new
-reset figures and the client pins' reset rule (finding D2, pins that change
-only after a clock edge), the B0 RTL and bench as patches in eco/ with
-their specification and sign-off configurations, the locked limits of
-27 Dec, the slice signed off on its new outline at A0 (SIGNOFF PASS,
-28 Dec 04:31) and at B0 (SIGNOFF PASS, 28 Dec 07:50, built by the ECO
-script from A0's routed slice and identical to it below M1), the slice's
-own checks (targets, floorplan, scan shift) and its hand-off views of both
-revisions, the top's new outline, its pins on M7 clear of the strap
-columns, the slices' clock branch, the scan chains ordered by clock leaf,
-the XOR check, the timing and IR excerpts (runs/excerpts, `make
-excerpts`), and the integration notes.
+(three reviews of the plan, the protocol models' cases, the reviews of the
+first full pass, the new outline and the reset stages, and the review of
+the three port defects), the reference model and its throughput estimate,
+the Murphi models, the full-size RTL of both levels with the reset stages
+and the three port mends of 29 Dec (replays keep their own pages, clears
+keep followers' data, lookahead misses capped at half the miss table), the
+self-checking testbench with a failing-before, passing-after case for each
+mend, the B0 RTL and bench as patches in eco/ (they apply to the mended RTL
+with no fuzz) with their specification and sign-off configurations, the
+locked limits of 27 Dec, the mended slice laid out again from synthesis by
+the committed flow and signed off at A0 (SIGNOFF PASS, 29 Dec 17:31), its
+B0 built by the ECO script from A0's routed slice and identical to it below
+M1, the slice's own checks (targets, scan shift) and its hand-off views of
+both revisions, the top's outline, its pins on M7 clear of the strap
+columns, the slices' clock branch, the scan chains ordered by clock leaf, the XOR check, the timing and IR excerpts
+(runs/excerpts, `make excerpts`), and the integration notes.
+
+The B0 slice ECO script as it ran before the mends is kept in
+flow/archive/tlb_slice_eco_b0_0fdf12c.tcl, outside the build and CI; it
+runs at 0fdf12c as flow/tlb_slice/eco_b0.tcl.
 
 Open, each in signoff/pending with its figure where a check measures it:
 
-- The top is not routed on the current outline, so the block is not
-  signed off. Three placements on 28 Dec (client pins east of the keep-out,
-  pins in one segment a client, density 0.70) and the edge bands did not
-  bring it near: the best tree stage reaches -81.0 ps (density 0.70 with
-  the registers' root chain at the clock port), but that placement's
-  global routing congests twice as much beside the keep-out as the
-  placement at 0.55 (-125.4 ps), and no placement has converged in global
-  routing (runs/2026-12-28_top_density.rst). The slice-boundary paths
-  carry about 55 ps of the 5 % derate on clock paths of about 590 ps that
-  the slices' branch and the register tree do not share, and their wires
-  across the spine take 140 ps; the request logic of all four ports packs
-  at the client group's west end beside the keep-out, where routing
-  overflows.
+- The top is not laid out on the mended RTL beyond its tree stage, so the
+  port mends are not yet signed off at the top and the block is not signed
+  off. On the routed slice's views the tree stage ends its repair at
+  -134.4 ps setup and -114.6 ps hold (flow estimates, 29 Dec 17:22); hold
+  repair stopped at 174 buffers for 1,793 failing endpoints (RSZ-0064), and
+  why was not found (runs/2026-12-29_port_defects.rst). Global routing on
+  that tree was stopped in its extra iteration 22 with 804 congested cells
+  at iteration 20; at iteration 15, 679 of 1,047 lay at the keep-out's
+  south-west corner.
+- The top is not routed on the current outline. Three placements on 28 Dec
+  (client pins east of the keep-out, pins in one segment a client, density
+  0.70) and the edge bands did not bring it near: the best tree stage
+  reached -81.0 ps (density 0.70 with the registers' root chain at the
+  clock port), but that placement's global routing congests twice as much
+  beside the keep-out as the placement at 0.55 (-125.4 ps), and no
+  placement has converged in global routing
+  (runs/2026-12-28_top_density.rst). The slice-boundary paths carry about
+  55 ps of the 5 % derate on clock paths of about 590 ps that the slices'
+  branch and the register tree do not share, and their wires across the
+  spine take 140 ps; the request logic of all four ports packs at the
+  client group's west end beside the keep-out, where routing overflows.
 - The top's routed sign-off misses of the first full pass (setup, hold,
   slew, IR, clocks, the macro view, flat timing) stand until the next full
   pass; the top's B0, its XOR and its hand-off views wait for the routed
   top.
-- The slice's layout was built by the flow of 58ac6f0; the hold ECO's and
-  the routed repair's later fixes (3f8ee57, 14dbb5a) have not run on it,
-  and F5 (`make signoff` within 6 hours) is not met: the slice alone took
-  about 5 hours from synthesis to its final stage.
-- Mutant survivors with written reasons (runs/2026-12-27_mutant_survivors.rst):
-  slice 5, 17 and 108 and the top's 10 are equivalent, and the top's 107
-  moves a fill across a walk reset by one cycle, which the specifications
-  leave free. The top's 9 is now caught by the invalidate run at A0 and B0.
+- The B0 slice misses setup by 1.0 ps at SS on A0's path from
+  pr_state[0] to pair-tracking entry 7's clock gate, where A0 signs off at
+  +1.4 ps: B0's sign-off counts the input delay of pr_state[0] from a
+  clock arrival 1.9 ps later than A0's (340.4 against 338.5 ps), and reads
+  the path 0.8 ps longer. A clock delay in front of that gate, tried on the
+  A0 database, gave the gate 23.5 ps but broke setup and hold elsewhere by
+  6 to 8 ps, and a buffer at its enable lost 18 ps; neither was built.
+- The signed-off slice has thin margins: +1.4 ps setup at SS and +1.2 ps
+  hold at FF. The flow's final report reads its setup about 6 ps worse
+  than the sign-off command.
+- The slice's routed repair stage ends with 916 router violations after a
+  DRT-1231 retry (either way of retrying); the hold ECO's routing, which
+  follows it, clears them.
+- F5 (`make signoff` within 6 hours) is not met: the slice's stages alone
+  take about 3.5 hours from synthesis to its final stage, and the top's
+  detailed routing took about 4 hours on the first full pass.
+- Mutant survivors with written reasons (runs/2026-12-27_mutant_survivors.rst
+  and runs/2026-12-29_port_defects.rst): the slice's 5, 17 and 108 and the
+  top's 9 are equivalent, and the top's 107 moves a fill across a walk
+  reset by one cycle, which the specifications leave free. The B0 top keeps
+  the same two (29 of 30 and 19 of 20 on the bench of 63aee8a).
 
 The design is not signed off.
 
@@ -117,7 +146,7 @@ It lints the RTL, runs `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, takes the slice through global placement with the
 constraint, placement, supply, floorplan and scan checks, and runs
 `signoff run --early` on the placed slice and on the top's synthesised
-netlist. CI passed in 1,245 s on the commits landed on 28 Dec at 04:33 (bc52fad).
+netlist. CI passed in 1,440 s on the commits landed on 29 Dec (be745d9).
 `make signoff` rebuilds both levels to GDS and runs the command and
 the project's own checks; it takes hours. `make b0-rtl` builds the B0 RTL
 and bench from rtl/, tb/ and the patches in eco/, and `make b0` builds the
