@@ -232,15 +232,20 @@ again on those of 16:55 after the resize (16:56 to 17:22):
   delay buffers at the registers' root; 232 clock gates with 353 delay
   buffers, gated medians from -12.5 to +61.6 ps of the ungated median;
 * repair: 5,314 endpoints failing setup and 1,793 failing hold before it;
-  174 hold buffers, RSZ-0064 (hold not repaired within margin); after it
-  -134.4 ps setup and -114.6 ps hold (flow's estimates).
+  hold repair took the total negative hold slack from -8,792 to -600 ps
+  with 174 buffers (RSZ-0032) and one resize, but not its worst endpoint,
+  the scan enable of spare flop ``spare_229_flop`` at -188.3 and then
+  -114.6 ps (RSZ-0064); after it -134.4 ps setup and -114.6 ps hold (flow's
+  estimates).
 
-The worst hold paths are shift paths into scan-in pins of the ports'
-replay entries (port 2's entry 8 to entry 13, whose clock arrived 185 ps
-later through the tree builder's delay buffers at another leaf), and the
-scan enables of spare flops. Read on the tree stage's database with
-placement parasitics, 640 endpoints fail hold, 509 of them in the ports.
-Why hold repair stopped at 174 buffers was not found. The committed flow's
+The worst hold endpoints are the scan enables of spare flops, as on the
+tree of 28 Dec 06:38, and the worst register-to-register hold path is a
+shift path between the ports' replay entries (port 2's entry 8 into entry
+13's scan-in, -114.3 ps, whose clock arrived 185 ps later through the tree
+builder's delay buffers at another leaf). Read on the tree stage's
+database with placement parasitics, 640 endpoints fail hold, 509 of them
+in the ports. Why repair does not move the spare flops' scan enables was
+not found. The committed flow's
 tree stage of 28 Dec 09:42 (db53a9b, RTL before the mends) ended at
 -127.0 ps and +9.8 ps with 1,491 hold buffers.
 Global routing on the tree of 17:22 (``make TOP_EARLY=1 top-grt``, from

@@ -49,7 +49,7 @@ estimates.
 | Top setup at SS, placed | within about 5 % of the period | -48.1 ps, 581 failing endpoints, on the slice's tree-stage views | top placement, 29 Dec 09:46 (runs/2026-12-29_port_defects.rst) | 97e7358 |
 | Slices' clock against the top's | balanced | slices' clock pins at 341.6 to 346.3 ps against a target of 352.8 ps, their flops at about 583 to 588 ps against a register latency of 594.2 ps (4 root delay buffers) | top tree stage on the routed mended slice's views, 29 Dec 16:56 to 17:22 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
 | Top setup after the tree | met | -134.4 ps after repair (5,314 endpoints failing before it), flow estimate | same run | 93e09d4 |
-| Top hold after the tree | met | -114.6 ps after repair (174 hold buffers for 1,793 failing endpoints; RSZ-0064), flow estimate; worst at scan-in pins of the ports' replay entries and at spare flops' scan enables | same run | 93e09d4 |
+| Top hold after the tree | met | -114.6 ps after repair, flow estimate: 174 hold buffers took the total from -8,792 to -600 ps over 1,793 failing endpoints, but not the worst, spare flops' scan enables (RSZ-0064) | same run | 93e09d4 |
 | Top global routing | no overflow | 804 congested cells at iteration 20; at 15, 679 of 1,047 at the keep-out's south-west corner; stopped in iteration 22 | top global routing on the tree of 29 Dec 17:22, 17:43 to 19:16 (runs/2026-12-29_port_defects.rst) | 93e09d4 |
 | Top routed timing, DRC, LVS, IR | met, clean, at most 2.0 % | not run on the current outline | - | - |
 | SLVT | at most 32 % of cells | slice 12.7 % of 35,669 cells | own target check (`make targets-slice`) on the signed-off slice, 29 Dec 17:40 | 93e09d4 |
@@ -86,8 +86,9 @@ Open, each in signoff/pending with its figure where a check measures it:
   port mends are not yet signed off at the top and the block is not signed
   off. On the routed slice's views the tree stage ends its repair at
   -134.4 ps setup and -114.6 ps hold (flow estimates, 29 Dec 17:22); hold
-  repair stopped at 174 buffers for 1,793 failing endpoints (RSZ-0064), and
-  why was not found (runs/2026-12-29_port_defects.rst). Global routing on
+  repair took the total from -8,792 to -600 ps but did not move its worst
+  endpoints, spare flops' scan enables, and why was not found
+  (runs/2026-12-29_port_defects.rst). Global routing on
   that tree was stopped in its extra iteration 22 with 804 congested cells
   at iteration 20; at iteration 15, 679 of 1,047 lay at the keep-out's
   south-west corner.
